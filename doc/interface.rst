@@ -1,0 +1,476 @@
+ASB interface
+=============
+
+The atom state buffer (ASB) sits between the pair pipelines of one geometry
+tile and the rest of the node. It takes force flits on three ports, exports
+positions on one, trades atom records with the migration router, and is
+stepped by the chip's step controller. Software reaches it over AHB-Lite.
+This document says what is seen at those ports and registers, and is the
+reference that the testbench and the reference model are written from.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``core_clk``
+     - in
+     - core clock, 941 ps (1.0625 GHz). Every port but AHB-Lite is on it.
+   * - ``fab_clk``
+     - in
+     - fabric clock, 2.5 ns, asynchronous to ``core_clk``. Only AHB-Lite.
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``fab_rst_n``
+     - in
+     - fabric reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 0 in functional use. 1 bypasses the reset synchronizers for scan.
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional use
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - in, out
+     - scan chains. ``scan_out`` is 0 in functional use.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. While a reset is asserted, every valid and
+ready output of its domain is low, from the first instant, so no port accepts
+or offers a transfer while the logic behind it is in reset. The one exception
+is ``ahb_hreadyout``, which AHB-Lite requires to be high during reset (see
+`AHB-Lite during a reset`_).
+
+After ``core_rst_n`` is released, the block clears every force sum, which takes
+128 core cycles plus a few cycles of synchronizer delay (at most 140 cycles in
+all). Until the clear is done, ``frcK_ready``, ``mig_in_ready`` and
+``step_start_ready`` stay low and STATUS.INIT reads 1. A testbench should wait
+for the first of these readies rather than count cycles.
+
+What each reset alone does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - core side
+     - fabric side (AHB-Lite)
+   * - ``core_rst_n`` alone
+     - Everything in the core domain returns to its reset state: atoms, slot
+       map, staging, credits, step number, tables and counters. The atom store
+       is emptied. Output credits return to 64.
+     - Keeps running. An access that is waiting for the core domain ends with
+       an ERROR response. Every access that starts while the core reset is
+       asserted, or within 3 fabric cycles after its release, gets ERROR.
+   * - ``fab_rst_n`` alone
+     - Keeps every register, atom and transfer. A register write that was in
+       mid-crossing when the fabric reset was asserted either takes effect or
+       does not. The register then holds its old or its new value, never
+       another.
+     - The slave returns to idle. Accesses accepted during the reset get
+       ERROR (below). The first access after release is served normally.
+
+Force-return ports
+------------------
+
+There are three ports, K = 0, 1, 2, each with ``frcK_valid`` (in),
+``frcK_ready`` (out) and ``frcK_data[143:0]`` (in). A flit is taken in a cycle
+in which valid and ready are both high. ``frcK_ready`` comes from a register,
+so it never depends on ``frcK_valid`` in the same cycle. The sender may hold
+valid high with ready low, and may change the data while ready is low.
+
+.. list-table:: Force flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - force x, signed fixed point
+   * - 63:32
+     - force y
+   * - 95:64
+     - force z
+   * - 127:96
+     - energy, signed fixed point
+   * - 136:128
+     - slot (8:7 slice, 6:0 slot in the slice)
+   * - 138:137
+     - class: 0 bonded, 1 range-limited, 2 long-range
+   * - 143:139
+     - reserved, ignored
+
+A flit is added into the sums of its slot and class. Each of the four fields
+is summed separately with 32-bit two's complement wrap, so the sums do not
+depend on arrival order. Flits for one slot may arrive in any order and back
+to back on any ports. A flit of class 3 is dropped and counts as a protocol
+error (FRC_ERRORS).
+
+With one class on each port, the three ports take one flit each in every cycle
+(3,000 flits per 1,000 cycles) for as long as the sender offers them, except
+during the drain of a step. When several ports carry one class, the four
+accumulate units of that class serve them and the rate falls; that rate is
+measured but has no target.
+
+Ready is low while the core reset or the clear after it lasts, and during the
+drain of a step (below).
+
+Position export port
+--------------------
+
+``pos_valid`` (out), ``pos_ready`` (in) and ``pos_data[127:0]`` (out). A word
+is taken in a cycle in which both are high. Once valid is high, it and the
+data stay unchanged until the word is taken.
+
+.. list-table:: Position word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - position x, signed fixed point
+   * - 63:32
+     - position y
+   * - 95:64
+     - position z
+   * - 114:96
+     - atom ID
+   * - 118:115
+     - atom type, which selects the dt/m entry
+   * - 127:119
+     - slot that holds the atom
+
+A word is exported for every atom that an update integrates and keeps, and for
+every inserted atom, as it is inserted. Within one slice the update's words
+come in ascending slot order. The interleaving of the four slices, and the
+place of an insert's word among them, is free. An atom is exported exactly
+once per update in which it is integrated, plus once when it is inserted.
+
+Migration ports
+---------------
+
+Migration in: ``mig_in_valid`` (in), ``mig_in_ready`` (out),
+``mig_in_data[255:0]`` (in) and ``mig_in_credit`` (out). Migration out:
+``mig_out_valid`` (out), ``mig_out_ready`` (in), ``mig_out_data[255:0]``
+(out) and ``mig_out_credit`` (in). Both directions are valid/ready with the
+same rules as the export port. The credits are local to the link between the
+ASB and its adjoining migration router. The router alone holds the credits for
+our input staging, and it copies each of our end-of-step markers to every
+neighbour that we send to.
+
+.. list-table:: Migration record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:0
+     - position word. The slot field is ignored on input. On output it is the
+       slot that the atom left.
+   * - 159:128
+     - velocity x, signed fixed point
+   * - 191:160
+     - velocity y
+   * - 223:192
+     - velocity z
+   * - 224
+     - END: end-of-step marker. All other fields but STEP are zero.
+   * - 225
+     - INIT: initial load. The atom is integrated by the next update whatever
+       its STEP.
+   * - 231:226
+     - reserved, zero on output, ignored on input
+   * - 247:232
+     - STEP: the step whose state the record holds, or for a marker the step
+       that ended
+   * - 255:248
+     - reserved, zero on output, ignored on input
+
+Input credits. The router starts with 64 credits after a core reset, one for
+each entry of the input staging. Every record and every marker spends one.
+``mig_in_credit`` is high for one cycle for each credit returned. A credit is
+returned when a record is inserted into a slot, when a marker is counted, and
+when software drops a record (CTRL.MIG_DROP). Records and markers are handled
+strictly in arrival order. ``mig_in_ready`` is low only during reset and the
+clear, or when the staging is full, which a sender that keeps to its credits
+never sees.
+
+Output credits. The ASB holds 64 credits after a core reset and spends one for
+each record or marker that it sends. Each cycle with ``mig_out_credit`` high
+returns one. A credit returned beyond 64 is dropped and sets ERR.CREDIT.
+
+Inserting. A record (END = 0) is given a free slot as soon as it reaches the
+head of the input staging, at any time, in any phase of a step. Its position
+word, with the new slot, is exported at once, and its credit returned. The
+slot is chosen by the block: slices are taken in rotation, skipping full ones,
+and the lowest free slot of the slice. The testbench learns the slot from the
+exported word. Whether the update integrates the new atom follows from its
+STEP, where ``U`` is the number of the next update whose slots are not yet
+fixed (STEP register, `Step control`_):
+
+- INIT = 1, or STEP = U - 1: the atom is integrated by update U.
+- STEP = U: the atom already holds the state of step U, so update U leaves it
+  alone and update U + 1 integrates it.
+- An atom inserted after update U has fixed its slots is never integrated by
+  it.
+
+Any other STEP is treated as STEP = U - 1 and sets ERR.MIG_STEP.
+
+No free slot. A record that finds no free slot stays at the head of the
+staging, and everything behind it waits. It is retried whenever a slot is
+freed. If it still has no slot when an update has ended in all four slices,
+ERR.MIG_OVERFLOW is set. Step done then waits, because the markers behind the
+record are not counted, until a slot is freed or software writes
+CTRL.MIG_DROP, which discards the head record and returns its credit.
+
+Leaving. An atom that an update finds outside the home box is flagged and
+counted in LEFT_COUNT. On a step on which all three classes are due (STEP
+multiple of 4), a flagged atom is not exported. Its record, holding the new
+position and velocity with STEP = n and INIT = 0, goes to ``mig_out`` and its
+slot is freed. On other steps the flagged atom stays and is exported as usual.
+A record goes straight to the port when the output staging is empty and a
+credit is held, and is staged otherwise. When every slice has ended the update
+of step n and the last leaving record of that step is queued, the ASB queues
+one marker (END = 1, STEP = n), also when no atom left. Records and markers
+leave in the order queued.
+
+Step control
+------------
+
+``step_start_valid`` (in), ``step_start_ready`` (out), ``step_done_valid``
+(out) and ``step_done_ready`` (in), each pair valid/ready. The STEP register
+holds ``U``, the number of the next step to be started. Class 0 is due on every
+step, class 1 when U mod 2 = 0, and class 2 when U mod 4 = 0.
+
+1. Force phase. The ports take flits, which are summed. The sender must send
+   every flit of step U before, or in the same cycle as, the step start of U.
+2. Start. ``step_start_ready`` is high when the block is out of reset and
+   clear, and the previous step done has been taken. Taking step start
+   begins the drain. From the next cycle the three ``frcK_ready`` are low.
+3. Drain. The block waits until every flit taken has reached its sum. The
+   ports are closed for at most 16 cycles when no flit is waiting inside.
+4. Update. The slots that hold an atom when the drain ends are fixed for the
+   update, minus those excluded by their STEP. STEP becomes U + 1 at this
+   point, and the force ports open again. Any flit taken from now on belongs
+   to step U + 1. Every slice integrates its fixed slots in slot order and
+   exports each new position word.
+5. Done. ``step_done_valid`` rises when every slice has ended the update and
+   every exported word has been taken on ``pos_``, and the expected number
+   of markers (MARKERS_EXPECTED) has been counted since the previous step done.
+   It stays high until taken. Markers counted beyond the expected number are
+   kept for the next step. Step done does not wait for the output staging to
+   empty.
+
+A flit of a due class for a slot that the update has fixed but not yet reached
+is a protocol error, because its force needs that slot's new position. It is
+summed into the step being integrated and counted in FRC_ERRORS. A flit for a
+slot that holds no atom is not detected. Its sum waits in that slot.
+
+With 512 atoms, one flit class per port until step start, ``pos_ready`` high
+and no migration, step done rises within 600 cycles of taking step start.
+
+Integration
+-----------
+
+For each fixed atom, with the sums consumed by the update (zero for a class
+that is not due) and all arithmetic in 32-bit two's complement unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+   * - force
+     - ``F = Fb + 2*Fr + 4*Fl`` per axis, wrapping
+   * - velocity step
+     - ``dv = (F * DTM[type]) >>> 16``, with F signed, DTM[type] an unsigned
+       16-bit value and the 48-bit product shifted arithmetically
+   * - velocity
+     - ``v' = v + dv``, wrapping
+   * - position
+     - ``p' = p + (v' >>> POS_SHIFT)``, arithmetic shift, wrapping
+   * - home box
+     - the atom is outside when on any axis ``p' < LO`` or ``p' > HI``
+       (signed)
+
+Consuming a class sets its sums of that slot to zero in the same operation, so
+a flit of the next step that arrives in the meantime is summed from zero and
+is never lost. Sums of classes that are not due carry over to later steps. For
+every consumed class, the energy sums over the update are kept per class in
+ENERGY registers (not weighted).
+
+AHB-Lite
+--------
+
+The slave follows AHB-Lite on ``fab_clk``. Only single 32-bit accesses are
+supported. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high. ``ahb_haddr[11:0]`` selects the register, and the
+upper bits are not decoded. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+Every access crosses to the core domain, so ``ahb_hreadyout`` is low for
+several fabric cycles (about 5 with the clocks at their nominal periods).
+An access with ``ahb_hsize`` other than 2, an unaligned address or an address
+not in the table below gets an ERROR response: ``ahb_hresp`` high with
+``ahb_hreadyout`` low for one cycle, then both high for one cycle. A write to a
+read-only register is ignored with an OKAY response.
+
+AHB-Lite during a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low
+when idle, and a transfer taken then gets the two-cycle ERROR response. The
+access is not performed. While the core domain is in reset, or in the three
+fabric cycles after its release, a transfer gets ERROR without waiting, and is
+not performed.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits. Unused bits read 0. Reset values apply after a core
+reset. A fabric reset changes none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - CTRL
+     - W
+     - 0
+     - bit 0 MIG_DROP: writing 1 discards the record waiting at the head of
+       the input staging for a free slot, if there is one, and returns its
+       credit. Reads 0.
+   * - 0x004
+     - STATUS
+     - R
+     -
+     - bit 0 INIT (force sums being cleared), bit 1 DRAIN, bit 2 UPDATE,
+       bit 3 DONE (step done waiting to be taken)
+   * - 0x008
+     - STEP
+     - RW
+     - 0
+     - bits 15:0, U, the number of the next step to be started. A write
+       takes effect only when no step is in progress (STATUS bits 1 to 3
+       clear) and is ignored otherwise.
+   * - 0x00C
+     - POS_SHIFT
+     - RW
+     - 0
+     - bits 4:0, the right shift applied to velocity for the position step
+   * - 0x010, 0x014, 0x018
+     - LO_X, LO_Y, LO_Z
+     - RW
+     - 0x80000000
+     - lower home-box bound on each axis, signed
+   * - 0x01C, 0x020, 0x024
+     - HI_X, HI_Y, HI_Z
+     - RW
+     - 0x7FFFFFFF
+     - upper home-box bound on each axis, signed
+   * - 0x028
+     - MARKERS_EXPECTED
+     - RW
+     - 0
+     - bits 3:0, end-of-step markers that step done waits for
+   * - 0x02C
+     - MARKERS_SEEN
+     - R
+     - 0
+     - bits 7:0, markers counted and not yet used by a step done
+   * - 0x030
+     - ATOM_COUNT
+     - R
+     - 0
+     - bits 9:0, atoms held
+   * - 0x034
+     - LEFT_COUNT
+     - R
+     - 0
+     - bits 9:0, atoms flagged outside the home box by the last update
+   * - 0x038
+     - MIG_IN_COUNT
+     - R
+     - 0
+     - bits 15:0, records inserted, wrapping
+   * - 0x03C
+     - MIG_OUT_COUNT
+     - R
+     - 0
+     - bits 15:0, records sent on ``mig_out`` (markers not counted), wrapping
+   * - 0x040
+     - ERR
+     - RW1C
+     - 0
+     - bit 0 MIG_OVERFLOW, bit 1 MIG_STEP, bit 2 CREDIT, bit 3 FRC (FRC_ERRORS
+       is not zero). Writing 1 clears a bit.
+   * - 0x044
+     - FRC_ERRORS
+     - RW
+     - 0
+     - bits 15:0, force protocol errors, saturating. Any write clears it.
+   * - 0x048, 0x04C
+     - ENERGY0_LO, ENERGY0_HI
+     - R
+     - 0
+     - class 0 energy summed over the last update, 64-bit signed
+   * - 0x050, 0x054
+     - ENERGY1_LO, ENERGY1_HI
+     - R
+     - 0
+     - class 1, as above
+   * - 0x058, 0x05C
+     - ENERGY2_LO, ENERGY2_HI
+     - R
+     - 0
+     - class 2, as above
+   * - 0x100 to 0x13C
+     - DTM0 to DTM15
+     - RW
+     - 0
+     - bits 15:0, dt/m scale of each atom type, unsigned, 16 fraction bits
+
+ENERGY registers take their new value when step done rises, so both halves
+read between two step dones belong to one update. A class that is not due in
+an update reads 0 for it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two or more flits for one slot and class, in one cycle or back to back
+     - all are summed, in any order, with no stall
+   * - a consume of a slot's sum and a flit for that slot
+     - the flit is summed either into the consumed value or into the fresh
+       zero sum. It goes into the consumed value only if it was taken before
+       the drain ended or is a protocol error as described above.
+   * - an insert and the update in one slice
+     - both go ahead. The integrator gives the insert a free bank cycle, which
+       may delay its own work by a cycle.
+   * - an insert into a slot and the update fixing its slots
+     - the insert either ends before the slots are fixed (and STEP decides) or
+       after (and the atom waits for the next update). It never half-counts.
+   * - a leaving atom freeing a slot and a record waiting for one
+     - the record can take the slot in the next cycles, in the same update
+   * - a write to DTM, POS_SHIFT or the home box during an update
+     - which atoms of that update see the new value is free. Software writes
+       them between step done and step start.
+   * - a write to STEP during a step
+     - ignored
+   * - AHB access and core reset
+     - ERROR, the access is not performed
+   * - AHB access and fabric reset
+     - ERROR for an access taken during the reset. A write caught in
+       mid-crossing either takes effect or not.
+   * - ``mig_out_credit`` and a send in one cycle
+     - both count: the credit count changes by zero
