@@ -111,8 +111,11 @@ to back on any ports. A flit of class 3 is dropped and counts as a protocol
 error (FRC_ERRORS).
 
 With one class on each port, the three ports take one flit each in every cycle
-(3,000 flits per 1,000 cycles) for as long as the sender offers them, except
-during the drain of a step. When several ports carry one class, the four
+(3,000 flits per 1,000 cycles) for as long as the sender offers them and spreads
+its flits over the four slices, except during the drain of a step. During an
+update, the consumes of each slice take its accumulate units for single cycles
+at staggered times, so a port whose flits go to one slice alone can lose up to
+one cycle in four. When several ports carry one class, the four
 accumulate units of that class serve them and the rate falls; that rate is
 measured but has no target.
 
@@ -191,9 +194,10 @@ neighbour that we send to.
 
 Input credits. The router starts with 64 credits after a core reset, one for
 each entry of the input staging. Every record and every marker spends one.
-``mig_in_credit`` is high for one cycle for each credit returned. A credit is
-returned when a record is inserted into a slot, when a marker is counted, and
-when software drops a record (CTRL.MIG_DROP). Records and markers are handled
+``mig_in_credit`` is high for one cycle for each credit returned, so at most one
+credit returns per cycle, and credits that fall due together return in
+consecutive cycles. A credit is returned when a record is inserted into a slot,
+when a marker is counted, and when software drops a record (CTRL.MIG_DROP). Records and markers are handled
 strictly in arrival order. ``mig_in_ready`` is low only during reset and the
 clear, or when the staging is full, which a sender that keeps to its credits
 never sees.
@@ -209,7 +213,8 @@ slot is chosen by the block: slices are taken in rotation, skipping full ones,
 and the lowest free slot of the slice. The testbench learns the slot from the
 exported word. Whether the update integrates the new atom follows from its
 STEP, where ``U`` is the number of the next update whose slots are not yet
-fixed (STEP register, `Step control`_):
+fixed (STEP register, `Step control`_), as it stands when the insert into the
+slice begins (not when the record entered the staging):
 
 - INIT = 1, or STEP = U - 1: the atom is integrated by update U.
 - STEP = U: the atom already holds the state of step U, so update U leaves it
@@ -221,8 +226,10 @@ Any other STEP is treated as STEP = U - 1 and sets ERR.MIG_STEP.
 
 No free slot. A record that finds no free slot stays at the head of the
 staging, and everything behind it waits. It is retried whenever a slot is
-freed. If it still has no slot when an update has ended in all four slices,
-ERR.MIG_OVERFLOW is set. Step done then waits, because the markers behind the
+freed. If it still has no slot at the moment an update ends in all four slices,
+ERR.MIG_OVERFLOW is set. A record that arrives after an update has ended and
+waits for the next update does not set it at once, because that update may
+free a slot. Step done then waits, because the markers behind the
 record are not counted, until a slot is freed or software writes
 CTRL.MIG_DROP, which discards the head record and returns its credit.
 
@@ -232,9 +239,14 @@ multiple of 4), a flagged atom is not exported. Its record, holding the new
 position and velocity with STEP = n and INIT = 0, goes to ``mig_out`` and its
 slot is freed. On other steps the flagged atom stays and is exported as usual.
 A record goes straight to the port when the output staging is empty and a
-credit is held, and is staged otherwise. When every slice has ended the update
-of step n and the last leaving record of that step is queued, the ASB queues
-one marker (END = 1, STEP = n), also when no atom left. Records and markers
+credit is held, and is staged otherwise. When the output staging is full, the
+slice's update waits and the leaving atom keeps its slot until there is room.
+Two full tiles that trade more atoms in one step than the 64 entries of each
+staging can hold would wait on each other, so the chip's migration policy must
+keep the atoms leaving a tile in one step, per router link, to 64 or fewer.
+
+When every slice has ended the update of step n and the last leaving record of
+that step is queued, the ASB queues one marker (END = 1, STEP = n), also when no atom left. Records and markers
 leave in the order queued.
 
 Step control
@@ -261,11 +273,11 @@ step, class 1 when U mod 2 = 0, and class 2 when U mod 4 = 0.
    every exported word has been taken on ``pos_``, and the expected number
    of markers (MARKERS_EXPECTED) has been counted since the previous step done.
    It stays high until taken. Markers counted beyond the expected number are
-   kept for the next step. Step done does not wait for the output staging to
-   empty.
+   kept for the next step, and a step done uses the oldest markers first.
+   Step done does not wait for the output staging to empty.
 
 A flit of a due class for a slot that the update has fixed but not yet reached
-is a protocol error, because its force needs that slot's new position. It is
+(its consume has not yet entered the accumulate unit) is a protocol error, because its force needs that slot's new position. It is
 summed into the step being integrated and counted in FRC_ERRORS. A flit for a
 slot that holds no atom is not detected. Its sum waits in that slot.
 

@@ -41,7 +41,8 @@ lanes use the record layouts of the ASB interface document.
    * - ``acc_hold[2:0]``
      - out
      - class c reserves its accumulate unit for a consume. High in cycle t,
-       the top keeps ``acc_sel`` for c at 0 in cycle t + 3.
+       the top keeps ``acc_sel`` for c at 0 in cycle t + 3, and the consume is
+       loaded into the ingress register at the edge that ends cycle t + 3.
    * - ``init_busy``
      - out
      - high from reset until the six register files are cleared
@@ -91,4 +92,10 @@ marked SKIP, and clears every SKIP mark. The top never raises ``upd_start``
 while ``ins_busy`` is high, and sends no new ``mi_`` beat in the cycle of
 ``upd_start``. A consume operation enters the accumulate pipeline in the
 ingress cycle that ``acc_hold`` reserved. Its read, forwarding and write of
-zero take the same stages as a flit.
+zero take the same stages as a flit. The forwarding select takes the sum
+written at the last edge first, then the one written at the edge before, then
+the read data, and the zero of a consume is forwarded like any sum. Nothing
+relies on what the register file returns for a read at the edge of a write to
+the same entry. Each slice offsets its integrator's schedule by its
+``slice_id``, so the four slices never hold the same class in the same cycle
+and a port carrying that class can still send to the other three.
