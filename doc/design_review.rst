@@ -1,0 +1,211 @@
+==================
+ASB design review
+==================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each of them took one
+kind of failure across the whole design: ordinary operation, limits and
+errors and mode changes, or budgets. They worked concrete cases through the
+plan step by step, recomputed its area, pin, timing and power budgets, and
+reported only faults that they could show with a failing case. The plan was
+then fixed. The revised plan was reviewed again in the same way, and that
+second review found six more cases (S1 to S6).
+
+A fault is rated high when it gives wrong results, loses data or hangs the
+block in normal operation, and medium when it misses a target, leaves a layout
+that cannot close, or appears only in an unusual case. Runs named in the last
+column are testbench runs, selected by their ``+test`` name.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Slice 0 exports slot 3 and then slot 9, because slots 4 to 8 are
+       empty. The word held only x, y, z, a 28-bit ID and the type, so the
+       pair pipelines could not tell which slot to send the forces back to.
+     - high
+     - The ID is 19 bits and the word carries the 9-bit slot.
+     - ``migration``
+   * - R2
+     - At step 4 tile A flags atom X at cycle 220, and the record reaches tile
+       B at cycle 230, after step start in B. Held back for the next update,
+       X misses force phase 5 and stays a step behind. Step done in B also
+       waited for an empty input staging, so B hung whenever a neighbour sent
+       an atom late in the update.
+     - high
+     - Records are inserted and exported as they arrive. Each sender ends
+       every step with an end-of-step marker, and step done waits for the
+       expected number of markers instead of an empty staging.
+     - ``migration``, migration model
+   * - R3
+     - The integrator is at slot 10 when an arriving record gets the free
+       slot 100. The insert exports the atom, and at cycle 420 the integrator
+       reaches slot 100 and exports it a second time.
+     - medium
+     - The update integrates only the slots fixed when the drain ends, and the
+       record's STEP decides whether an insert before that point is
+       integrated (S1).
+     - ``migration``
+   * - R4
+     - The pair pipelines start on the forces of step n + 1 as soon as the
+       positions appear. With the force ports closed until step done, a
+       pipeline with a 16-flit output queue fills in 5 cycles, stops taking
+       positions and drops ``pos_ready``. The export stalls and step done
+       never comes.
+     - high
+     - The ports close only for the drain. The integrator reads and clears a
+       due sum in one consume operation of the accumulate pipeline, so flits
+       of the next step sum correctly during the update.
+     - ``next_step``, accumulate pipeline model
+   * - R5
+     - Software writes the dt/m table while ``core_rst_n`` is held, and the
+       bus hangs on ``ahb_hreadyout`` low. In mid-traffic the synchronous
+       ready flops stay high for a cycle after the reset is asserted, and a
+       flit is taken and lost.
+     - high
+     - Valid and ready outputs go low as soon as their reset is asserted. The
+       core reset is synchronized into the fabric domain, and an access
+       during it gets ERROR.
+     - ``reset_core``, ``reset_fab``
+   * - R6
+     - A bank behind a clock gate whose enable is low sees no clock edge
+       during a synchronous reset, and the credit counter keeps a stale
+       count. A reset during step 6 leaves class 2 sums in the register
+       files, which the first update after the reset adds at weight 4.
+     - medium
+     - Clock gates open during reset. After a core reset the slices write
+       zero into all register files, and the ports stay not ready until
+       that ends.
+     - ``reset_core``, four-state reset simulation
+   * - R7
+     - With two lanes the slices have all 512 words ready by cycle 290, but
+       the export port takes one word per cycle, so the update stays near 550
+       cycles.
+     - medium
+     - The plan states the export bound, the lane count is set by the cell
+       count, and the integration notes report the bound.
+     - ``workload`` (``update_cycles``)
+   * - R8
+     - All three ports carry bonded forces on an odd step. The three FIFO
+       heads compete for the four bonded units, a losing head blocks its
+       FIFO, and the steady rate is 2.27 flits per cycle.
+     - high
+     - A queue per slice at each port, and a match of up to three flits per
+       cycle, at most one per unit.
+     - ``workload`` (``flits_per_kcycle``,
+       ``single_class_flits_per_kcycle``)
+   * - R9
+     - The 64x256 staging macro is 46.8 um tall with all its pins on M4 along
+       that edge, and the north spine was 40 um. Turned on its side, its
+       pins lie along the M4 tracks and cannot be reached.
+     - medium
+     - The north spine is 50 um and the macro stands upright (R0 or MY).
+     - floorplan check in CI (macro orientation), first global route
+   * - R10
+     - The south spine carried 441 lane and select bits east and 264 export
+       bits west at its west end, 705 in all, against about 820 usable M4
+       and M6 tracks in 30 um, before the wiring of the west-end logic. The
+       568 west pins on M4 alone used 91% of the edge.
+     - medium
+     - The south spine is 40 um (1,094 usable tracks), and the west pins use
+       M4 and M6.
+     - congestion map and overflow at the first global route of the top
+   * - R11
+     - At about 2 W/mm2 over the slices, a top grid fed at one point per bump
+       drops 2.7% to 3.7% against a 2% share, while the slice needs only
+       about 0.2% of its 1%.
+     - medium
+     - The limit is shared as 0.5% in the slice and 2.5% at the top, with
+       each bump modelled as a 16 um pad on M9 and the pads of a rail at most
+       50 um apart.
+     - sign-off IR check at each level
+   * - R12
+     - 64 atoms leave from slots 112 to 127 on an all-due step. They are
+       written into the single-port output staging from cycle 483 to 546 and
+       read out from 547 to 610, and step done waited for it.
+     - medium
+     - A record bypasses the staging when it is empty and a credit is held,
+       and step done does not wait for the output staging.
+     - ``workload`` (step 4)
+
+Second review
+=============
+
+The decisions below are now part of the ASB interface, section Migration
+ports unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - S1
+     - Tile A runs ahead. Its update 8 moves atom X out of its home box, and
+       the record, holding the state after step 8, reaches tile B while B is
+       still draining before its own update 8. B fixes the new slot with the
+       others and integrates X a second time for step 8.
+     - high
+     - The record carries STEP and INIT. An atom with STEP = U is skipped by
+       update U and integrated by update U + 1. INIT = 1 marks an initial
+       load, which the next update integrates.
+     - ``migration``, migration model
+   * - S2
+     - Each end-of-step marker spends a credit, but credits came back only
+       for inserted records. After 64 steps the sender has no credit left and
+       the link stops.
+     - high
+     - A marker spends one credit, and its credit returns when it is counted.
+     - ``credits`` (markers over more than 64 steps), migration model
+   * - S3
+     - Software writes DTM3 while ``fab_rst_n`` is low. The slave, held in
+       reset, shows ``ahb_hreadyout`` high and ``ahb_hresp`` low, so the
+       master sees OKAY for a write that never happened.
+     - medium
+     - A minimal responder holds ``ahb_hreadyout`` high during the fabric
+       reset and answers every transfer with ERROR (ASB interface, section
+       AHB-Lite during a reset).
+     - ``reset_fab``
+   * - S4
+     - Two neighbours each start with 64 credits for the 64 entries of the
+       input staging of tile B. In one step both send 40 records, and 80
+       records arrive for 64 entries.
+     - high
+     - The credits are local to the link with the adjoining migration router,
+       which alone holds the credits for our input staging. The router copies
+       our end-of-step markers to every neighbour that we send to.
+     - migration model, ``credits``
+   * - S5
+     - A tile holds 512 atoms. On step 12 one atom leaves and a record from a
+       neighbour arrives in the same update, before the slot is freed. The
+       record finds no slot, sets the overflow flag, and the tile waits at
+       step done for software, although a slot frees a few cycles later.
+     - high
+     - The record waits at the head of the staging and is retried whenever a
+       slot frees. The overflow flag is set only if it still has no slot after
+       the update has ended in all four slices.
+     - ``overflow``
+   * - S6
+     - Rev B adds retiming flops on the moved migration ports. When a core
+       reset drops ``mig_in_ready``, the router sees ready one cycle late and
+       hands over a record that the flop passes on while the block does not
+       take it. Credits do not prevent this, because ready also falls outside
+       the credit rules.
+     - medium
+     - In the plan for Rev B, each added stage is a two-entry valid/ready
+       buffer, about 1,030 flops in all plus their selects, with room kept in
+       the north spine and within the 3% ECO allowance. The stages are built
+       only by the Rev B ECO.
+     - Rev B sign-off, with the testbench on the ECO netlist

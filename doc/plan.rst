@@ -1,0 +1,897 @@
+================
+ASB design plan
+================
+
+The atom state buffer (ASB) keeps the atoms of one geometry tile of the node
+ASIC, up to 512 of them, and advances them one impulse multiple-timestep step
+at a time. Between steps it sums the force flits that the pair pipelines
+return, one sum per atom and force class. When a step starts it integrates
+velocity and position for each atom, exports the new positions, and trades
+the atoms that have left the home box with the neighbouring tiles. It runs at
+1.0625 GHz (941 ps) in ASAP7, with about 111,000 placed cells and 42 SRAM
+macros.
+
+What is seen at the ports and registers is specified in the ASB interface,
+and this plan refers to it rather than repeating it. The targets come from
+the requirements (the ASB block hand-off sheet).
+
+Levels and names
+================
+
+The block is built at two levels. ``asb_slice`` holds 128 atom slots and is
+hardened once and placed four times. ``asb_top`` holds everything that the
+four slices share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+     - sign-off configuration
+   * - ``asb_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 128 slots, three accumulate units, the integrator, 10 macros
+     - ``asb_slice``
+   * - ``asb_top``
+     - one
+     - force queues and crossbar, export merge, step scheduler, register
+       block, migration unit, 2 macros
+     - ``asb_top`` for Rev A, ``asb_top-revb`` for Rev B
+
+Rev B is not a second design. It is an ECO script run on the routed Rev A
+database (see `Rev B`_).
+
+A slot number is 9 bits. Bits 8:7 select the slice and bits 6:0 the slot in
+it, so slot 300 (binary 10_0101100) is slot 44 of ``u_slice2``. The three
+force classes differ only in how often they are due and in their weight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - forces
+     - due when the step number U is
+     - weight
+   * - 0
+     - bonded
+     - any
+     - 1
+   * - 1
+     - range-limited
+     - a multiple of 2
+     - 2
+   * - 2
+     - long-range
+     - a multiple of 4
+     - 4
+
+Every fourth step all three classes are due. Only on those steps may an atom
+leave the tile, because only then are all of its sums consumed.
+
+Memories
+========
+
+Each macro sits behind a wrapper (``asb_sram_sp128x64``,
+``asb_rf_128x64``, ``asb_sram_sp64x256``) with a behavioural model, since the
+kit ships none. All three macros have their pins on M4 along one edge, which
+is the west edge in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - macro
+     - size (um)
+     - per slice
+     - in all
+   * - position, 128 words of x, y, z, ID and type
+     - 2 x ``fakeram7_128x64``, single port
+     - 16.72 x 21.6
+     - 2
+     - 8
+   * - velocity, 128 words of x, y and z (96 bits used)
+     - 2 x ``fakeram7_128x64``, single port
+     - 16.72 x 21.6
+     - 2
+     - 8
+   * - accumulator, one per class, x, y, z and energy
+     - 2 x ``fakeregfile_128x64``, 1R1W
+     - 8.36 x 33.6
+     - 6
+     - 24
+   * - migration staging, in and out
+     - 1 x ``fakeram7_64x256`` each, single port
+     - 33.25 x 46.8
+     -
+     - 2
+
+The slot is the bank address, so it is not stored. The kit has typical views
+only for these macros. Any timing result on a path through a macro
+is therefore an estimate, and sign-off derates the macros by 10%.
+
+Units and pipeline
+==================
+
+Top level
+---------
+
+The top has about 15,000 cells of its own.
+
+``asb_frc_voq`` (one per force port)
+   Takes each flit into a register beside the pins and writes it into one of
+   four small queues, one per destination slice (virtual output queues). A
+   flit that waits for a busy accumulate unit then does not block a flit for
+   another slice. ``frcK_ready`` is a register, set while each queue of the
+   port has room for one more flit. Each queue holds 3 flits.
+
+``asb_frc_xbar``
+   The 3x4 crossbar. It matches queue heads onto three force lanes, one per
+   port, which run along the south spine to all four slices.
+
+``asb_pos_merge``
+   Reassembles the two-beat export words of the four slices and sends one
+   word per cycle on ``pos_data``.
+
+``asb_step_sched``
+   Keeps the step number U, which selects the due classes, and runs the step
+   sequence.
+
+``asb_regs`` and ``asb_ahb_slave``
+   The AHB-Lite slave on ``fab_clk`` and the register file on ``core_clk``.
+   Each slice keeps a copy of the dt/m table, the home box and the position
+   shift, which the register block writes over the configuration bus
+   (``cfg_``).
+
+``asb_mig``
+   The migration unit. It keeps the 512-bit free-slot map, stages records in
+   and out in the two 64x256 macros, counts credits in both directions, and
+   sends and counts end-of-step markers.
+
+Slice
+-----
+
+The slice has about 24,000 cells with one integrator lane.
+
+``asb_slice_ingress``
+   For each class it takes one of the three lanes, as the select from the
+   crossbar says, or the integrator's consume, into the ingress register.
+
+``asb_accum`` (one per class)
+   Reads the sum of the slot from its two register files, adds the flit and
+   writes the sum back. It also performs the consume operations.
+
+``asb_integ`` and ``asb_slice_integ_lane``
+   The integrator, with ``INTEG_LANES`` = 1 or 2 (planned 1). It forms
+   F = Fb + 2Fr + 4Fl from the due classes, scales it by the dt/m of the atom
+   type in one pipelined multiplier per lane, updates velocity and position,
+   and compares the new position with the home box.
+
+``asb_slice_export``
+   The output queue of the slice. It sends position words as two 64-bit
+   ``px_`` beats and leaving records as four 64-bit ``mo_`` beats. Records
+   come in as four ``mi_`` beats.
+
+Force path
+----------
+
+A flit must reach its accumulator write within 8 cycles of being taken at the
+port, without contention (the requirements, section Known risks), because the
+drain is built on a fixed latency. Our path writes in cycle 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+     - where
+   * - 0
+     - flit taken into the port register
+     - top, beside the force pins
+   * - 1
+     - written into the queue of its slice
+     - top, west end of the south spine
+   * - 2
+     - matched by the crossbar and popped, destination and select registered
+     - top, west end of the south spine
+   * - 3
+     - flit read out of the queue into the spine register, with its select
+     - top, south spine
+   * - 4
+     - lane select into the ingress register
+     - slice
+   * - 5
+     - register file read address
+     - slice
+   * - 6
+     - read data registered, slot compares
+     - slice
+   * - 7
+     - forward select, add, write
+     - slice
+   * - 8
+     - spare
+     -
+
+Cycles 2 to 7 are the fixed latency from queue pop to write that the drain
+waits for. The spine register drives all four slices, and the placer is free
+to pull it east along the spine.
+
+The spare cycle is not free for the taking. A consume reserves its
+accumulate unit with ``acc_hold`` three cycles ahead of its ingress cycle
+(see the section Slice ports). The crossbar registers the hold and leaves the
+unit out of the next match, and that match reaches the slice two cycles later
+through the spine register. A second spine register would need the slice to
+raise the hold four cycles ahead.
+
+Accumulate loop
+---------------
+
+The register file takes its read address in cycle 5 and delivers data in
+cycle 6, which is registered. The write of a flit lands at the end of its
+cycle 7. We do not rely on the macro to pass a write through to a read of the
+same address at the same edge, so a flit one or two cycles behind has read
+stale data. The unit keeps the sums of the two flits ahead with their slots.
+
+The slot compares are made in the read cycle and registered. The loop that
+must close in one cycle is then only a three-way select (read data, sum of the
+last cycle, sum of the cycle before) feeding a 32-bit adder, for each of the
+four fields. Back-to-back flits for one slot sum with no bubble.
+
+A consume is an operation of the same pipeline. It reads the sum with the
+same forwarding, hands it to the integrator and writes zero. For forwarding,
+a consumed slot counts as holding zero, so a flit of the next step that
+follows it for the same slot adds to zero and nothing is lost between the
+read and the clear.
+
+Crossbar matching
+-----------------
+
+Each port has four queue heads, one per slice, and a head's target is one of
+the twelve accumulate units, given by its slice and its class. Each cycle the
+crossbar grants at most one head per port and puts it on the lane of that
+port. The ports choose one after another, in an order that rotates every
+cycle. Each port takes its slices in rotation and skips a head whose unit is
+reserved for a consume or already taken by a port that chose before it. For
+each unit that gets a flit the crossbar sends the lane number in ``acc_sel``.
+
+With the usual traffic each port carries one class. The three ports then do
+not compete, and the three new flits of each cycle are all granted. When
+several ports carry one class (bonded forces on an odd step, for example),
+they share the four units of that class. A plain FIFO per port would then
+block at its head, and the rate would fall to about 2.27 flits per cycle. The
+queues per slice let a port pass a blocked head and serve another slice,
+which keeps the rate near what four units can take. That rate is recorded but
+has no target.
+
+Integrator schedule
+-------------------
+
+With one lane the integrator issues an atom every 4 cycles, in slot order, on
+a fixed grid. At issue it raises ``acc_hold`` for the due classes. The
+consumes enter the accumulate units three cycles later, the position and
+velocity banks are read two cycles after that, and the consumed sums meet the
+bank data in the next stage. The type field of the position word selects the
+dt/m entry. The lane passes x, y and z through its one multiplier a cycle
+apart, adds the velocity step and the shifted position step, and compares the
+result with the home box.
+
+Both banks are single port and are read and written together, each word as
+two macros side by side. Per atom they are busy for one read and one
+write-back, which leaves cycles free for inserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank cycles in four
+     - ``INTEG_LANES`` = 1
+     - ``INTEG_LANES`` = 2
+   * - reads
+     - 1
+     - 2
+   * - write-backs
+     - 1
+     - 2
+   * - free for an insert
+     - 2
+     - 0
+
+With two lanes the integrator issues every two cycles, alternating between
+the lanes, and the banks are busy in each cycle. A waiting insert then takes
+the bank cycles of one skipped issue. The write-backs still come in slot
+order, so the export words of a slice come in ascending slot order with
+either lane count. The integrator reserves a place in the output queue when
+it issues an atom, because it cannot stall once the consumes are under way.
+
+Export merge
+------------
+
+A slice sends each word as two beats, bits 63:0 and then bits 127:64 with
+``px_last``. The merge keeps the low beat, forms the word when the high beat
+comes, and holds one word per slice. A round-robin arbiter loads the port
+register beside the ``pos_`` pins, which takes a new word in each cycle that
+the old one leaves. ``px_ready`` is a register and lets a high beat in only
+when the word register of that slice will be free for it. Four slices can
+deliver two words per cycle between them, and the merge is limited by the
+port, not by the beats.
+
+Migration unit
+--------------
+
+A record that arrives on ``mig_in`` goes into the input staging, one credit
+per entry. Records and markers leave the staging in arrival order. For the
+record at the head the unit picks a slot (slices in rotation, skipping full
+ones, then the lowest free slot), compares the record's STEP with U to set
+the SKIP bit, and sends it to the slice as four ``mi_`` beats on a bus shared
+by the four slices. The slice writes the banks in a free bank cycle, sets the
+slot valid and exports the position word at once. The credit goes back when
+the slot is valid.
+
+A marker at the head is counted and its credit returned once all records
+before it have been inserted. If the head record finds no free slot it waits
+there, and the unit tries again whenever a slot is freed. Only if the record
+still has no slot when an update has ended in all four slices does the unit
+set ERR.MIG_OVERFLOW.
+
+Leaving records come from the slices as four ``mo_`` beats. The unit fills
+in STEP and sends the record straight to the ``mig_out`` register when the
+output staging is empty and a credit is held, and writes it into the staging
+otherwise. This bypass keeps the single-port output macro out of the update
+time. When all slices have ended the update and the last leaving record is
+queued, the unit queues the end-of-step marker.
+
+Register block and crossings
+----------------------------
+
+An AHB-Lite access is taken on ``fab_clk`` and performed in the core domain.
+The slave checks size, alignment and address, holds the access in its data
+phase and launches it as a toggle of the request, which crosses through a
+two-flop synchronizer. The core side performs the access, leaves the read
+data stable and copies the toggle back as the acknowledge. An access takes
+about five fabric cycles.
+
+Neither the request toggle nor the held address and data are cleared by a
+fabric reset. A write caught by a fabric reset is therefore either performed
+whole or not started, and after the reset the slave waits until the
+acknowledge matches the request before it launches another access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - crossing
+   * - access request
+     - fabric
+     - core
+     - toggle through ``asb_sync2``, qualifies the held address and write
+       data
+   * - access acknowledge
+     - core
+     - fabric
+     - toggle through ``asb_sync2``, qualifies the held read data
+   * - core reset
+     - ``core_rst_n`` pin
+     - fabric
+     - a second ``asb_reset_sync`` clocked by ``fab_clk``
+   * - each reset
+     - its pin
+     - its own domain
+     - ``asb_reset_sync``
+
+Everything else in the block is on ``core_clk``.
+
+Step sequence
+=============
+
+The rules at the ports are in the ASB interface, section Step control. Inside
+the block a step runs as follows.
+
+1. Force phase. The force ports take flits and the accumulate units sum them.
+2. Drain. When step start is taken the scheduler closes the force ports,
+   waits until all queues are empty, and then waits out the fixed pop-to-write
+   latency.
+3. Update. The scheduler sends ``upd_start`` with the due classes. Each slice
+   fixes the slots that are valid and not marked SKIP, and U becomes U + 1.
+   The force ports open again, since any flit from now on belongs to the next
+   step. Each slice integrates its fixed slots and exports each new
+   position. On a step with all classes due, an atom outside the home box
+   goes to ``mo_`` instead and its slot is freed.
+4. Migration. Records are inserted whenever they arrive, in any phase.
+5. Step done. It rises when all slices have dropped ``upd_busy``, the last
+   exported word has been taken, and the expected markers have been counted.
+
+The ports stay open during the update because the pair pipelines start on the
+next step's forces as soon as positions appear. Had we closed them until step
+done, a pipeline with a full output queue would stop taking positions, hold
+``pos_ready`` low and stall the export, and the step would hang.
+
+Reset
+=====
+
+What each reset alone does at the ports is specified in the ASB interface,
+section Clocks and resets. The implementation follows a few rules.
+
+* Each reset is asserted asynchronously and released by ``asb_reset_sync`` in
+  its own domain. ``test_mode`` bypasses the synchronizers for scan.
+* Flip-flops use synchronous reset, because no ASAP7 scan flop has an
+  asynchronous one. Only the reset synchronizers use asynchronous flops.
+* Each valid and ready output is gated with the synchronizer output, which
+  falls as soon as the reset pin does. No port can take a transfer in the
+  cycles before the synchronous flops see the reset.
+* Clock gates are forced open while reset is asserted, so that the gated
+  registers are reset.
+* After a core reset each slice writes zero into its six register files, one
+  address per cycle (128 cycles). ``init_busy`` holds the force, migration and
+  step ports not ready until it ends.
+* During a fabric reset the slave state steps only through idle and the two
+  ERROR cycles. A transfer taken then gets ERROR, and ``ahb_hreadyout`` is
+  high otherwise. The state settles within two cycles from any value,
+  including the unknown one at power-up.
+
+.. Slice ports section goes here.
+
+Floorplan
+=========
+
+The data flow sets the floorplan. Forces and exports enter and leave on the
+west, migration on the east, and control on the south, and each slice
+exchanges data with all three. The slices own M1 to M6 and M7 is vertical, so
+the top can cross a slice only from north to south on M7. Top-level wiring
+that runs east to west must stay outside the slices. We use two spines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - first outline (um)
+     - contents
+   * - south spine
+     - 328.7 x 40
+     - force queues, crossbar and export merge at the west end, register
+       block and step scheduler in the middle
+   * - slice row
+     - four slices of 72.144 x 172.8, 10 um channels, at least 4 um at each
+       end
+     - ``u_slice0`` (west) to ``u_slice3`` (east)
+   * - north spine
+     - 328.7 x 50
+     - migration unit and its two macros in the middle, room for the Rev B
+       stages in the west half
+
+Each slice takes its lanes and gives its export beats at its south edge, and
+takes and gives migration beats at its north edge. The channels (at most 12 um
+by the requirements) carry the few signals between the spines on M3 and M5,
+and M7 over the slices is the second route for them.
+
+Inside a slice
+--------------
+
+The accumulate units sit in the south, near the lanes, and the position and
+velocity banks in the north, near the migration edge. The integrator sits
+between them.
+
+* The six register files stand in two columns of three along the west and
+  east edges, starting at the south edge. Class 0 takes the west column from
+  the south edge up, class 2 the east column, and class 1 the top of both,
+  nearest the integrator.
+* The four SRAMs stand in two columns of two in the north corners, flush with
+  the north edge, position on the west and velocity on the east.
+* Each macro is flush with a slice edge and has its pins facing the logic.
+  The west column is therefore placed MY and the east column R0.
+
+Macros are placed in R0 or MY only. Turned by 90 degrees, their M4 pins
+would lie along a horizontal edge, parallel to the M4 tracks, and could not
+be reached.
+
+North spine
+-----------
+
+The two staging macros stand upright and back to back at the middle of the
+spine, flush with its north edge. The input staging is on the west with its
+pins facing west (R0) and the output staging on the east with its pins facing
+east (MY). The input half of the migration unit lies west of the pair and the
+output half east of it. The Rev A pins are at the east end, and the Rev B
+pins open onto the west half, next to the input half.
+
+Pins
+----
+
+The pin sides come from the requirements, section Targets. The order along
+each edge is given in the ASB integration notes, section Pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - where
+     - layers
+   * - west
+     - force return, position export
+     - west end of the south spine
+     - M4 and M6
+   * - east
+     - migration (Rev A)
+     - east end of the north spine
+     - M4 and M6
+   * - north
+     - migration (Rev B)
+     - west half, over the input half of the migration unit
+     - M5
+   * - south
+     - AHB-Lite, step control, clocks, resets, test
+     - within 60 um of the middle, ``core_clk`` on the centre line, scan
+       chains anywhere
+     - M5
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - power
+   * - ``asb_slice``
+     - M1 to M6
+     - M1 rails, M2 followpins, M5 and M6 straps, supply pins on M6
+   * - ``asb_top``
+     - M1 to M7, every third M7 track kept free
+     - M8 and M9 meshes over the die, via stacks to the slices' M6
+
+The top keeps every third M7 track over the whole outline free for the chip's
+tile network. The M7 tracks lie at x = 0.016 + 0.064i um, and the free ones
+are those with i = 3k + 2 (x = 0.144 + 0.192k um). They are left out of the
+track grid and blocked over the whole die, so neither the router nor the via
+stacks of the power grid can use them.
+
+Clocks and test
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``core_clk``
+     - 941 ps, from the 34 Gb/s SerDes lane over a 32-bit lane interface
+     - everything but the AHB-Lite side of the register block
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - the AHB-Lite side of the register block
+   * - both, in mode ``shift``
+     - 10 ns
+     - the scan chains
+
+Each slice builds a tree from its ``core_clk`` pin at the middle of its
+south edge. The top's ``core_clk`` pin is at the middle of the south edge of
+the die, and its tree drives the four slice clock pins and the top-level
+registers. The top balances its registers to the measured insertion delay of
+the slices. The skew limit of 100 ps holds over both levels together, and a
+script of ours measures it on the flat design. We give the tree builder a skew
+bound of 40 ps in each slice and 50 ps at the top, which keeps the flat figure
+under the limit. ``fab_clk`` reaches only the AHB-Lite side of the register
+block, next to its pins.
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run
+at 100 MHz and ``scan_en`` and ``test_mode`` are 1.
+
+A register bank with an enable is clocked through ``asb_clock_gate``, on
+the kit's ICG cell, with ``scan_en`` as its test enable. There are 11 scan
+chains. Each slice has two, the top has two in the core domain, and chain 10
+is the fabric chain of the top. No chain mixes the two domains.
+
+Power
+=====
+
+The slices use M1 rails, M2 followpins and M5 and M6 straps, with their supply
+pins on M6. The spines use the same pattern for their rows. The top adds
+M8 and M9 meshes over the whole die and via stacks down to the M6 straps,
+and is fed from bump pads on M9.
+
+The macros set the power density. A slice carries six register files at 2 mW
+and four SRAMs at 1.5 mW, or 18 mW on 72 x 172 um. That is 1.45 W/mm2, and the
+logic adds about 0.5 W/mm2 until the workload's activity gives a better
+figure. The two staging macros add 4 mW each in the north spine. In all the
+die draws about 120 mW, some 170 mA per rail at 0.7 V.
+
+Static IR drop is limited to 3% per rail. The drops of the two levels add, so
+we share the limit out as 0.5% in the slice and 2.5% at the top. A slice is
+fed by via stacks at each crossing of the top M8 with the slice M6 straps, so
+current travels only a few microns inside it. Its drop is estimated at about
+0.2%. The top M9 and M8 carry the current of the whole die from the bumps over
+up to 25 um, and most of the drop is there.
+
+For the analysis we assume bump pads 16 um wide on M9, at most 50 um apart
+on each rail, and model each pad as all the points of the M9 straps under
+it. Fed at one point per bump, the top grid drops 2.7% to 3.7% (ASB design
+review, R11), above its share. The ASB integration notes state this bump
+map as an assumption for the chip team. The IR analysis adds 2 mW per 1R1W
+128x64, 1.5 mW per single-port 128x64 and 4 mW per 64x256.
+
+Sizes and margins
+=================
+
+Update time
+-----------
+
+A full update of 512 atoms must end within 600 cycles of taking step start.
+One lane integrates a full slice in 128 x 4 = 512 cycles, and the four slices
+work in parallel. The export port carries one word per cycle, so 512 words
+also need 512 cycles, whatever the lane count. Drain, pipeline fill and the
+tail must fit in the other 88 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - what it covers
+   * - drain
+     - 16
+     - ports closed, queues emptied, fixed latency
+   * - start and fill
+     - 32
+     - ``upd_start`` to the slices, bank read, consume, multiply, adds,
+       export beats, merge
+   * - export
+     - 512
+     - one word per cycle on ``pos_data``
+   * - tail
+     - 16
+     - last word taken, ``upd_busy`` falls, step done raised
+   * - total
+     - 576
+     - 24 cycles to spare
+
+Two lanes halve the integration to 256 cycles, but the export still takes 512
+and the update is hardly shorter. A low ``pos_ready`` lengthens the update
+cycle for cycle. The testbench's ``update_cycles`` figure measures the total.
+
+Force rate
+----------
+
+Three ports each take one flit per cycle, and the three lanes carry three
+flits per cycle. Each of the twelve accumulate units takes one flit per
+cycle. With one class per port each port feeds the four units of its class,
+so 3 flits per cycle (3,000 per 1,000 cycles) are sustained.
+
+During an update the consumes take one cycle in four of each due unit with
+one lane, and two in four with two lanes. Each port can send at most one
+flit per cycle, exactly the rate at which it takes them, so a port loses
+rate whenever all of its waiting heads are reserved. The slices must
+therefore not issue in step. Each slice offsets its issue grid by its slice
+number, so that in any cycle at most one slice (two with two lanes) holds a
+given class, and a port with a flit queued for another slice keeps going.
+Had the four slices issued in step, each port with a due class would lose the
+same cycle in all four slices and run at three quarters of its rate for the
+whole update.
+
+South spine tracks
+------------------
+
+The south spine carries the most bits at its west end, between the crossbar
+and the first slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - direction
+     - bits
+   * - force lanes, 3 x 139
+     - east
+     - 417
+   * - lane selects, 4 x 6
+     - east
+     - 24
+   * - consume holds, 4 x 3
+     - west
+     - 12
+   * - export beats, 4 x 66
+     - west
+     - 264
+   * - export ready, 4 x 1
+     - east
+     - 4
+   * - total
+     -
+     - 721
+
+In 40 um there are 833 M4 tracks (48 nm pitch) and 625 M6 tracks (64 nm
+pitch). With a quarter lost to power and vias, (833 + 625) x 0.75 = 1,094
+tracks remain, and the west end uses 66% of them. At 30 um there would be
+820, which left too little for the wiring of the west-end logic.
+
+At the register block in the middle the lanes continue east, and the energy
+sums (120 bits per slice), counts and flags of the two eastern slices come
+west. We add the eastern slices' energy sums in the spine under them, so one
+41-bit sum per class crosses the middle instead of two 40-bit sums. The
+middle then carries about 780 bits, 71% of the tracks. Both figures are
+checked against the congestion map at the first global route.
+
+Pin counts
+----------
+
+The west edge carries three force ports of 146 pins (``frcK_valid``,
+``frcK_ready`` and 144 data) and the export port of 130, which makes 568. They
+sit on the 40 um west edge of the south spine, on M4 and M6, and take 568 of
+its 1,458 tracks (39%). On M4 alone they would fill 91% of a 30 um edge.
+
+The east edge of the north spine carries the migration ports, 2 x 259 pins,
+on 50 um of M4 and M6 (1,041 + 781 tracks, 28%). A slice has about 685 pins
+on its south edge and 134 on its north edge, on M5 (1,500 tracks in 72 um).
+
+North spine height
+------------------
+
+The 64x256 macro is 33.25 x 46.8 um with all its pins on M4 along a 46.8 um
+edge. Standing upright it needs 46.8 um of height, and the spine is 50 um.
+The remaining 3.2 um leaves about eleven rows between the macros and the
+slice row.
+
+Over the two macros only M6 runs east to west, since they block M1 to M4 and
+M5 and M7 are vertical. That gives 46.8 / 0.064 = 731 tracks across the
+66.5 um of the pair. In Rev A the crossing carries ``mig_in`` to the input
+half (259 bits). In Rev B it carries ``mig_out`` to the new pins instead. The
+insert beats cross once, as the bus shared by all slices (about 70 bits), the
+leaving beats of the two western slices add 2 x 67 and control about 40. That
+is about 500 bits, 69% of the tracks.
+
+Die
+---
+
+The slice outline is set at RTL freeze from the measured cell area A
+(standard cells with taps, in um2). With the macros' 3,130 um2 (four SRAMs of
+361 um2 and six register files of 281 um2), 52% utilization gives a slice area
+of S = (A + 3,130) / 0.52.
+
+For a slice of w x h the die is h + 40 + 50 um tall and, at 5:4, 1.25 times
+that wide. The row of slices, 4w + 3 x 10 um, must fit in that width with at
+least 4 um at each end, so 4w + 38 <= 1.25 (h + 90). If it does not, the die
+grows in height and the extra goes to the south spine, which carries the most
+wires. We choose the slice shape so that the row just fits, h = 3.2w - 59.6,
+and together with S = w x h this gives
+
+   w = (59.6 + sqrt(3,552 + 12.8 S)) / 6.4
+
+For example, A = 3,310 um2 gives S = 12,384 um2, w = 72.2 um and h = 171.5 um.
+The first outline is 72.144 x 172.8 um (1,336 sites by 640 rows), which gives
+a die of about 328.7 x 263.0 um (0.086 mm2).
+
+Force port budget
+-----------------
+
+A flit crosses five register-to-register paths from the pin to the slice
+ingress. The setup uncertainty is 3% of 941 ps, or 28 ps, on each path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - Rev A
+     - Rev B
+   * - pin to port register (outside delay 40%, then 52%)
+     - 536 ps
+     - 424 ps
+   * - port register to queue
+     - 913 ps
+     - 913 ps
+   * - queue head through the match to the destination and select registers
+     - 913 ps
+     - 913 ps
+   * - queue read-out to spine register
+     - 913 ps
+     - 913 ps
+   * - spine register to slice ingress register
+     - 913 ps, top and slice together
+     - 913 ps
+
+The port register sits beside the force pins, so the first path is a short
+wire. Only that path changes in Rev B, and 424 ps is ample for it. The export
+port is built the same way, with 536 ps and then 442 ps from the port
+register of the merge to the pin.
+
+The consume hold (``acc_hold``) returns from a slice to the crossbar in one
+cycle, over up to about 320 um from ``u_slice3`` to the west end. It is the
+longest single-cycle wire of the top.
+
+Slice port budgets
+------------------
+
+The slice is hardened alone, with input and output delays at its pins as
+shares of the 941 ps period. Each share is the part of the path in the top,
+from the launching register in the top to the slice pin or from the slice pin
+to the capturing register in the top. It is read off the placed top and
+rounded up. The slice keeps the rest of the cycle less the uncertainty.
+
+.. Slice port budget figures to be entered from the placed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - direction
+     - outside share
+     - slice share
+   * - ``lane_data``, ``acc_sel``
+     - in
+     -
+     -
+   * - ``acc_hold``
+     - out
+     -
+     -
+   * - ``px_valid``, ``px_data``, ``px_last``
+     - out
+     -
+     -
+   * - ``px_ready``
+     - in
+     -
+     -
+   * - ``mi_`` and ``mo_`` beats and readies
+     - in and out
+     -
+     -
+   * - ``cfg_``, ``upd_start``, ``upd_due``
+     - in
+     -
+     -
+   * - status and counts
+     - out
+     -
+     -
+
+Cell count and lane count
+-------------------------
+
+The requirements plan about 24,000 cells per slice and 15,000 in the top
+itself, 4 x 24,000 + 15,000 = 111,000 placed cells in all. The integrator lane
+count is the sizing parameter, accepted from 1 to 2. We synthesize and place
+both and build the one whose total is nearest 111,000. The force queues are
+the largest part of the top, and one more entry in every queue costs about
+1,650 flops (3 ports x 4 slices x 137 bits).
+
+.. Measured counts to be entered after the first placement of each lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - slice (placed cells)
+     - top itself (placed cells)
+     - total, 4 x slice + top
+   * - 1
+     -
+     -
+     -
+   * - 2
+     -
+     -
+     -
+
+Rev B
+=====
+
+Rev B tightens the force budget to 52% and the export budget to 50%, and
+moves the migration bus to the west half of the north edge. The clock tree,
+the SRAM placement and the slice outlines are frozen, and at most 3% of all
+placed standard cells (about 3,300) may be added or moved. Rev A is built for
+it in three ways.
+
+* The force and export ports are registered next to their pins, so Rev B
+  closes by sizing and buffering.
+* Each direction of the moved migration bus gets one added stage near the new
+  pins. Because the ports are valid/ready, a plain retiming flop would lose or
+  repeat transfers. Each stage is a two-entry valid/ready buffer, about 1,030
+  flops in all plus their selects.
+* The west half of the north spine keeps about 900 um2 free for those stages,
+  and the clock leaves that serve it are built with room for their load. The
+  new flops join those leaves and the core scan chains of the top.
+
+The stages are not built until the Rev B ECO.
