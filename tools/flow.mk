@@ -1,0 +1,47 @@
+# Synthesis, layout and equivalence rules of each hardened level
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+FLOW_THREADS ?= 8
+FLOW_TOOLS := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
+
+# The flow's own make, with laypnr as its OpenROAD and our steps added.
+# Synthesis runs here, not in the flow's Yosys step, so every layout stage is
+# asked for by name and the Yosys rules never run.
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_TOOLS)/flow_steps.mk \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) TOOLS_DIR=$(FLOW_TOOLS)
+
+# flow_rules(level, clocks, resets) gives the rules of one level, with its
+# clocks and its resets at their active value for the equivalence check, as in
+# $(eval $(call flow_rules,asb_slice,core_clk,rst_n=0)); without them the check
+# takes core_clk and rst_n. The level's settings stand in flow/LEVEL/config.mk,
+# and its results go to build/LEVEL/. EQUIV_STAGE names the stage whose netlist
+# is checked and LAYOUT_STAGE the stage of def- and image- (both 3_place).
+define flow_rules
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) def-$(1) image-$(1) place-checks-$(1) equiv-$(1)
+
+synth-$(1):
+	$$(call flow_make,$(1)) do-gatesyn
+
+floorplan-$(1): synth-$(1)
+	$$(call flow_make,$(1)) do-1_synth do-floorplan
+
+global-place-$(1): floorplan-$(1)
+	$$(call flow_make,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place-$(1): global-place-$(1)
+	$$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+def-$(1):
+	$$(call flow_make,$(1)) do-layout-def
+
+image-$(1):
+	$$(call flow_make,$(1)) do-layout-image
+
+place-checks-$(1):
+	$$(call flow_make,$(1)) do-place-checks PLACE_CHECKS_SCRIPT=$(abspath scripts/place_checks.tcl)
+
+equiv-$(1):
+	$$(call flow_make,$(1)) do-eqcheck $(if $(2),EQUIV_CLOCKS="$(2)") $(if $(3),EQUIV_RESETS="$(3)")
+endef

@@ -1,0 +1,85 @@
+# Steps of our own inside the flow's make, which reads this file after its own
+# Makefile, so that libraries, LEFs, folders and the level's settings are set.
+
+export SYNTH_EFFORT ?= high
+EQCHECK_DIR = $(realpath $(OBJECTS_DIR))/eqcheck
+
+# Synthesis
+.PHONY: do-gatesyn
+do-gatesyn:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
+	gatesyn --run-record $(REPORTS_DIR)/synth_run.json $(TOOLS_DIR)/synth.tcl > $(LOG_DIR)/1_2_yosys.log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/1_2_yosys.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(LOG_DIR)/1_2_yosys.log || true
+	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Equivalence of a stage's netlist with the RTL, from the reset and with scan
+# held off. The scan outputs are tied in the RTL and driven by the chains in the
+# layout, so both sides lose them. eqcheck wants a real folder with its inputs
+# one level down. Where the reference holds x (a read that can pass the end of
+# an array, say), the netlist may give any value there. With several clocks the
+# pulse guard is off, so glitches and crossings are left to sign-off.
+EQUIV_STAGE ?= 3_place
+EQUIV_CLOCKS ?= core_clk
+EQUIV_RESETS ?= rst_n=0
+EQUIV_X_FINDINGS = ^(x|undriven|full_case|parallel_case)[[:space:]]
+.PHONY: do-eqcheck
+do-eqcheck:
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	cp -r $(OBJECTS_DIR)/synth_stages $(EQCHECK_DIR)/in/stages
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings \
+	  -o $(EQCHECK_DIR)/in/ref.v $(VERILOG_FILES) > $(LOG_DIR)/eqcheck_ref.log 2>&1
+	EQCHECK_ODB=$(RESULTS_DIR)/$(EQUIV_STAGE).odb EQCHECK_NETLIST=$(EQCHECK_DIR)/in/net.v \
+	  $(OPENROAD_CMD) -no_splash $(TOOLS_DIR)/eqcheck_netlist.tcl > $(LOG_DIR)/eqcheck_netlist.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(LIB_FILES)))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '$(EQUIV_X_FINDINGS)' $(EQCHECK_DIR)/in/ref.findings; then \
+	    echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))]"; \
+	  $(if $(word 2,$(EQUIV_CLOCKS)),echo "control_rule: off";) \
+	  echo "reset: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(EQUIV_RESETS))))}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -1 run.log; echo "eqcheck exit $$status"; exit $$status
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# A DEF of a stage for the open tools, which can't read this database, and its picture
+LAYOUT_STAGE ?= 3_place
+.PHONY: do-layout-def do-layout-image
+do-layout-def:
+	ODB_FILE=$(RESULTS_DIR)/$(LAYOUT_STAGE).odb DEF_FILE=$(RESULTS_DIR)/$(LAYOUT_STAGE).def \
+	  $(OPENROAD_CMD) -no_splash $(SCRIPTS_DIR)/write_def.tcl > $(LOG_DIR)/$(LAYOUT_STAGE)_def.log 2>&1
+do-layout-image: do-layout-def
+	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT_STAGE).def IMAGE_FILE=$(REPORTS_DIR)/$(LAYOUT_STAGE).png \
+	IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(TOOLS_DIR)/layout_image.tcl > $(LOG_DIR)/$(LAYOUT_STAGE)_image.log 2>&1
+
+# Placement gate of CI: the constraints match the design and time every
+# endpoint, macros are legal and every supply pin is joined. The script prints
+# CHECK lines, and the timer's warnings of unmatched objects count as failures.
+CHECK_STAGE ?= 3_3_place_gp
+.PHONY: do-place-checks
+do-place-checks:
+	CHECK_DB=$(RESULTS_DIR)/$(CHECK_STAGE).odb CHECK_SDC=$(SDC_FILE) \
+	CHECK_LIBS="$(LIB_FILES)" CHECK_SUPPLIES="VDD VSS" \
+	  $(OPENROAD_CMD) -no_splash $(PLACE_CHECKS_SCRIPT) > $(LOG_DIR)/place_checks.log 2>&1
+	grep -E '^CHECK|unconstrained|not found' $(LOG_DIR)/place_checks.log | head -40
+	! grep -qE 'CHECK FAIL|not found|There (is|are) [0-9]+ unconstrained' $(LOG_DIR)/place_checks.log
+	grep -q '^CHECK failures 0$$' $(LOG_DIR)/place_checks.log
