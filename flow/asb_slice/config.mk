@@ -1,0 +1,66 @@
+# asb_slice layout settings, by stage of the flow
+
+SLICE_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(SLICE_FLOW)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = asb_slice
+export DESIGN_NICKNAME = asb_slice
+
+# Sources
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/asb_pkg.sv \
+  $(PROJECT_ROOT)/rtl/asb_clock_gate.sv \
+  $(PROJECT_ROOT)/rtl/asb_rf_128x64.sv \
+  $(PROJECT_ROOT)/rtl/asb_sram_sp128x64.sv \
+  $(PROJECT_ROOT)/rtl/asb_accum.sv \
+  $(PROJECT_ROOT)/rtl/asb_integ.sv \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/asb_slice_*.sv)) \
+  $(PROJECT_ROOT)/rtl/asb_slice.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/asb_slice.sdc
+
+# Libraries
+# LVT comes first, so the flops are LVT, and SLVT and RVT serve the repairs.
+# Both corners carry the macros' typical views, the only ones the kit has.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_MASTERS = fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Repairs of every stage
+export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/dont_use.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/dont_use.tcl
+export PRE_RESIZE_TCL = $(SLICE_FLOW)/dont_use.tcl
+export PRE_CTS_TCL = $(SLICE_FLOW)/dont_use.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/dont_use.tcl
+
+# Floorplan
+# The outline gives 52% utilization (cells, taps and macros over the core) at
+# the placed cell area, in the 5:4 die of the plan. It is 1,376 sites by 666
+# rows, so that its width is also a whole number of M5 tracks and a mirrored
+# copy stays on the top level's tracks.
+export DIE_AREA = 0 0 74.304 179.82
+export CORE_AREA = 0 0 74.304 179.82
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+
+# Pins and routing layers
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl
+# About 680 pins share the 56 um of the south edge between the register files,
+# so they may stand on neighbouring M5 tracks.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 10
