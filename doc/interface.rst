@@ -73,7 +73,9 @@ What each reset alone does:
        does not. The register then holds its old or its new value, never
        another.
      - The slave returns to idle. Accesses accepted during the reset get
-       ERROR (below). The first access after release is served normally.
+       ERROR (below). The slave leaves reset at the second rising edge of
+       ``fab_clk`` after ``fab_rst_n`` rises, and serves every access taken
+       after that edge.
 
 Force-return ports
 ------------------
@@ -331,11 +333,15 @@ read-only register is ignored with an OKAY response.
 AHB-Lite during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low
-when idle, and a transfer taken then gets the two-cycle ERROR response. The
-access is not performed. While the core domain is in reset, or in the three
-fabric cycles after its release, a transfer gets ERROR without waiting, and is
-not performed.
+While the fabric reset lasts (from ``fab_rst_n`` falling until the second
+rising edge of ``fab_clk`` after it rises, the synchronizer's delay),
+``ahb_hreadyout`` is high and ``ahb_hresp`` low when idle, and a transfer taken
+then gets the two-cycle ERROR response. The access is not performed. A transfer
+taken at the first or second rising edge after ``fab_rst_n`` rises therefore
+gets ERROR, and one taken at the third or later is served.
+
+While the core domain is in reset, or in the three fabric cycles after its
+release, a transfer gets ERROR without waiting, and is not performed.
 
 Registers
 ~~~~~~~~~
