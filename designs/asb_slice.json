@@ -65,7 +65,8 @@
       "+test=credits",
       "+test=registers",
       "+test=flits",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

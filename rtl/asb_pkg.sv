@@ -60,7 +60,7 @@ package asb_pkg;
   localparam int POS_SHIFT_BITS = 5;
 
   // force path, counted in cycles from port acceptance (cycle 0)
-  localparam int FRC_SLICE_ARRIVAL = 2;
+  localparam int FRC_SLICE_ARRIVAL = 4;
   localparam int FRC_WRITE_LIMIT = 8;
 
 endpackage

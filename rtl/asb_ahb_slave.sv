@@ -1,0 +1,200 @@
+// AHB-Lite slave on fab_clk, the fabric half of the register crossing
+//
+// A transfer that passes the checks is held in the data phase while its
+// request crosses to the core domain as a toggle through a two-flop
+// synchronizer. The core answers by copying the toggle back, and we finish the
+// transfer with the read data that the core left stable for us. Bad size,
+// alignment or address, and any transfer while the core domain is in reset
+// or just out of it, get the two-cycle ERROR response without crossing.
+module asb_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+
+  output logic        request,
+  output logic [9:0]  request_address,
+  output logic        request_write,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data
+);
+
+  // mapped words, 0x000 to 0x05C and DTM at 0x100 to 0x13C
+  localparam logic [9:0] LAST_CONTROL = 10'd23;
+  localparam logic [9:0] FIRST_DTM = 10'd64;
+  localparam logic [9:0] LAST_DTM = 10'd79;
+
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,
+    WAIT,
+    RESPOND,
+    ERROR_FIRST,
+    ERROR_SECOND
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+
+  // core reset as seen here, held for two more cycles after its release
+  logic [1:0] core_release;
+  logic       core_up;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_release <= '0;
+    end else begin
+      core_release <= {core_release[0], 1'b1};
+    end
+  end
+
+  assign core_up = core_rst_n && core_release[1];
+
+  // address phase
+  logic       take;
+  logic [9:0] word;
+  logic       mapped;
+  logic       refused;
+  logic [9:0] held_address;
+  logic       held_write;
+
+  assign take = hsel && (htrans == NONSEQ || htrans == SEQ) && hready;
+  assign word = haddr[11:2];
+  assign mapped = word <= LAST_CONTROL || (word >= FIRST_DTM && word <= LAST_DTM);
+  assign refused = hsize != 3'd2 || haddr[1:0] != 2'd0 || !mapped || !core_up;
+
+  asb_top_register #(
+    .WIDTH    (11),
+    .HAS_RESET(1'b0)
+  ) u_held (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (take),
+    .d      ({hwrite, word}),
+    .q      ({held_write, held_address})
+  );
+
+  // crossing
+  logic acknowledge_synced;
+  logic crossing_idle;
+  logic launch;
+  logic answered;
+
+  asb_sync2 u_acknowledge_sync (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .data_in (acknowledge),
+    .data_out(acknowledge_synced)
+  );
+
+  // a crossing left open by a fabric reset is allowed to finish first
+  assign crossing_idle = acknowledge_synced == request;
+  assign launch = rst_n && state == DATA && core_up && crossing_idle;
+  assign answered = rst_n && state == WAIT && core_up && crossing_idle;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= request ^ launch;
+    end
+  end
+
+  // write data is still driven in the cycle we launch, since hreadyout is low
+  asb_top_register #(
+    .WIDTH    (43),
+    .HAS_RESET(1'b0)
+  ) u_request (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (launch),
+    .d      ({held_write, held_address, hwdata}),
+    .q      ({request_write, request_address, request_data})
+  );
+
+  asb_top_register #(
+    .WIDTH(32)
+  ) u_hrdata (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (answered),
+    .d      (response_data),
+    .q      (hrdata)
+  );
+
+  // slave state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE, RESPOND, ERROR_SECOND: begin
+        if (take) begin
+          state_next = refused ? ERROR_FIRST : DATA;
+        end else begin
+          state_next = IDLE;
+        end
+      end
+      DATA: begin
+        if (!core_up) begin
+          state_next = ERROR_FIRST;
+        end else if (crossing_idle) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (!core_up) begin
+          state_next = ERROR_FIRST;
+        end else if (crossing_idle) begin
+          state_next = RESPOND;
+        end
+      end
+      ERROR_FIRST: state_next = ERROR_SECOND;
+      default: state_next = IDLE;
+    endcase
+  end
+
+  // During the fabric reset the state only steps through IDLE and the two
+  // ERROR cycles, so every transfer taken then is refused. It settles within
+  // two cycles from any state, including the unknown one at power-up.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (take && state != ERROR_FIRST) begin
+        state <= ERROR_FIRST;
+      end else if (state == ERROR_FIRST) begin
+        state <= ERROR_SECOND;
+      end else begin
+        state <= IDLE;
+      end
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // outputs, with an access caught by the fabric reset dropped at once
+  always_comb begin
+    if (!rst_n) begin
+      hreadyout = state != ERROR_FIRST;
+    end else begin
+      hreadyout = state == IDLE || state == RESPOND || state == ERROR_SECOND;
+    end
+    hresp = state == ERROR_FIRST || state == ERROR_SECOND;
+  end
+
+endmodule

@@ -1,0 +1,186 @@
+// Step scheduler, with the step number, the due classes and the sequence of each step
+//
+// After reset we wait for the slices to clear their sums, then take step
+// start, close the force ports and wait until the force path is empty and its
+// last flit has been written. Once no insert is under way and the marker of
+// the last update has been queued, we pulse upd_start with the due classes,
+// count STEP on and open the ports again. Step done is raised when the slices
+// have ended the update, the export merge is empty and enough end-of-step
+// markers have been counted.
+module asb_step_sched
+  import asb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  step_start_valid,
+  output logic                  step_start_ready,
+  output logic                  step_done_valid,
+  input  logic                  step_done_ready,
+
+  input  logic [SLICES-1:0]     init_busy,
+  input  logic [SLICES-1:0]     upd_busy,
+  input  logic [SLICES-1:0]     ins_busy,
+  output logic                  upd_start,
+  output logic [CLASSES-1:0]    upd_due,
+
+  output logic                  ports_open,
+  input  logic                  force_busy,
+  input  logic                  export_busy,
+
+  output logic                  clearing,
+  output logic                  insert_hold,
+  input  logic                  inserting,
+  input  logic                  marker_pending,
+  input  logic                  marker_counted,
+  output logic                  update_end,
+  output logic [STEP_BITS-1:0]  step_number,
+  output logic [STEP_BITS-1:0]  step_updated,
+
+  input  logic                  step_write,
+  input  logic [STEP_BITS-1:0]  step_write_data,
+  input  logic [3:0]            markers_expected,
+  output logic [7:0]            markers_seen,
+  output logic                  done_rise,
+  output logic [3:0]            status
+);
+
+  typedef enum logic [2:0] {
+    INIT,
+    OPEN,
+    DRAIN,
+    UPDATE,
+    FINISH,
+    DONE
+  } state_t;
+
+  // The last flit leaves the spine register in some cycle x and is written
+  // into its sum at x + 3. Busy is seen one cycle late, so two idle cycles
+  // put upd_start at x + 4.
+  localparam int DRAIN_TAIL = 2;
+
+  state_t     state;
+  state_t     state_next;
+  logic       take_start;
+  logic       take_done;
+  logic       force_busy_seen;
+  logic       export_busy_seen;
+  logic [1:0] idle_count;
+  logic       drained;
+  logic       start_update;
+  logic       finish;
+  logic [3:0] used_markers;
+
+  assign take_start = step_start_valid && step_start_ready;
+  assign take_done = step_done_valid && step_done_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_busy_seen <= 1'b1;
+      export_busy_seen <= 1'b1;
+    end else begin
+      force_busy_seen <= force_busy;
+      export_busy_seen <= export_busy;
+    end
+  end
+
+  // drain
+  assign drained = idle_count == 2'(DRAIN_TAIL);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != DRAIN || force_busy_seen) begin
+      idle_count <= '0;
+    end else begin
+      idle_count <= drained ? idle_count : idle_count + 2'd1;
+    end
+  end
+
+  // inserts are held off through the drain, so none straddles the fixing of slots
+  assign start_update = state == DRAIN && drained && !inserting && ins_busy == '0 && !marker_pending;
+
+  assign finish = state == FINISH && !export_busy_seen && markers_seen >= 8'(markers_expected);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      INIT:    if (init_busy == '0) state_next = OPEN;
+      OPEN:    if (take_start) state_next = DRAIN;
+      DRAIN:   if (start_update) state_next = UPDATE;
+      // upd_busy rises only in the cycle after upd_start
+      UPDATE:  if (!upd_start && upd_busy == '0) state_next = FINISH;
+      FINISH:  if (finish) state_next = DONE;
+      DONE:    if (take_done) state_next = OPEN;
+      default: state_next = INIT;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= INIT;
+      step_start_ready <= 1'b0;
+      step_done_valid <= 1'b0;
+      upd_start <= 1'b0;
+      update_end <= 1'b0;
+      used_markers <= '0;
+    end else begin
+      state <= state_next;
+      step_start_ready <= state_next == OPEN;
+      step_done_valid <= state_next == DONE;
+      upd_start <= start_update;
+      update_end <= state == UPDATE && state_next == FINISH;
+      used_markers <= finish ? markers_expected : 4'd0;
+    end
+  end
+
+  // step number and due classes
+  logic                 step_load;
+  logic [STEP_BITS-1:0] step_next;
+  logic [CLASSES-1:0]   due;
+
+  assign step_load = start_update || (step_write && (state == INIT || (state == OPEN && !take_start)));
+  assign step_next = start_update ? step_number + STEP_BITS'(1) : step_write_data;
+  assign due = {step_number[1:0] == 2'd0, step_number[0] == 1'b0, 1'b1};
+
+  asb_top_register #(
+    .WIDTH(STEP_BITS)
+  ) u_step_number (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (step_load),
+    .d      (step_next),
+    .q      (step_number)
+  );
+
+  asb_top_register #(
+    .WIDTH(STEP_BITS + CLASSES)
+  ) u_step_updated (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (start_update),
+    .d      ({step_number, due}),
+    .q      ({step_updated, upd_due})
+  );
+
+  // markers used by a step done are taken off one cycle later
+  logic [8:0] markers_sum;
+
+  assign done_rise = finish;
+  assign markers_sum = 9'(markers_seen) + 9'(marker_counted) - 9'(used_markers);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      markers_seen <= '0;
+    end else begin
+      markers_seen <= markers_sum[8] ? 8'hff : markers_sum[7:0];
+    end
+  end
+
+  assign ports_open = (state == OPEN || state == UPDATE || state == FINISH || state == DONE) && !take_start;
+  assign clearing = state == INIT;
+  assign insert_hold = state == DRAIN;
+  assign status = {state == DONE, state == UPDATE || state == FINISH, state == DRAIN, state == INIT};
+
+endmodule

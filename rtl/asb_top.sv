@@ -1,0 +1,475 @@
+// Atom state buffer top level, with four atom slices and the units between them
+//
+// Force flits enter through three port queues and the crossbar, which feeds
+// the accumulate units of the four slices over three lanes. The slices' export
+// beats are merged onto pos_, their migration beats meet the migration unit,
+// and the step scheduler and the register block control them all. Each reset
+// is synchronized in its own domain, and every valid and ready output of a
+// domain is forced low from the moment its reset is asserted.
+module asb_top
+  import asb_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  fab_clk,
+  input  logic                  core_rst_n,
+  input  logic                  fab_rst_n,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+  input  logic [10:0]           scan_in,
+  output logic [10:0]           scan_out,
+
+  input  logic                  frc0_valid,
+  output logic                  frc0_ready,
+  input  logic [FLIT_BITS-1:0]  frc0_data,
+  input  logic                  frc1_valid,
+  output logic                  frc1_ready,
+  input  logic [FLIT_BITS-1:0]  frc1_data,
+  input  logic                  frc2_valid,
+  output logic                  frc2_ready,
+  input  logic [FLIT_BITS-1:0]  frc2_data,
+
+  output logic                  pos_valid,
+  input  logic                  pos_ready,
+  output logic [POS_BITS-1:0]   pos_data,
+
+  input  logic                  mig_in_valid,
+  output logic                  mig_in_ready,
+  input  logic [REC_BITS-1:0]   mig_in_data,
+  output logic                  mig_in_credit,
+  output logic                  mig_out_valid,
+  input  logic                  mig_out_ready,
+  output logic [REC_BITS-1:0]   mig_out_data,
+  input  logic                  mig_out_credit,
+
+  input  logic                  step_start_valid,
+  output logic                  step_start_ready,
+  output logic                  step_done_valid,
+  input  logic                  step_done_ready,
+
+  input  logic                  ahb_hsel,
+  input  logic [31:0]           ahb_haddr,
+  input  logic [1:0]            ahb_htrans,
+  input  logic                  ahb_hwrite,
+  input  logic [2:0]            ahb_hsize,
+  input  logic [2:0]            ahb_hburst,
+  input  logic [3:0]            ahb_hprot,
+  input  logic [31:0]           ahb_hwdata,
+  input  logic                  ahb_hready,
+  output logic                  ahb_hreadyout,
+  output logic [31:0]           ahb_hrdata,
+  output logic                  ahb_hresp
+);
+
+  // resets
+  logic core_rst_sync_n;
+  logic fab_rst_sync_n;
+  logic core_rst_fab_n;
+
+  asb_reset_sync u_core_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_sync_n)
+  );
+
+  // A synchronizer of its own with few loads gates the outputs, so that the
+  // port paths do not run through the buffer tree of the core reset. It lets
+  // go a few cycles before the logic does, which is harmless because every
+  // port stays idle through the clear after reset.
+  logic core_port_rst_n;
+
+  asb_reset_sync u_core_port_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_port_rst_n)
+  );
+
+  asb_reset_sync u_fab_reset (
+    .clk      (fab_clk),
+    .rst_in_n (fab_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(fab_rst_sync_n)
+  );
+
+  asb_reset_sync u_core_reset_fab (
+    .clk      (fab_clk),
+    .rst_in_n (core_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_fab_n)
+  );
+
+  // Each slice and unit takes the core reset through a stage of its own
+  // behind the first synchronizer, so that no single reset net spans the die.
+  // Every stage asserts at once and lets go two cycles after the first.
+  logic [SLICES-1:0] slice_rst_n;
+  logic [LANES-1:0]  queue_rst_n;
+  logic              crossbar_rst_n;
+  logic              merge_rst_n;
+  logic              sched_rst_n;
+  logic              mig_rst_n;
+  logic              regs_rst_n;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    asb_reset_sync u_reset (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_sync_n),
+      .test_mode(test_mode),
+      .rst_out_n(slice_rst_n[s])
+    );
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_queue_reset
+    asb_reset_sync u_reset (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_sync_n),
+      .test_mode(test_mode),
+      .rst_out_n(queue_rst_n[k])
+    );
+  end
+
+  asb_reset_sync u_crossbar_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_out_n(crossbar_rst_n)
+  );
+
+  asb_reset_sync u_merge_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_out_n(merge_rst_n)
+  );
+
+  asb_reset_sync u_sched_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_out_n(sched_rst_n)
+  );
+
+  asb_reset_sync u_mig_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_out_n(mig_rst_n)
+  );
+
+  asb_reset_sync u_regs_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_out_n(regs_rst_n)
+  );
+
+  // scan chains are stitched in the layout
+  assign scan_out = '0;
+
+  // slice signals
+  logic [LANES*LANE_BITS-1:0]                         lane_data;
+  logic [SLICES-1:0][2*CLASSES-1:0]                   acc_sel;
+  logic [SLICES-1:0][CLASSES-1:0]                     acc_hold;
+  logic [SLICES-1:0]                                  init_busy;
+  logic                                               upd_start;
+  logic [CLASSES-1:0]                                 upd_due;
+  logic [SLICES-1:0]                                  upd_busy;
+  logic [SLICES-1:0]                                  ins_busy;
+  logic [SLICES-1:0]                                  px_valid;
+  logic [SLICES-1:0]                                  px_ready;
+  logic [SLICES-1:0][63:0]                            px_data;
+  logic [SLICES-1:0]                                  px_last;
+  logic [SLICES-1:0]                                  mi_valid;
+  logic [SLICES-1:0]                                  mi_ready;
+  logic [63:0]                                        mi_data;
+  logic                                               mi_last;
+  logic [SLICES-1:0]                                  mo_valid;
+  logic [SLICES-1:0]                                  mo_ready;
+  logic [SLICES-1:0][63:0]                            mo_data;
+  logic [SLICES-1:0]                                  mo_last;
+  logic [SLICES-1:0]                                  frc_error;
+  logic [SLICES-1:0][7:0]                             atom_count;
+  logic [SLICES-1:0][7:0]                             left_count;
+  logic [SLICES-1:0][CLASSES*ENERGY_SLICE_BITS-1:0]   energy_sum;
+  logic                                               cfg_valid;
+  logic [4:0]                                         cfg_addr;
+  logic [31:0]                                        cfg_data;
+  logic [SLICES-1:0][1:0]                             slice_scan_out;
+
+  // inputs that the design does not decode
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_in[10:8], ahb_haddr[31:12], ahb_hburst, ahb_hprot, slice_scan_out};
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    asb_slice u_slice (
+      .core_clk   (core_clk),
+      .rst_n      (slice_rst_n[s]),
+      .scan_en    (scan_en),
+      .test_mode  (test_mode),
+      .scan_in    (scan_in[2*s +: 2]),
+      .scan_out   (slice_scan_out[s]),
+      .slice_id   (2'(s)),
+      .cfg_valid  (cfg_valid),
+      .cfg_addr   (cfg_addr),
+      .cfg_data   (cfg_data),
+      .lane_data  (lane_data),
+      .acc_sel    (acc_sel[s]),
+      .acc_hold   (acc_hold[s]),
+      .init_busy  (init_busy[s]),
+      .upd_start  (upd_start),
+      .upd_due    (upd_due),
+      .upd_busy   (upd_busy[s]),
+      .ins_busy   (ins_busy[s]),
+      .px_valid   (px_valid[s]),
+      .px_ready   (px_ready[s]),
+      .px_data    (px_data[s]),
+      .px_last    (px_last[s]),
+      .mi_valid   (mi_valid[s]),
+      .mi_ready   (mi_ready[s]),
+      .mi_data    (mi_data),
+      .mi_last    (mi_last),
+      .mo_valid   (mo_valid[s]),
+      .mo_ready   (mo_ready[s]),
+      .mo_data    (mo_data[s]),
+      .mo_last    (mo_last[s]),
+      .frc_error  (frc_error[s]),
+      .atom_count (atom_count[s]),
+      .left_count (left_count[s]),
+      .energy_sum (energy_sum[s])
+    );
+  end
+
+  // force ports, queues and crossbar
+  logic [LANES-1:0]                       frc_valid;
+  logic [LANES-1:0]                       frc_ready;
+  logic [LANES-1:0][FLIT_BITS-1:0]        frc_data;
+  logic [LANES-1:0]                       queue_busy;
+  logic [LANES-1:0]                       class_error;
+  logic [LANES-1:0][SLICES-1:0]           head_valid;
+  logic [LANES-1:0][SLICES-1:0][1:0]      head_class;
+  logic [LANES-1:0][SLICES-1:0]           head_held;
+  logic [LANES-1:0][SLICES-1:0]           pop;
+  logic [LANES-1:0][LANE_DEST_LSB-1:0]    pop_data;
+  logic                                   crossbar_busy;
+  logic                                   ports_open;
+
+  assign frc_valid = {frc2_valid, frc1_valid, frc0_valid};
+  assign frc_data = {frc2_data, frc1_data, frc0_data};
+
+  for (genvar k = 0; k < LANES; k++) begin : g_port
+    asb_frc_voq u_voq (
+      .clk        (core_clk),
+      .rst_n      (queue_rst_n[k]),
+      .scan_en    (scan_en),
+      .frc_valid  (frc_valid[k]),
+      .frc_ready  (frc_ready[k]),
+      .frc_data   (frc_data[k]),
+      .open       (ports_open),
+      .busy       (queue_busy[k]),
+      .class_error(class_error[k]),
+      .acc_hold   (acc_hold),
+      .head_valid (head_valid[k]),
+      .head_class (head_class[k]),
+      .head_held  (head_held[k]),
+      .pop        (pop[k]),
+      .pop_data   (pop_data[k])
+    );
+  end
+
+  asb_frc_xbar u_xbar (
+    .clk       (core_clk),
+    .rst_n     (crossbar_rst_n),
+    .scan_en   (scan_en),
+    .head_valid(head_valid),
+    .head_class(head_class),
+    .head_held (head_held),
+    .pop       (pop),
+    .pop_data  (pop_data),
+    .lane_data (lane_data),
+    .acc_sel   (acc_sel),
+    .busy      (crossbar_busy)
+  );
+
+  // never a flit into a cycle that a consume reserved
+  for (genvar s = 0; s < SLICES; s++) begin : g_hold_check
+    for (genvar c = 0; c < CLASSES; c++) begin : g_class
+      a_not_held: assert property (@(posedge core_clk) disable iff (!crossbar_rst_n)
+        acc_sel[s][2*c +: 2] != 2'd0 |-> !$past(acc_hold[s][c], 3));
+    end
+  end
+
+  // position export
+  logic                 pos_valid_core;
+  logic                 export_busy;
+  logic                 word_taken;
+  logic [SLOT_BITS-1:0] word_taken_slot;
+
+  asb_pos_merge u_merge (
+    .clk       (core_clk),
+    .rst_n     (merge_rst_n),
+    .scan_en   (scan_en),
+    .px_valid  (px_valid),
+    .px_ready  (px_ready),
+    .px_data   (px_data),
+    .px_last   (px_last),
+    .pos_valid (pos_valid_core),
+    .pos_ready (pos_ready),
+    .pos_data  (pos_data),
+    .busy      (export_busy),
+    .taken     (word_taken),
+    .taken_slot(word_taken_slot)
+  );
+
+  // step scheduler
+  logic                  step_start_ready_core;
+  logic                  step_done_valid_core;
+  logic                  clearing;
+  logic                  insert_hold;
+  logic                  inserting;
+  logic                  marker_pending;
+  logic                  marker_counted;
+  logic                  update_end;
+  logic [STEP_BITS-1:0]  step_number;
+  logic [STEP_BITS-1:0]  step_updated;
+  logic                  step_write;
+  logic [STEP_BITS-1:0]  step_write_data;
+  logic [3:0]            markers_expected;
+  logic [7:0]            markers_seen;
+  logic                  done_rise;
+  logic [3:0]            status;
+
+  asb_step_sched u_sched (
+    .clk             (core_clk),
+    .rst_n           (sched_rst_n),
+    .scan_en         (scan_en),
+    .step_start_valid(step_start_valid),
+    .step_start_ready(step_start_ready_core),
+    .step_done_valid (step_done_valid_core),
+    .step_done_ready (step_done_ready),
+    .init_busy       (init_busy),
+    .upd_busy        (upd_busy),
+    .ins_busy        (ins_busy),
+    .upd_start       (upd_start),
+    .upd_due         (upd_due),
+    .ports_open      (ports_open),
+    .force_busy      ((|queue_busy) || crossbar_busy),
+    .export_busy     (export_busy),
+    .clearing        (clearing),
+    .insert_hold     (insert_hold),
+    .inserting       (inserting),
+    .marker_pending  (marker_pending),
+    .marker_counted  (marker_counted),
+    .update_end      (update_end),
+    .step_number     (step_number),
+    .step_updated    (step_updated),
+    .step_write      (step_write),
+    .step_write_data (step_write_data),
+    .markers_expected(markers_expected),
+    .markers_seen    (markers_seen),
+    .done_rise       (done_rise),
+    .status          (status)
+  );
+
+  // migration
+  logic        mig_in_ready_core;
+  logic        mig_in_credit_core;
+  logic        mig_out_valid_core;
+  logic        mig_drop;
+  logic [15:0] mig_in_count;
+  logic [15:0] mig_out_count;
+  logic        error_overflow;
+  logic        error_step;
+  logic        error_credit;
+
+  asb_mig u_mig (
+    .clk            (core_clk),
+    .rst_n          (mig_rst_n),
+    .scan_en        (scan_en),
+    .mig_in_valid   (mig_in_valid),
+    .mig_in_ready   (mig_in_ready_core),
+    .mig_in_data    (mig_in_data),
+    .mig_in_credit  (mig_in_credit_core),
+    .mig_out_valid  (mig_out_valid_core),
+    .mig_out_ready  (mig_out_ready),
+    .mig_out_data   (mig_out_data),
+    .mig_out_credit (mig_out_credit),
+    .mi_valid       (mi_valid),
+    .mi_ready       (mi_ready),
+    .mi_data        (mi_data),
+    .mi_last        (mi_last),
+    .mo_valid       (mo_valid),
+    .mo_ready       (mo_ready),
+    .mo_data        (mo_data),
+    .mo_last        (mo_last),
+    .word_taken     (word_taken),
+    .word_taken_slot(word_taken_slot),
+    .clearing       (clearing),
+    .insert_hold    (insert_hold),
+    .update_end     (update_end),
+    .step_number    (step_number),
+    .step_updated   (step_updated),
+    .inserting      (inserting),
+    .marker_pending (marker_pending),
+    .marker_counted (marker_counted),
+    .drop           (mig_drop),
+    .error_overflow (error_overflow),
+    .error_step     (error_step),
+    .error_credit   (error_credit),
+    .in_count       (mig_in_count),
+    .out_count      (mig_out_count)
+  );
+
+  // register block
+  asb_regs u_regs (
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_sync_n),
+    .core_rst_fab_n  (core_rst_fab_n),
+    .core_clk        (core_clk),
+    .core_rst_n      (regs_rst_n),
+    .scan_en         (scan_en),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr[11:0]),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .cfg_valid       (cfg_valid),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .status          (status),
+    .step_number     (step_number),
+    .step_write      (step_write),
+    .step_write_data (step_write_data),
+    .markers_expected(markers_expected),
+    .markers_seen    (markers_seen),
+    .done_rise       (done_rise),
+    .atom_count      (atom_count),
+    .left_count      (left_count),
+    .energy_sum      (energy_sum),
+    .slice_frc_error (frc_error),
+    .port_frc_error  (class_error),
+    .mig_drop        (mig_drop),
+    .mig_in_count    (mig_in_count),
+    .mig_out_count   (mig_out_count),
+    .error_overflow  (error_overflow),
+    .error_step      (error_step),
+    .error_credit    (error_credit)
+  );
+
+  // core outputs held low from the first instant of a core reset
+  assign frc0_ready = frc_ready[0] && core_port_rst_n;
+  assign frc1_ready = frc_ready[1] && core_port_rst_n;
+  assign frc2_ready = frc_ready[2] && core_port_rst_n;
+  assign pos_valid = pos_valid_core && core_port_rst_n;
+  assign mig_in_ready = mig_in_ready_core && core_port_rst_n;
+  assign mig_in_credit = mig_in_credit_core && core_port_rst_n;
+  assign mig_out_valid = mig_out_valid_core && core_port_rst_n;
+  assign step_start_ready = step_start_ready_core && core_port_rst_n;
+  assign step_done_valid = step_done_valid_core && core_port_rst_n;
+
+endmodule
