@@ -13,7 +13,7 @@ gds = "build/asb_top/results/asap7/asb_top/base/6_final.gds"
 name = "asb_slice"
 lef = "build/abstract/asb_slice.lef"
 gds = "build/asb_slice/results/asap7/asb_slice/base/6_final.gds"
-lib = { slow = "build/abstract/asb_slice_slow.lib", fast = "build/abstract/asb_slice_fast.lib" }
+lib = { slow = "build/abstract/asb_slice_slow.lib", typical = "build/abstract/asb_slice_typical.lib", fast = "build/abstract/asb_slice_fast.lib" }
 
 # behavioural models of the kit's memories, which ship none
 [[macro]]

@@ -1,0 +1,143 @@
+# asb_top timing constraints, in ps and fF
+
+# Sign-off names the mode. The layout flow runs without one and takes func.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+set in_flow [expr {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]}]
+
+# Core clock
+if {$mode eq "shift"} {
+  set core_period 10000
+  set core_setup_uncertainty 300
+} else {
+  set core_period 941
+  set core_setup_uncertainty 28.3
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Fabric clock
+if {$mode eq "shift"} {
+  set fab_period 10000
+  set fab_setup_uncertainty 300
+} else {
+  set fab_period 2500
+  set fab_setup_uncertainty 75
+}
+create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
+set_clock_uncertainty -setup $fab_setup_uncertainty [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging macros have a typical view only, so they take twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Test controls
+if {$in_flow} {
+  # Both are static while a mode lasts. In the flow they stay free, so that
+  # shift paths are timed and repaired too. Each takes a bound of one scan
+  # shift period in place of a budget, with no hold check, so that the reset
+  # bypass and the scan enable tree don't compete with functional paths.
+  set test_controls [get_ports {scan_en test_mode}]
+  set_max_delay 10000 -ignore_clock_latency -from $test_controls
+  set_false_path -hold -from $test_controls
+} else {
+  # Each sign-off mode holds the scan enable and reset bypass at its own value.
+  set test_value [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_value [get_ports scan_en]
+  set_case_analysis $test_value [get_ports test_mode]
+}
+
+# Outside drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fab_outside [at_mean_arrival fab_clk]
+
+# Functional ports
+# In func every interface takes its budget, a share of its clock's period.
+proc port_budget {mode inputs outputs outside share period} {
+  if {$mode eq "func"} {
+    set_input_delay {*}$outside -max [expr {$share * $period}] $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max [expr {$share * $period}] $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  } else {
+    # In scan shift the ports carry nothing that is captured, and the
+    # specification gives them no budget, so they take a bound of one shift
+    # period instead, with no hold check.
+    set_max_delay $period -ignore_clock_latency -from $inputs
+    set_false_path -hold -from $inputs
+    set_max_delay $period -ignore_clock_latency -to $outputs
+    set_false_path -hold -to $outputs
+  }
+}
+
+# Force return
+port_budget $mode [get_ports {frc*_valid frc*_data[*]}] [get_ports {frc*_ready}] \
+  $core_outside 0.40 $core_period
+
+# Position export
+port_budget $mode [get_ports {pos_ready}] [get_ports {pos_valid pos_data[*]}] \
+  $core_outside 0.40 $core_period
+
+# Migration in and out
+port_budget $mode [get_ports {mig_in_valid mig_in_data[*] mig_out_ready mig_out_credit}] \
+  [get_ports {mig_in_ready mig_in_credit mig_out_valid mig_out_data[*]}] \
+  $core_outside 0.45 $core_period
+
+# Step control
+port_budget $mode [get_ports {step_start_valid step_done_ready}] [get_ports {step_start_ready step_done_valid}] \
+  $core_outside 0.35 $core_period
+
+# AHB-Lite
+port_budget $mode \
+  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}] \
+  [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}] \
+  $fab_outside 0.45 $fab_period
+
+# Scan inputs
+# The specification gives the scan ports no budget. The chip's test controller
+# drives them slowly, so they take a bound of one core period, with no hold
+# check. The scan outputs are constrained in asb_top_scan.sdc, which is read
+# after this file once the chains are stitched.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# Resets
+# Both resets are asserted asynchronously and released through synchronizers,
+# so they take a bound of one period of the clock they reach instead of a
+# budget, and no hold check. The core reset also has a synchronizer in the
+# fabric domain, where AHB-Lite answers ERROR while the core is in reset.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_ports core_rst_n]
+# The fabric reset only reaches the AHB-Lite side, so its bound is a fabric period.
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
+set_false_path -hold -from [get_ports fab_rst_n]
+
+# Core and fabric crossing
+# The register block crosses by a request and acknowledge handshake through
+# two-flop synchronizers, and the address, write data and read data stay
+# unchanged until the far side has taken them. We bound every path between the
+# clocks to one core period, well inside the two synchronizer cycles, and
+# check no hold across the handshake because its data never change while
+# they are sampled.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# Hold across the handshake is cut for the reason above.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

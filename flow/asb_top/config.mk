@@ -1,0 +1,66 @@
+# asb_top on ASAP7: four asb_slice partitions between two spines
+
+export DESIGN_NAME = asb_top
+export DESIGN_NICKNAME = asb_top
+export PLATFORM = asap7
+
+ASB_TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ASB_ROOT := $(abspath $(ASB_TOP_FLOW)/../..)
+
+# Sources and constraints
+# The slice's RTL is read for its ports alone and stays a black box.
+export VERILOG_FILES = $(ASB_ROOT)/rtl/asb_pkg.sv \
+  $(filter-out $(ASB_ROOT)/rtl/asb_pkg.sv,$(sort $(wildcard $(ASB_ROOT)/rtl/*.sv)))
+export SYNTH_BLACKBOXES = asb_slice
+export SDC_FILE = $(ASB_ROOT)/constraints/asb_top.sdc
+
+# Libraries
+# Flops and clock buffers are LVT, the first flavour named. The slice comes in
+# from its abstract with a view for each corner, and the staging macros have
+# their typical view only.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ASB_SLICE_ABSTRACT ?= $(ASB_ROOT)/build/abstract
+STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(ASB_SLICE_ABSTRACT)/asb_slice.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(ASB_SLICE_ABSTRACT)/asb_slice_slow.lib $(STAGING_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASB_SLICE_ABSTRACT)/asb_slice_slow.lib $(STAGING_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASB_SLICE_ABSTRACT)/asb_slice_fast.lib $(STAGING_LIB)
+export GDS_ALLOW_EMPTY = fakeram7_.*
+
+# Floorplan
+export ASB_CHANNEL = 10
+export ASB_SOUTH_SPINE = 40
+# The plan's north spine of 50 um left 2.3 um under the staging macros for
+# the wires to slices 1 and 2, and the first global route overflowed there by
+# 1,924 tracks. At 53 um the overflow fell to 178.
+export ASB_NORTH_SPINE = 53
+export ASB_EDGE = 4
+export ASB_HALO = 2
+export PRE_FLOORPLAN_TCL = $(ASB_TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(ASB_TOP_FLOW)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(ASB_TOP_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = $(ASB_HALO)
+export MACRO_ROWS_HALO_Y = $(ASB_HALO)
+export MACRO_PLACE_HALO = $(ASB_HALO) $(ASB_HALO)
+export TAPCELL_TCL = $(ASB_TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(ASB_TOP_FLOW)/pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(ASB_TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Placement
+# The port queues fill most of the south spine, and at the kit's density of
+# 0.6 some of them spread over the slices into the north spine.
+export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(ASB_TOP_FLOW)/global_place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
