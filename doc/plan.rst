@@ -806,46 +806,35 @@ Slice port budgets
 The slice is hardened alone, with input and output delays at its pins as
 shares of the 941 ps period. Each share is the part of the path in the top,
 from the launching register in the top to the slice pin or from the slice pin
-to the capturing register in the top. It is read off the placed top and
-rounded up. The slice keeps the rest of the cycle less the uncertainty.
+to the capturing register in the top. The slice keeps the rest of the cycle
+less the uncertainty.
 
-.. Slice port budget figures to be entered from the placed top.
+Every slice port is registered on both sides, and the far register in the top
+can stand a spine's length away, so we give each side half of the period
+(470.5 ps) as the slice's input and output delay, with a minimum of 0. The
+outside part is estimated as follows, for the longest case of about 300 um
+from a slice pin to a register at the far end of the south spine.
 
 .. list-table::
    :header-rows: 1
 
-   * - slice ports
-     - direction
-     - outside share
-     - slice share
-   * - ``lane_data``, ``acc_sel``
-     - in
-     -
-     -
-   * - ``acc_hold``
-     - out
-     -
-     -
-   * - ``px_valid``, ``px_data``, ``px_last``
-     - out
-     -
-     -
-   * - ``px_ready``
-     - in
-     -
-     -
-   * - ``mi_`` and ``mo_`` beats and readies
-     - in and out
-     -
-     -
-   * - ``cfg_``, ``upd_start``, ``upd_due``
-     - in
-     -
-     -
-   * - status and counts
-     - out
-     -
-     -
+   * - part of the outside path
+     - ps
+   * - clock to output of the launching register, slow corner
+     - 60 to 90
+   * - 300 um of buffered M4 and M5 wire at about 35 ps per 50 um, with 5% derate
+     - 220
+   * - spread of register clock arrivals about the mean
+     - 30
+   * - total
+     - about 340 (36% of the period)
+
+The top therefore keeps about 130 ps of margin on its side. On the slice's
+side the first placement used at most 360 ps from an input pin (``px_ready``
+to the export queue's count) and 282 ps to an output pin, which left 51 ps and
+160 ps of slack before the clock tree. These shares are estimates until the
+top is routed with the slice's abstract, and are then read off the top's
+timing.
 
 Cell count and lane count
 -------------------------
@@ -857,23 +846,38 @@ both and build the one whose total is nearest 111,000. The force queues are
 the largest part of the top, and one more entry in every queue costs about
 1,650 flops (3 ports x 4 slices x 137 bits).
 
-.. Measured counts to be entered after the first placement of each lane count.
-
 .. list-table::
    :header-rows: 1
 
-   * - ``LANES``
-     - slice (placed cells)
-     - top itself (placed cells)
+   * - ``INTEG_LANES``
+     - slice, synthesized
+     - slice, placed
+     - top itself, placed
      - total, 4 x slice + top
    * - 1
-     -
-     -
-     -
+     - 18,086
+     - 20,509
+     - 30,283
+     - 112,319
    * - 2
-     -
-     -
-     -
+     - 21,937
+     - about 24,900 (estimate)
+     - 30,283
+     - about 129,900 (estimate)
+
+The counts exclude taps and fill. The one-lane slice and the top come from
+the first placement of each level at 941 ps. The two-lane slice was only
+synthesized, and its placed count is scaled from it by the one-lane slice's
+growth in placement (13%). One lane comes to within 1.2% of 111,000 and two
+lanes to about 17% over it, so ``INTEG_LANES`` is 1. The export port bounds the
+update at 512 cycles whatever the lane count (see `Update time`_), so two
+lanes would buy no update time.
+
+Note that the total lands near the estimate while its parts do not. The slice
+is about 15% under its 24,000 and the top about twice its 15,000. The top's
+force queues hold 3 x 4 x 3 flits of 137 bits in flops (about 10,000 cells
+with their muxes), and every one of its 10,178 registers is kept with its own
+polarity, which costs an inverter each in ASAP7.
 
 Rev B
 =====
