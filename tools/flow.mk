@@ -18,8 +18,13 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_TOOL
 # takes core_clk and rst_n. The level's settings stand in flow/LEVEL/config.mk,
 # and its results go to build/LEVEL/. EQUIV_STAGE names the stage whose netlist
 # is checked and LAYOUT_STAGE the stage of def- and image- (both 3_place).
+# After placement come cts-, global-route-, route- and final- (which also
+# streams the GDS), and abstract- writes the views of a hardened level. Each
+# stage saves its database, and the flow's own make goes on from any of them
+# by the do- name of the next.
 define flow_rules
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) def-$(1) image-$(1) place-checks-$(1) equiv-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) abstract-$(1)
 
 synth-$(1):
 	$$(call flow_make,$(1)) do-gatesyn
@@ -32,6 +37,21 @@ global-place-$(1): floorplan-$(1)
 
 place-$(1): global-place-$(1)
 	$$(call flow_make,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts-$(1): place-$(1)
+	$$(call flow_make,$(1)) do-4_1_cts do-4_cts
+
+global-route-$(1): cts-$(1)
+	$$(call flow_make,$(1)) do-5_1_grt
+
+route-$(1): global-route-$(1)
+	$$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-$(1): route-$(1)
+	$$(call flow_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+abstract-$(1):
+	$$(call flow_make,$(1)) do-abstract
 
 def-$(1):
 	$$(call flow_make,$(1)) do-layout-def

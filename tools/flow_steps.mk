@@ -13,6 +13,14 @@ do-gatesyn:
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(LOG_DIR)/1_2_yosys.log || true
 	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
 
+# Clock tree
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# A level that sets CTS_MAX_SKEW, in its SDC's time unit, gets the flow's own
+# options of the tree with that bound added.
+ifneq ($(strip $(CTS_MAX_SKEW)),)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
+endif
+
 # Equivalence of a stage's netlist with the RTL, from the reset and with scan
 # held off. The scan outputs are tied in the RTL and driven by the chains in the
 # layout, so both sides lose them. eqcheck wants a real folder with its inputs
@@ -83,3 +91,24 @@ do-place-checks:
 	grep -E '^CHECK|unconstrained|not found' $(LOG_DIR)/place_checks.log | head -40
 	! grep -qE 'CHECK FAIL|not found|There (is|are) [0-9]+ unconstrained' $(LOG_DIR)/place_checks.log
 	grep -q '^CHECK failures 0$$' $(LOG_DIR)/place_checks.log
+
+# Abstract of a hardened level for the level above: its LEF, and one timing
+# view a corner. Each view is written in a session of its own, since with
+# several corners loaded every view takes the slow clock-to-output, and from
+# the final SDC without its driving cells, whose delay would otherwise count
+# in every arc. The level's ABSTRACT_TCL does the writing.
+ABSTRACT_DIR = $(WORK_HOME)/abstract
+ABSTRACT_CORNERS ?= slow fast typical
+abstract_libs_slow = $(SLOW_LIB_FILES)
+abstract_libs_fast = $(FAST_LIB_FILES)
+abstract_libs_typical = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+.PHONY: do-abstract
+do-abstract:
+	mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
+	grep -v '^set_driving_cell' $(RESULTS_DIR)/6_final.sdc > $(ABSTRACT_DIR)/$(DESIGN_NAME).sdc
+	$(foreach corner,$(ABSTRACT_CORNERS),\
+	  ABSTRACT_CORNER=$(corner) ABSTRACT_CORNERS="$(ABSTRACT_CORNERS)" \
+	  ABSTRACT_LIBS="$(abstract_libs_$(corner))" ABSTRACT_OUT=$(ABSTRACT_DIR) \
+	  $(OPENROAD_CMD) -no_splash $(ABSTRACT_TCL) > $(LOG_DIR)/abstract_$(corner).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/abstract_$(corner).log; exit 1; };)
+	ls -l $(ABSTRACT_DIR)
