@@ -16,6 +16,11 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# the top's staging memory, which the bench around the slice instantiates
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 # Every slice port is registered on both sides of the boundary, with the top's
 # register up to a spine away, so each side gets half of the period.
 [[timing.port]]
@@ -32,6 +37,15 @@ sdc = ["constraints/asb_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/asb_slice.sdc"]
+
+# Inputs that the slice leaves unread by design
+[[allow]]
+what = "unread_input"
+names = ["lane_data[135]", "lane_data[136]", "lane_data[137]", "lane_data[138]",
+         "lane_data[274]", "lane_data[275]", "lane_data[276]", "lane_data[277]",
+         "lane_data[413]", "lane_data[414]", "lane_data[415]", "lane_data[416]",
+         "mi_last", "test_mode"]
+reason = "each lane's destination field is already decoded by the top into acc_sel, the slice counts the four insert beats itself and checks mi_last only in an assertion, and test_mode serves only the top's reset synchronizers"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

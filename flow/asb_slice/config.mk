@@ -34,7 +34,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/dont_use.tcl
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/dont_use.tcl
 export PRE_RESIZE_TCL = $(SLICE_FLOW)/dont_use.tcl
-export PRE_CTS_TCL = $(SLICE_FLOW)/dont_use.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/dont_use.tcl
 
 # Floorplan
@@ -63,4 +62,28 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
+
+# Clock tree
+# LVT buffers from the south-edge clock pin, with wires estimated on M5 where
+# the tree is routed. The macros join the register tree after it is built.
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/wire_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(SLICE_FLOW)/cts_prepare.tcl
+
+# Repair after the tree, once the port budgets count from its mean arrival
+# The hold margin of 10 ps is kept for timing across both levels, where hold
+# inside a partition reads a few ps worse than in the partition alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/cts_repair.tcl
+export SLICE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+# The kit's memories have no layout, so the stream leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_report.tcl
+
+# Abstract for asb_top
+export ABSTRACT_TCL = $(SLICE_FLOW)/abstract.tcl

@@ -1,0 +1,24 @@
+# Views of the routed slice for asb_top, one corner a session
+
+set corner $::env(ABSTRACT_CORNER)
+set design $::env(DESIGN_NAME)
+set out $::env(ABSTRACT_OUT)
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_sdc $out/$design.sdc
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The model would carry the clock's source latency in every arc.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+
+# One LEF serves every corner. Each routing layer that the slice uses is an
+# obstruction over the whole outline, and the supply pins stay on M6.
+if {$corner eq [lindex $::env(ABSTRACT_CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

@@ -1,0 +1,8 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,commit,notes
+asb_slice-01,asb_slice,cts,1.2,0,6.7,,,4186.1,aec4fde-dirty,macros on the register tree through 1 to 3 buffers from a gate's clock input; hold margin 10 ps; estimated wires
+asb_slice-02,asb_slice,cts,2.8,0,3.8,,,4017.8,aec4fde-dirty,hold margin 5 ps and HB hold buffers; 2955 hold buffers against 4538; estimated wires
+asb_slice-03,asb_slice,route,15.4,0,,0,0,,aec4fde-dirty,SRAMs on M4 pin tracks and 0.24 um apart; DRT-0073 then 2 M4 spacing violations before; wns at global route
+asb_slice-04,asb_slice,signoff,33.3,0,5.4,0,0,4101.1,aec4fde-dirty,first whole sign-off: FAIL on bench build (no fakeram7_64x256 model) and 14 unread inputs; utilization 54.5%
+asb_slice-05,asb_slice,final,32.9,0,6.5,0,0,3956.6,839e421-dirty,scan chains by clock leaf; 1790 hold buffers against 4219; utilization 53.5%; hold margin 10 ps then gave setup 19.6 and hold 9.4; flow report
+asb_slice-06,asb_slice,signoff,40.1,0,6.4,0,0,3956.6,839e421-dirty,whole sign-off: FAIL on bench instance name (dut.u_slice0) and on the top's voq assertion in gatesim; power and ir unrun; layout and timing pass
+asb_slice-07,asb_slice,signoff,27.6,0,8.8,0,0,3973.8,cb6ba3d-dirty,whole sign-off at hold margin 10 ps: FAIL on bench instance name and the top's voq assertion in gatesim; power and ir unrun; layout and timing pass; utilization 53.6%
