@@ -44,13 +44,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
 # Test controls
 if {$in_flow} {
-  # Both are static while a mode lasts. In the flow they stay free, so that
-  # shift paths are timed and repaired too. Each takes a bound of one scan
-  # shift period in place of a budget, with no hold check, so that the reset
-  # bypass and the scan enable tree don't compete with functional paths.
-  set test_controls [get_ports {scan_en test_mode}]
-  set_max_delay 10000 -ignore_clock_latency -from $test_controls
-  set_false_path -hold -from $test_controls
+  # Both are static while a mode lasts. In the flow the scan enable stays
+  # free, so that shift paths are timed and repaired too, and takes a bound of
+  # one scan shift period in place of a budget, with no hold check, so that its
+  # tree doesn't compete with functional paths.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+  # test_mode only turns the reset synchronizers into wires for scan. Left
+  # free, it joined each reset pin to the reset logic of every register under
+  # the functional bound of the reset, a path that neither mode has, so the
+  # flow holds it at its functional value. Sign-off times the bypass in shift.
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   # Each sign-off mode holds the scan enable and reset bypass at its own value.
   set test_value [expr {$mode eq "shift" ? 1 : 0}]
@@ -87,27 +91,38 @@ proc port_budget {mode inputs outputs outside share period} {
 }
 
 # Force return
+set force_share 0.40
 port_budget $mode [get_ports {frc*_valid frc*_data[*]}] [get_ports {frc*_ready}] \
-  $core_outside 0.40 $core_period
+  $core_outside $force_share $core_period
 
 # Position export
+set export_share 0.40
 port_budget $mode [get_ports {pos_ready}] [get_ports {pos_valid pos_data[*]}] \
-  $core_outside 0.40 $core_period
+  $core_outside $export_share $core_period
 
 # Migration in and out
+set migration_share 0.45
 port_budget $mode [get_ports {mig_in_valid mig_in_data[*] mig_out_ready mig_out_credit}] \
   [get_ports {mig_in_ready mig_in_credit mig_out_valid mig_out_data[*]}] \
-  $core_outside 0.45 $core_period
+  $core_outside $migration_share $core_period
 
 # Step control
+set step_share 0.35
 port_budget $mode [get_ports {step_start_valid step_done_ready}] [get_ports {step_start_ready step_done_valid}] \
-  $core_outside 0.35 $core_period
+  $core_outside $step_share $core_period
 
 # AHB-Lite
 port_budget $mode \
   [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}] \
   [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}] \
   $fab_outside 0.45 $fab_period
+
+# Energy totals
+# The register block adds up the slices' energy sums only as step done rises,
+# which the scheduler holds at least four cycles behind the end of the update,
+# when the sums last change. The register block asserts this in simulation.
+set_multicycle_path 5 -setup -through [get_pins {g_slice*/energy_sum*}]
+set_multicycle_path 4 -hold -through [get_pins {g_slice*/energy_sum*}]
 
 # Scan inputs
 # The specification gives the scan ports no budget. The chip's test controller
@@ -125,6 +140,22 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_ports core_rst_n]
+# Every valid and ready output of the core also falls straight from the reset
+# pin, through the clear of its ports' synchronizer. That fall has no launching
+# edge, and a neighbour takes the low level at whichever of its own edges
+# follows, so the port's budget has no meaning for it. We bound it at one core
+# period to our pin. The timer counts a port's output delay into any bound
+# that ends at the port, so each bound adds it back.
+if {$mode eq "func"} {
+  foreach {outputs share} [list \
+    {frc*_ready} $force_share \
+    {pos_valid} $export_share \
+    {mig_in_ready mig_in_credit mig_out_valid} $migration_share \
+    {step_start_ready step_done_valid} $step_share] {
+    set_max_delay [expr {(1 + $share) * $core_period}] -ignore_clock_latency \
+      -from [get_ports core_rst_n] -to [get_ports $outputs]
+  }
+}
 # The fabric reset only reaches the AHB-Lite side, so its bound is a fabric period.
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]

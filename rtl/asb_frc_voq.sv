@@ -91,7 +91,8 @@ module asb_frc_voq
   // queues
   entry_t                  entry [SLICES][DEPTH];
   logic [SLICES-1:0]       room;
-  logic [SLICES-1:0][DEPTH-1:0] popped;
+  logic [SLICES-1:0]            popped;
+  logic [SLICES-1:0][DEPTH-1:0] popped_entry;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
     logic                  write;
@@ -135,17 +136,15 @@ module asb_frc_voq
 
     assign read_pointer_after = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
 
-    asb_top_register #(
-      .WIDTH      (DEPTH),
-      .RESET_VALUE(DEPTH'(1))
-    ) u_read_pointer (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .scan_en(scan_en),
-      .load   (pop[s]),
-      .d      (read_pointer_after),
-      .q      (read_pointer)
-    );
+    // The pop comes late in the cycle, so the read pointer takes it as a plain
+    // enable rather than through a clock gate.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer <= DEPTH'(1);
+      end else if (pop[s]) begin
+        read_pointer <= read_pointer_after;
+      end
+    end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       asb_top_register #(
@@ -211,11 +210,14 @@ module asb_frc_voq
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        popped[s] <= '0;
+        popped[s] <= 1'b0;
       end else begin
-        popped[s] <= pop[s] ? read_pointer : '0;
+        popped[s] <= pop[s];
       end
     end
+
+    // the pointer has moved on, so the popped entry is the one before it
+    assign popped_entry[s] = popped[s] ? {read_pointer[0], read_pointer[DEPTH-1:1]} : '0;
 
     a_pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) pop[s] |-> head_valid[s]);
     a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) write |-> count - COUNT_BITS'(pop[s]) < COUNT_BITS'(DEPTH));
@@ -235,7 +237,7 @@ module asb_frc_voq
     pop_data = '0;
     for (int s = 0; s < SLICES; s++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (popped[s][e]) begin
+        if (popped_entry[s][e]) begin
           pop_data |= entry[s][e][LANE_DEST_LSB-1:0];
         end
       end

@@ -26,15 +26,21 @@ module asb_frc_xbar
 
   // The first three requesters in round-robin order, starting after the
   // last slice served. Three are enough, because a port can lose at most two
-  // slices to the ports that choose before it.
+  // slices to the ports that choose before it. Each requester's rank is
+  // counted directly, which keeps the match shallow. The slices after the
+  // last one served come first, and each group goes in index order.
   function automatic logic [2:0][SLICES-1:0] choices(logic [SLICES-1:0] request, logic [SLICES-1:0] after_last);
-    logic [2*SLICES-1:0] order;
-    logic [2*SLICES-1:0] first;
-    order = {request & ~after_last, request & after_last};
-    for (int n = 0; n < 3; n++) begin
-      first = order & (~order + (2*SLICES)'(1));
-      choices[n] = first[2*SLICES-1:SLICES] | first[SLICES-1:0];
-      order &= ~first;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [1:0] rank;
+      rank = '0;
+      for (int t = 0; t < SLICES; t++) begin
+        if (request[t] && (after_last[t] == after_last[s] ? t < s : after_last[t])) begin
+          rank += 2'd1;
+        end
+      end
+      for (int n = 0; n < 3; n++) begin
+        choices[n][s] = request[s] && rank == 2'(n);
+      end
     end
   endfunction
 
@@ -141,54 +147,50 @@ module asb_frc_xbar
       end
     end
 
-    asb_top_register #(
-      .WIDTH      (SLICES),
-      .RESET_VALUE({SLICES{1'b1}})
-    ) u_slice_after_last (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .scan_en(scan_en),
-      .load   (grant[k] != '0),
-      .d      (above_grant),
-      .q      (slice_after_last[k])
-    );
-  end
-
-  // lane stage with the destination and the unit selects
-  logic [LANES-1:0]                  match_valid;
-  logic [LANES-1:0][3:0]             match_dest;
-  logic [SLICES-1:0][2*CLASSES-1:0]  match_sel;
-  logic [LANES-1:0]                  lane_valid;
-  logic [LANES-1:0][3:0]             lane_dest;
-  logic [SLICES-1:0][2*CLASSES-1:0]  lane_sel;
-
-  always_comb begin
-    match_sel = '0;
-    for (int k = 0; k < LANES; k++) begin
-      match_valid[k] = grant[k] != '0;
-      match_dest[k] = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        if (grant[k][s]) begin
-          match_dest[k] |= {2'(s), head_class[k][s]};
-          for (int c = 0; c < CLASSES; c++) begin
-            if (head_class[k][s] == 2'(c)) begin
-              match_sel[s][2*c +: 2] |= 2'(k + 1);
-            end
-          end
-        end
+    // the grant comes late in the cycle, so a plain enable rather than a clock gate
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_after_last[k] <= '1;
+      end else if (grant[k] != '0) begin
+        slice_after_last[k] <= above_grant;
       end
     end
   end
 
+  // Lane stage. The grants and the head classes are registered as they stand,
+  // since the match fills the cycle, and the destination and unit selects are
+  // formed from them in the next cycle.
+  logic [LANES-1:0][SLICES-1:0]       lane_grant;
+  logic [LANES-1:0][SLICES-1:0][1:0]  lane_class;
+  logic [LANES-1:0]                   lane_valid;
+  logic [LANES-1:0][3:0]              lane_dest;
+  logic [SLICES-1:0][2*CLASSES-1:0]   lane_sel;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid <= '0;
-      lane_dest <= '0;
-      lane_sel <= '0;
+      lane_grant <= '0;
+      lane_class <= '0;
     end else begin
-      lane_valid <= match_valid;
-      lane_dest <= match_dest;
-      lane_sel <= match_sel;
+      lane_grant <= grant;
+      lane_class <= head_class;
+    end
+  end
+
+  always_comb begin
+    lane_sel = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_valid[k] = lane_grant[k] != '0;
+      lane_dest[k] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        if (lane_grant[k][s]) begin
+          lane_dest[k] |= {2'(s), lane_class[k][s]};
+          for (int c = 0; c < CLASSES; c++) begin
+            if (lane_class[k][s] == 2'(c)) begin
+              lane_sel[s][2*c +: 2] |= 2'(k + 1);
+            end
+          end
+        end
+      end
     end
   end
 

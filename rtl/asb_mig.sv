@@ -3,15 +3,18 @@
 // Records from mig_in go through the input staging and are handled one at a
 // time from its head. A record gets the lowest free slot of the next slice in
 // rotation that has one and goes there as four mi_ beats, and a marker is
-// counted. Leaving records are built from each slice's mo_ beats and go
-// straight to the mig_out register when the output staging is empty and a
-// credit is held, or else into the staging. After each update we queue one
-// end-of-step marker behind the last leaving record.
+// counted. Leaving records are built from each slice's mo_ beats, pass a
+// leave register, and go straight to the mig_out register when the output
+// staging is empty and a credit is held, or else into the staging. After each
+// update we queue one end-of-step marker behind the last leaving record. The
+// registers east of the staging macros, the output half and the input port
+// registers, take a reset of their own (east_rst_n), released with rst_n.
 module asb_mig
   import asb_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        east_rst_n,
   input  logic                        scan_en,
 
   input  logic                        mig_in_valid,
@@ -38,9 +41,10 @@ module asb_mig
   input  logic [SLOT_BITS-1:0]        word_taken_slot,
 
   input  logic                        clearing,
-  input  logic                        insert_hold,
+  input  logic                        insert_hold_next,
   input  logic                        update_end,
   input  logic [STEP_BITS-1:0]        step_number,
+  input  logic [STEP_BITS-1:0]        step_previous,
   input  logic [STEP_BITS-1:0]        step_updated,
   output logic                        inserting,
   output logic                        marker_pending,
@@ -81,7 +85,7 @@ module asb_mig
     .HAS_RESET(1'b0)
   ) u_in_held (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (east_rst_n),
     .scan_en(scan_en),
     .load   (in_take),
     .d      (mig_in_data),
@@ -91,7 +95,18 @@ module asb_mig
   // the port register is written first, so a sender within its credits never waits
   assign in_write = in_held_valid && in_level != COUNT_BITS'(ENTRIES);
   assign in_read = !in_write && !head_valid && in_level != '0;
-  assign in_level_next = in_level + COUNT_BITS'(in_write) - COUNT_BITS'(in_read);
+
+  // A write and a read never meet, so the level steps by one at most. Both
+  // steps are formed from the register alone and chosen late.
+  always_comb begin
+    if (in_write) begin
+      in_level_next = in_level + COUNT_BITS'(1);
+    end else if (in_read) begin
+      in_level_next = in_level - COUNT_BITS'(1);
+    end else begin
+      in_level_next = in_level;
+    end
+  end
 
   // ready while the staging and the port register hold at most 63 records
   // after this cycle, worked out from the level so the count is off the path
@@ -110,16 +125,22 @@ module asb_mig
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       in_held_valid <= 1'b0;
       in_level <= '0;
-      head_valid <= 1'b0;
       mig_in_ready <= 1'b0;
     end else begin
       in_held_valid <= in_held_next;
       in_level <= in_level_next;
-      head_valid <= in_read || (head_valid && !head_done);
       mig_in_ready <= !clearing && in_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= in_read || (head_valid && !head_done);
     end
   end
 
@@ -276,12 +297,45 @@ module asb_mig
     end
   end
 
+  // The scheduler's hold on inserts is registered here, beside the logic it stops.
+  logic insert_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert_hold <= 1'b0;
+    end else begin
+      insert_hold <= insert_hold_next;
+    end
+  end
+
   assign start = head_record && !inserting && !insert_hold && has_free != '0;
   assign allocate = start ? slice_grant : '0;
 
+  // The step numbers come from the scheduler across the die, so they are
+  // copied here a cycle late. The scheduler holds inserts off for a cycle
+  // after every change of STEP, so an insert never starts on a stale copy.
+  // The STEP of the last update changes only as an update starts, after the
+  // marker of the one before has taken its STEP into the leave register, and
+  // well before a record of the new update leaves.
+  logic [STEP_BITS-1:0] step_copy;
+  logic [STEP_BITS-1:0] step_before;
+  logic [STEP_BITS-1:0] record_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_copy <= '0;
+      step_before <= '1;
+      record_step <= '0;
+    end else begin
+      step_copy <= step_number;
+      step_before <= step_previous;
+      record_step <= step_updated;
+    end
+  end
+
   // STEP = U means that the atom already holds step U, so the fixing leaves it out
-  assign step_skip = !head_init && head_step == step_number;
-  assign step_wrong = !head_init && head_step != step_number && head_step != step_number - STEP_BITS'(1);
+  assign step_skip = !head_init && head_step == step_copy;
+  assign step_wrong = !head_init && head_step != step_copy && head_step != step_before;
 
   // The slot goes into beat 1 and SKIP into beat 3. The beat counter rests
   // at 3 between inserts, so the first beat is chosen without waiting for
@@ -359,9 +413,11 @@ module asb_mig
   end
 
   // a marker or a drop waits for the insert before it, so credits never coincide
-  assign marker_counted = head_marker && !inserting && export_pending == '0;
+  logic marker_count;
+
+  assign marker_count = head_marker && !inserting && export_pending == '0;
   assign drop_done = drop && head_record && !inserting && has_free == '0;
-  assign head_done = (beat_take && beat == 2'd2) || marker_counted || drop_done;
+  assign head_done = (beat_take && beat == 2'd2) || marker_count || drop_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -370,6 +426,7 @@ module asb_mig
       mi_valid <= '0;
       mi_last <= 1'b0;
       mig_in_credit <= 1'b0;
+      marker_counted <= 1'b0;
       update_end_delay <= '0;
       error_overflow <= 1'b0;
       error_step <= 1'b0;
@@ -378,7 +435,8 @@ module asb_mig
       beat <= beat_advance ? beat_next : beat;
       mi_valid <= start ? slice_grant : (insert_done ? '0 : mi_valid);
       mi_last <= beat_advance ? beat_next == 2'd3 : mi_last;
-      mig_in_credit <= insert_done || marker_counted || drop_done;
+      mig_in_credit <= insert_done || marker_count || drop_done;
+      marker_counted <= marker_count;
       update_end_delay <= {update_end_delay[1:0], update_end};
       error_overflow <= update_end_delay[2] && head_record && !inserting && has_free == '0;
       error_step <= start && step_wrong;
@@ -418,7 +476,7 @@ module asb_mig
       .HAS_RESET(1'b0)
     ) u_part0 (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (east_rst_n),
       .scan_en(scan_en),
       .load   (take && part == 2'd0),
       .d      (mo_data[s]),
@@ -430,7 +488,7 @@ module asb_mig
       .HAS_RESET(1'b0)
     ) u_part1 (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (east_rst_n),
       .scan_en(scan_en),
       .load   (take && part == 2'd1),
       .d      (mo_data[s]),
@@ -442,7 +500,7 @@ module asb_mig
       .HAS_RESET(1'b0)
     ) u_part2 (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (east_rst_n),
       .scan_en(scan_en),
       .load   (take && part == 2'd2),
       .d      (mo_data[s]),
@@ -454,7 +512,7 @@ module asb_mig
       .HAS_RESET(1'b0)
     ) u_part3 (
       .clk    (clk),
-      .rst_n  (rst_n),
+      .rst_n  (east_rst_n),
       .scan_en(scan_en),
       .load   (take && mo_last[s]),
       .d      (mo_data[s][31:0]),
@@ -466,7 +524,7 @@ module asb_mig
     assign record_valid_next = (take && mo_last[s]) || (record_valid[s] && !queued_slice[s]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!east_rst_n) begin
         part <= '0;
         record_valid[s] <= 1'b0;
         mo_ready[s] <= 1'b0;
@@ -485,14 +543,19 @@ module asb_mig
 
   // output queue, straight to the port or through the output staging
 
-  logic                      marker_request;
   logic [SLICES-1:0]         record_grant;
   logic                      any_request;
   logic [REC_BITS-1:0]       chosen;
+  logic                      leave_valid;
+  logic [REC_BITS-1:0]       leave;
+  logic                      leave_free;
+  logic                      fill_record;
+  logic                      fill_marker;
   logic [REC_BITS-1:0]       staged;
   logic [POINTER_BITS-1:0]   out_write_pointer;
   logic [POINTER_BITS-1:0]   out_read_pointer;
   logic [COUNT_BITS-1:0]     out_level;
+  logic [COUNT_BITS-1:0]     out_level_next;
   logic                      staged_valid;
   logic                      out_write;
   logic                      out_read;
@@ -510,17 +573,24 @@ module asb_mig
   logic                      spent;
   logic                      sent;
 
-  assign marker_request = marker_pending && record_valid == '0;
-  assign any_request = record_valid != '0 || marker_request;
+  // Leave register. Each assembled record, and the marker once every record
+  // has gone ahead of it, passes a register of its own beside the assembly
+  // registers, so that the wide choice among the slices ends there and not at
+  // the port or the staging on the far side of the spine. The STEP field is
+  // filled in here.
+  assign leave_free = !leave_valid || queued;
+  assign fill_record = leave_free && record_valid != '0;
+  assign fill_marker = leave_free && record_valid == '0 && marker_pending;
+  assign queued_slice = fill_record ? record_grant : '0;
 
   asb_top_arbiter #(
     .N(SLICES)
   ) u_leave_arbiter (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (east_rst_n),
     .scan_en(scan_en),
     .request(record_valid),
-    .advance(queued),
+    .advance(leave_free),
     .grant  (record_grant)
   );
 
@@ -532,8 +602,22 @@ module asb_mig
         chosen[REC_END_BIT-1:0] |= record[s][REC_END_BIT-1:0];
       end
     end
-    chosen[REC_BITS-1:REC_END_BIT] = {8'd0, step_updated, 7'd0, marker_request};
+    chosen[REC_BITS-1:REC_END_BIT] = {8'd0, record_step, 7'd0, record_valid == '0};
   end
+
+  asb_top_register #(
+    .WIDTH    (REC_BITS),
+    .HAS_RESET(1'b0)
+  ) u_leave (
+    .clk    (clk),
+    .rst_n  (east_rst_n),
+    .scan_en(scan_en),
+    .load   (leave_free),
+    .d      (chosen),
+    .q      (leave)
+  );
+
+  assign any_request = leave_valid;
 
   // Records take the short way only while nothing is staged and the port
   // was not stalled in the last cycle, so only the port register and the
@@ -544,16 +628,26 @@ module asb_mig
   assign out_read = !staged_valid && out_level != '0;
   assign out_write = any_request && !direct && !out_read && out_level != COUNT_BITS'(ENTRIES);
   assign queued = bypass || out_write;
-  assign queued_slice = queued && !marker_request ? record_grant : '0;
   assign send_staged = staged_valid && port_free && credit_held;
   assign port_load = bypass || send_staged;
+
+  // as for the input level, a write and a read never meet
+  always_comb begin
+    if (out_write) begin
+      out_level_next = out_level + COUNT_BITS'(1);
+    end else if (out_read) begin
+      out_level_next = out_level - COUNT_BITS'(1);
+    end else begin
+      out_level_next = out_level;
+    end
+  end
 
   asb_sram_sp64x256 u_out_staging (
     .clk       (clk),
     .enable    (out_write || out_read),
     .write     (out_write),
     .address   (out_write ? out_write_pointer : out_read_pointer),
-    .write_data(chosen),
+    .write_data(leave),
     .read_data (staged)
   );
 
@@ -561,7 +655,7 @@ module asb_mig
     .WIDTH(POINTER_BITS)
   ) u_out_write_pointer (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (east_rst_n),
     .scan_en(scan_en),
     .load   (out_write),
     .d      (out_write_pointer + POINTER_BITS'(1)),
@@ -572,7 +666,7 @@ module asb_mig
     .WIDTH(POINTER_BITS)
   ) u_out_read_pointer (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (east_rst_n),
     .scan_en(scan_en),
     .load   (out_read),
     .d      (out_read_pointer + POINTER_BITS'(1)),
@@ -584,10 +678,10 @@ module asb_mig
     .HAS_RESET(1'b0)
   ) u_port (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (east_rst_n),
     .scan_en(scan_en),
     .load   (port_load),
-    .d      (staged_valid ? staged : chosen),
+    .d      (staged_valid ? staged : leave),
     .q      (mig_out_data)
   );
 
@@ -598,7 +692,7 @@ module asb_mig
   assign credit_held = credits > 7'd1 || (credits == 7'd1 && !spent);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       mig_out_valid <= 1'b0;
       port_stalled <= 1'b0;
       staged_valid <= 1'b0;
@@ -608,17 +702,19 @@ module asb_mig
       spent <= 1'b0;
       error_credit <= 1'b0;
       marker_pending <= 1'b0;
+      leave_valid <= 1'b0;
       sent <= 1'b0;
     end else begin
       mig_out_valid <= port_load || (mig_out_valid && !mig_out_ready);
       port_stalled <= mig_out_valid && !mig_out_ready;
       staged_valid <= out_read || (staged_valid && !send_staged);
-      out_level <= out_level + COUNT_BITS'(out_write) - COUNT_BITS'(out_read);
+      out_level <= out_level_next;
       credits <= credits_sum > 8'(MIG_CREDITS) ? 7'(MIG_CREDITS) : credits_sum[6:0];
       credit_in <= mig_out_credit;
       spent <= port_load;
       error_credit <= credits_sum > 8'(MIG_CREDITS);
-      marker_pending <= update_end || (marker_pending && !(queued && marker_request));
+      marker_pending <= update_end || (marker_pending && !fill_marker);
+      leave_valid <= fill_record || fill_marker || (leave_valid && !queued);
       sent <= mig_out_valid && mig_out_ready && !mig_out_data[REC_END_BIT];
     end
   end
@@ -627,14 +723,14 @@ module asb_mig
     .WIDTH(16)
   ) u_out_count (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (east_rst_n),
     .scan_en(scan_en),
     .load   (sent),
     .d      (out_count + 16'd1),
     .q      (out_count)
   );
 
-  a_credit_held: assert property (@(posedge clk) disable iff (!rst_n) port_load |-> credit_held);
-  a_staging_in: assert property (@(posedge clk) disable iff (!rst_n) in_held_valid && !in_write |-> !in_take);
+  a_credit_held: assert property (@(posedge clk) disable iff (!east_rst_n) port_load |-> credit_held);
+  a_staging_in: assert property (@(posedge clk) disable iff (!east_rst_n) in_held_valid && !in_write |-> !in_take);
 
 endmodule

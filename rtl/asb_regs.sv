@@ -315,25 +315,24 @@ module asb_regs
     end
   end
 
-  // The slice sums are added up in a cycle of their own, since they come from
-  // across the die. They are final from the end of the update, at least a
-  // cycle before step done rises and the total is taken.
-  logic [CLASSES-1:0][ENERGY_BITS-1:0] energy_sum_next;
+  // The total of the slice sums is taken when step done rises. The slice sums
+  // are final when the update ends and step done comes at least four cycles
+  // later, so the sum has five cycles, which the constraints grant it.
   logic [CLASSES-1:0][ENERGY_BITS-1:0] energy_total;
   logic [CLASSES-1:0][ENERGY_BITS-1:0] energy;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      energy_sum_next[c] = '0;
+      energy_total[c] = '0;
       for (int s = 0; s < SLICES; s++) begin
-        energy_sum_next[c] += ENERGY_BITS'(signed'(energy_sum[s][c*ENERGY_SLICE_BITS +: ENERGY_SLICE_BITS]));
+        energy_total[c] += ENERGY_BITS'(signed'(energy_sum[s][c*ENERGY_SLICE_BITS +: ENERGY_SLICE_BITS]));
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    energy_total <= energy_sum_next;
-  end
+  a_energy_settled: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    done_rise |-> $stable(energy_sum) && $past($stable(energy_sum), 1) && $past($stable(energy_sum), 2)
+      && $past($stable(energy_sum), 3));
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_energy
     asb_top_register #(
@@ -348,18 +347,31 @@ module asb_regs
     );
   end
 
-  // atom counts of the slices, added up in a cycle of their own like the energy
-  logic [9:0]  atom_sum;
-  logic [9:0]  left_sum;
-  logic [9:0]  atom_total;
-  logic [9:0]  left_total;
+  // Atom counts of the slices, registered as they arrive and added up in the
+  // next cycle. A read sees them two cycles late.
+  logic [SLICES-1:0][7:0] atom_seen;
+  logic [SLICES-1:0][7:0] left_seen;
+  logic [9:0]             atom_sum;
+  logic [9:0]             left_sum;
+  logic [9:0]             atom_total;
+  logic [9:0]             left_total;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      atom_seen <= '0;
+      left_seen <= '0;
+    end else begin
+      atom_seen <= atom_count;
+      left_seen <= left_count;
+    end
+  end
 
   always_comb begin
     atom_sum = '0;
     left_sum = '0;
     for (int s = 0; s < SLICES; s++) begin
-      atom_sum += 10'(atom_count[s]);
-      left_sum += 10'(left_count[s]);
+      atom_sum += 10'(atom_seen[s]);
+      left_sum += 10'(left_seen[s]);
     end
   end
 
@@ -370,6 +382,20 @@ module asb_regs
     end else begin
       atom_total <= atom_sum;
       left_total <= left_sum;
+    end
+  end
+
+  // The migration counters come from across the die and are read a cycle late.
+  logic [15:0] in_count_seen;
+  logic [15:0] out_count_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      in_count_seen <= '0;
+      out_count_seen <= '0;
+    end else begin
+      in_count_seen <= mig_in_count;
+      out_count_seen <= mig_out_count;
     end
   end
 
@@ -392,8 +418,8 @@ module asb_regs
       MARKERS_SEEN:     read_value = 32'(markers_seen);
       ATOM_COUNT:       read_value = 32'(atom_total);
       LEFT_COUNT:       read_value = 32'(left_total);
-      MIG_IN_COUNT:     read_value = 32'(mig_in_count);
-      MIG_OUT_COUNT:    read_value = 32'(mig_out_count);
+      MIG_IN_COUNT:     read_value = 32'(in_count_seen);
+      MIG_OUT_COUNT:    read_value = 32'(out_count_seen);
       ERR:              read_value = {28'd0, frc_errors != '0, error_flags};
       FRC_ERRORS:       read_value = 32'(frc_errors);
       ENERGY0_LO:       read_value = energy[0][31:0];

@@ -22,20 +22,21 @@ module asb_step_sched
   input  logic [SLICES-1:0]     init_busy,
   input  logic [SLICES-1:0]     upd_busy,
   input  logic [SLICES-1:0]     ins_busy,
-  output logic                  upd_start,
-  output logic [CLASSES-1:0]    upd_due,
+  output logic [SLICES-1:0]     upd_start,
+  output logic [SLICES-1:0][CLASSES-1:0] upd_due,
 
   output logic                  ports_open,
   input  logic                  force_busy,
   input  logic                  export_busy,
 
   output logic                  clearing,
-  output logic                  insert_hold,
+  output logic                  insert_hold_next,
   input  logic                  inserting,
   input  logic                  marker_pending,
   input  logic                  marker_counted,
   output logic                  update_end,
   output logic [STEP_BITS-1:0]  step_number,
+  output logic [STEP_BITS-1:0]  step_previous,
   output logic [STEP_BITS-1:0]  step_updated,
 
   input  logic                  step_write,
@@ -70,10 +71,37 @@ module asb_step_sched
   logic       drained;
   logic       start_update;
   logic       finish;
+  logic [1:0] finish_wait;
   logic [3:0] used_markers;
+  logic       launched;
 
   assign take_start = step_start_valid && step_start_ready;
   assign take_done = step_done_valid && step_done_ready;
+
+  // The slices and the migration unit lie across the die, so their busy flags
+  // are registered here and seen one cycle late. That is safe for the start
+  // of an update: no insert begins during the drain, so inserting and ins_busy
+  // can only fall there, marker_pending only rises at the end of an update,
+  // and an insert begun in the last open cycle is seen before the drain can
+  // end two cycles later.
+  logic [SLICES-1:0] init_busy_seen;
+  logic [SLICES-1:0] ins_busy_seen;
+  logic              inserting_seen;
+  logic              marker_pending_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_busy_seen <= '1;
+      ins_busy_seen <= '1;
+      inserting_seen <= 1'b1;
+      marker_pending_seen <= 1'b1;
+    end else begin
+      init_busy_seen <= init_busy;
+      ins_busy_seen <= ins_busy;
+      inserting_seen <= inserting;
+      marker_pending_seen <= marker_pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,41 +124,32 @@ module asb_step_sched
     end
   end
 
-  // inserts are held off through the drain, so none straddles the fixing of slots
-  assign start_update = state == DRAIN && drained && !inserting && ins_busy == '0 && !marker_pending;
+  assign start_update = state == DRAIN && drained && !inserting_seen && ins_busy_seen == '0 && !marker_pending_seen;
 
-  assign finish = state == FINISH && !export_busy_seen && markers_seen >= 8'(markers_expected);
+  // Step done comes at least four cycles after the update ends, which the
+  // register block's energy totals take.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != FINISH) begin
+      finish_wait <= '0;
+    end else if (finish_wait != 2'd3) begin
+      finish_wait <= finish_wait + 2'd1;
+    end
+  end
+
+  assign finish = state == FINISH && finish_wait == 2'd3 && !export_busy_seen && markers_seen >= 8'(markers_expected);
 
   always_comb begin
     state_next = state;
     case (state)
-      INIT:    if (init_busy == '0) state_next = OPEN;
+      INIT:    if (init_busy_seen == '0) state_next = OPEN;
       OPEN:    if (take_start) state_next = DRAIN;
       DRAIN:   if (start_update) state_next = UPDATE;
       // upd_busy rises only in the cycle after upd_start
-      UPDATE:  if (!upd_start && upd_busy == '0) state_next = FINISH;
+      UPDATE:  if (!launched && upd_busy == '0) state_next = FINISH;
       FINISH:  if (finish) state_next = DONE;
       DONE:    if (take_done) state_next = OPEN;
       default: state_next = INIT;
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= INIT;
-      step_start_ready <= 1'b0;
-      step_done_valid <= 1'b0;
-      upd_start <= 1'b0;
-      update_end <= 1'b0;
-      used_markers <= '0;
-    end else begin
-      state <= state_next;
-      step_start_ready <= state_next == OPEN;
-      step_done_valid <= state_next == DONE;
-      upd_start <= start_update;
-      update_end <= state == UPDATE && state_next == FINISH;
-      used_markers <= finish ? markers_expected : 4'd0;
-    end
   end
 
   // step number and due classes
@@ -141,6 +160,30 @@ module asb_step_sched
   assign step_load = start_update || (step_write && (state == INIT || (state == OPEN && !take_start)));
   assign step_next = start_update ? step_number + STEP_BITS'(1) : step_write_data;
   assign due = {step_number[1:0] == 2'd0, step_number[0] == 1'b0, 1'b1};
+
+  // Inserts wait through the drain, so that none straddles the fixing of
+  // slots, and for one cycle after every change of STEP, so that the
+  // migration unit's registered copy of STEP is current when an insert begins.
+  // The migration unit registers the hold itself, beside its insert logic.
+  assign insert_hold_next = state_next == DRAIN || step_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= INIT;
+      step_start_ready <= 1'b0;
+      step_done_valid <= 1'b0;
+      launched <= 1'b0;
+      update_end <= 1'b0;
+      used_markers <= '0;
+    end else begin
+      state <= state_next;
+      step_start_ready <= state_next == OPEN;
+      step_done_valid <= state_next == DONE;
+      launched <= start_update;
+      update_end <= state == UPDATE && state_next == FINISH;
+      used_markers <= finish ? markers_expected : 4'd0;
+    end
+  end
 
   asb_top_register #(
     .WIDTH(STEP_BITS)
@@ -153,34 +196,75 @@ module asb_step_sched
     .q      (step_number)
   );
 
+  // U - 1 beside U, for the migration unit's test of an incoming STEP
   asb_top_register #(
-    .WIDTH(STEP_BITS + CLASSES)
+    .WIDTH      (STEP_BITS),
+    .RESET_VALUE('1)
+  ) u_step_previous (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (step_load),
+    .d      (start_update ? step_number : step_write_data - STEP_BITS'(1)),
+    .q      (step_previous)
+  );
+
+  asb_top_register #(
+    .WIDTH(STEP_BITS)
   ) u_step_updated (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
     .load   (start_update),
-    .d      ({step_number, due}),
-    .q      ({step_updated, upd_due})
+    .d      (step_number),
+    .q      (step_updated)
   );
 
-  // markers used by a step done are taken off one cycle later
+  // The slices take upd_start into clock-gate enables, which leaves too little
+  // of the cycle for a wire along the whole spine. Each slice therefore has
+  // its own upd_start and due classes in a register that can sit beside it.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_start
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upd_start[s] <= 1'b0;
+      end else begin
+        upd_start[s] <= start_update;
+      end
+    end
+
+    asb_top_register #(
+      .WIDTH(CLASSES)
+    ) u_due (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .load   (start_update),
+      .d      (due),
+      .q      (upd_due[s])
+    );
+  end
+
+  // Markers used by a step done are taken off one cycle later. The count
+  // pulse comes from the migration unit across the die and is registered
+  // here first.
   logic [8:0] markers_sum;
+  logic       marker_arrived;
 
   assign done_rise = finish;
-  assign markers_sum = 9'(markers_seen) + 9'(marker_counted) - 9'(used_markers);
+  assign markers_sum = 9'(markers_seen) + 9'(marker_arrived) - 9'(used_markers);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      marker_arrived <= 1'b0;
       markers_seen <= '0;
     end else begin
+      marker_arrived <= marker_counted;
       markers_seen <= markers_sum[8] ? 8'hff : markers_sum[7:0];
     end
   end
 
   assign ports_open = (state == OPEN || state == UPDATE || state == FINISH || state == DONE) && !take_start;
   assign clearing = state == INIT;
-  assign insert_hold = state == DRAIN;
   assign status = {state == DONE, state == UPDATE || state == FINISH, state == DRAIN, state == INIT};
 
 endmodule

@@ -72,17 +72,35 @@ module asb_top
     .rst_out_n(core_rst_sync_n)
   );
 
-  // A synchronizer of its own with few loads gates the outputs, so that the
-  // port paths do not run through the buffer tree of the core reset. It lets
-  // go a few cycles before the logic does, which is harmless because every
-  // port stays idle through the clear after reset.
-  logic core_port_rst_n;
+  // The force and export ports, the migration ports and the step ports each
+  // have a synchronizer of their own, with few loads, to force their valid and
+  // ready outputs low. Each net then runs to its own pins alone rather than
+  // through the buffer tree of the core reset. They let go a few cycles before
+  // the logic does, which is harmless because every port stays idle through
+  // the clear after reset.
+  logic force_port_rst_n;
+  logic migration_port_rst_n;
+  logic step_port_rst_n;
 
-  asb_reset_sync u_core_port_reset (
+  asb_reset_sync u_force_port_reset (
     .clk      (core_clk),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(core_port_rst_n)
+    .rst_out_n(force_port_rst_n)
+  );
+
+  asb_reset_sync u_migration_port_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(migration_port_rst_n)
+  );
+
+  asb_reset_sync u_step_port_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(step_port_rst_n)
   );
 
   asb_reset_sync u_fab_reset (
@@ -108,6 +126,7 @@ module asb_top
   logic              merge_rst_n;
   logic              sched_rst_n;
   logic              mig_rst_n;
+  logic              mig_east_rst_n;
   logic              regs_rst_n;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
@@ -149,11 +168,21 @@ module asb_top
     .rst_out_n(sched_rst_n)
   );
 
+  // The migration unit's output half and its input port registers, east of
+  // the staging macros beside the migration pins, have a stage of their own,
+  // so that each reset tree stays on its side of the macros.
   asb_reset_sync u_mig_reset (
     .clk      (core_clk),
     .rst_in_n (core_rst_sync_n),
     .test_mode(test_mode),
     .rst_out_n(mig_rst_n)
+  );
+
+  asb_reset_sync u_mig_east_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_sync_n),
+    .test_mode(test_mode),
+    .rst_out_n(mig_east_rst_n)
   );
 
   asb_reset_sync u_regs_reset (
@@ -171,8 +200,8 @@ module asb_top
   logic [SLICES-1:0][2*CLASSES-1:0]                   acc_sel;
   logic [SLICES-1:0][CLASSES-1:0]                     acc_hold;
   logic [SLICES-1:0]                                  init_busy;
-  logic                                               upd_start;
-  logic [CLASSES-1:0]                                 upd_due;
+  logic [SLICES-1:0]                                  upd_start;
+  logic [SLICES-1:0][CLASSES-1:0]                     upd_due;
   logic [SLICES-1:0]                                  upd_busy;
   logic [SLICES-1:0]                                  ins_busy;
   logic [SLICES-1:0]                                  px_valid;
@@ -217,8 +246,8 @@ module asb_top
       .acc_sel    (acc_sel[s]),
       .acc_hold   (acc_hold[s]),
       .init_busy  (init_busy[s]),
-      .upd_start  (upd_start),
-      .upd_due    (upd_due),
+      .upd_start  (upd_start[s]),
+      .upd_due    (upd_due[s]),
       .upd_busy   (upd_busy[s]),
       .ins_busy   (ins_busy[s]),
       .px_valid   (px_valid[s]),
@@ -325,12 +354,13 @@ module asb_top
   logic                  step_start_ready_core;
   logic                  step_done_valid_core;
   logic                  clearing;
-  logic                  insert_hold;
+  logic                  insert_hold_next;
   logic                  inserting;
   logic                  marker_pending;
   logic                  marker_counted;
   logic                  update_end;
   logic [STEP_BITS-1:0]  step_number;
+  logic [STEP_BITS-1:0]  step_previous;
   logic [STEP_BITS-1:0]  step_updated;
   logic                  step_write;
   logic [STEP_BITS-1:0]  step_write_data;
@@ -356,12 +386,13 @@ module asb_top
     .force_busy      ((|queue_busy) || crossbar_busy),
     .export_busy     (export_busy),
     .clearing        (clearing),
-    .insert_hold     (insert_hold),
+    .insert_hold_next(insert_hold_next),
     .inserting       (inserting),
     .marker_pending  (marker_pending),
     .marker_counted  (marker_counted),
     .update_end      (update_end),
     .step_number     (step_number),
+    .step_previous   (step_previous),
     .step_updated    (step_updated),
     .step_write      (step_write),
     .step_write_data (step_write_data),
@@ -383,41 +414,43 @@ module asb_top
   logic        error_credit;
 
   asb_mig u_mig (
-    .clk            (core_clk),
-    .rst_n          (mig_rst_n),
-    .scan_en        (scan_en),
-    .mig_in_valid   (mig_in_valid),
-    .mig_in_ready   (mig_in_ready_core),
-    .mig_in_data    (mig_in_data),
-    .mig_in_credit  (mig_in_credit_core),
-    .mig_out_valid  (mig_out_valid_core),
-    .mig_out_ready  (mig_out_ready),
-    .mig_out_data   (mig_out_data),
-    .mig_out_credit (mig_out_credit),
-    .mi_valid       (mi_valid),
-    .mi_ready       (mi_ready),
-    .mi_data        (mi_data),
-    .mi_last        (mi_last),
-    .mo_valid       (mo_valid),
-    .mo_ready       (mo_ready),
-    .mo_data        (mo_data),
-    .mo_last        (mo_last),
-    .word_taken     (word_taken),
-    .word_taken_slot(word_taken_slot),
-    .clearing       (clearing),
-    .insert_hold    (insert_hold),
-    .update_end     (update_end),
-    .step_number    (step_number),
-    .step_updated   (step_updated),
-    .inserting      (inserting),
-    .marker_pending (marker_pending),
-    .marker_counted (marker_counted),
-    .drop           (mig_drop),
-    .error_overflow (error_overflow),
-    .error_step     (error_step),
-    .error_credit   (error_credit),
-    .in_count       (mig_in_count),
-    .out_count      (mig_out_count)
+    .clk             (core_clk),
+    .rst_n           (mig_rst_n),
+    .east_rst_n      (mig_east_rst_n),
+    .scan_en         (scan_en),
+    .mig_in_valid    (mig_in_valid),
+    .mig_in_ready    (mig_in_ready_core),
+    .mig_in_data     (mig_in_data),
+    .mig_in_credit   (mig_in_credit_core),
+    .mig_out_valid   (mig_out_valid_core),
+    .mig_out_ready   (mig_out_ready),
+    .mig_out_data    (mig_out_data),
+    .mig_out_credit  (mig_out_credit),
+    .mi_valid        (mi_valid),
+    .mi_ready        (mi_ready),
+    .mi_data         (mi_data),
+    .mi_last         (mi_last),
+    .mo_valid        (mo_valid),
+    .mo_ready        (mo_ready),
+    .mo_data         (mo_data),
+    .mo_last         (mo_last),
+    .word_taken      (word_taken),
+    .word_taken_slot (word_taken_slot),
+    .clearing        (clearing),
+    .insert_hold_next(insert_hold_next),
+    .update_end      (update_end),
+    .step_number     (step_number),
+    .step_previous   (step_previous),
+    .step_updated    (step_updated),
+    .inserting       (inserting),
+    .marker_pending  (marker_pending),
+    .marker_counted  (marker_counted),
+    .drop            (mig_drop),
+    .error_overflow  (error_overflow),
+    .error_step      (error_step),
+    .error_credit    (error_credit),
+    .in_count        (mig_in_count),
+    .out_count       (mig_out_count)
   );
 
   // register block
@@ -462,14 +495,14 @@ module asb_top
   );
 
   // core outputs held low from the first instant of a core reset
-  assign frc0_ready = frc_ready[0] && core_port_rst_n;
-  assign frc1_ready = frc_ready[1] && core_port_rst_n;
-  assign frc2_ready = frc_ready[2] && core_port_rst_n;
-  assign pos_valid = pos_valid_core && core_port_rst_n;
-  assign mig_in_ready = mig_in_ready_core && core_port_rst_n;
-  assign mig_in_credit = mig_in_credit_core && core_port_rst_n;
-  assign mig_out_valid = mig_out_valid_core && core_port_rst_n;
-  assign step_start_ready = step_start_ready_core && core_port_rst_n;
-  assign step_done_valid = step_done_valid_core && core_port_rst_n;
+  assign frc0_ready = frc_ready[0] && force_port_rst_n;
+  assign frc1_ready = frc_ready[1] && force_port_rst_n;
+  assign frc2_ready = frc_ready[2] && force_port_rst_n;
+  assign pos_valid = pos_valid_core && force_port_rst_n;
+  assign mig_in_ready = mig_in_ready_core && migration_port_rst_n;
+  assign mig_in_credit = mig_in_credit_core && migration_port_rst_n;
+  assign mig_out_valid = mig_out_valid_core && migration_port_rst_n;
+  assign step_start_ready = step_start_ready_core && step_port_rst_n;
+  assign step_done_valid = step_done_valid_core && step_port_rst_n;
 
 endmodule

@@ -6,3 +6,6 @@ asb_slice-04,asb_slice,signoff,33.3,0,5.4,0,0,4101.1,aec4fde-dirty,first whole s
 asb_slice-05,asb_slice,final,32.9,0,6.5,0,0,3956.6,839e421-dirty,scan chains by clock leaf; 1790 hold buffers against 4219; utilization 53.5%; hold margin 10 ps then gave setup 19.6 and hold 9.4; flow report
 asb_slice-06,asb_slice,signoff,40.1,0,6.4,0,0,3956.6,839e421-dirty,whole sign-off: FAIL on bench instance name (dut.u_slice0) and on the top's voq assertion in gatesim; power and ir unrun; layout and timing pass
 asb_slice-07,asb_slice,signoff,27.6,0,8.8,0,0,3973.8,cb6ba3d-dirty,whole sign-off at hold margin 10 ps: FAIL on bench instance name and the top's voq assertion in gatesim; power and ir unrun; layout and timing pass; utilization 53.6%
+asb_top-01,asb_top,place,-160.9,-14932,-15.7,,,,cb6ba3d-dirty,scan flops in; migration unit fenced into the north spine for global placement; test_mode at 0 in the flow; before it -1257.7 with registers pushed across the slices and -159.8 without scan flops
+asb_top-02,asb_top,place,-62.7,-220,-15.8,0,,,cb6ba3d-dirty,energy total in a five-cycle multicycle path; spine crossings registered at both ends; crossbar lanes formed after the lane registers; forced migration outputs from the reset pin at -62.7 and +51.4 on a trial global route
+asb_top-03,asb_top,place,17.3,0,-11.5,0,,5651.6,709f88b-dirty,migration unit fenced in two halves with a reset stage for the east one; leave register; port synchronizers by their pins; forced fall bounded at one period to the pin; 27960 cells and 2850 taps; spines 32.5% and 11.9% used; trial global route -60.2 at u_mig.in_level

@@ -1,12 +1,22 @@
 # Start of global placement with the pins
 
+source [file join [file dirname [info script]] north_fence.tcl]
+source [file join [file dirname [info script]] port_resets.tcl]
+
 # The flow starts this placement with every cell at the middle of the die,
 # which lies over the row of slices, and the cells pushed out of the row land
 # in either spine. Whole port queues crossed to the north spine that way. We
 # start instead from the placement without pins, which already keeps each
-# unit in the spine of its pins.
+# unit in the spine of its pins. The placement runs inside the fences of the
+# north spine, with the port reset synchronizers held for their pins, and
+# without its own buffering, which would add cells that no fence holds. The
+# repairs after it buffer the nets.
 rename global_placement global_placement_from_middle
 proc global_placement {args} {
   set args [lsearch -all -inline -not -exact $args -force_center_initial_place]
-  global_placement_from_middle -skip_initial_place {*}$args
+  asb::fence_north
+  asb::hold_port_resets
+  global_placement_from_middle -skip_initial_place -keep_resize_below_overflow 0 {*}$args
+  asb::free_port_resets
+  asb::release_north
 }

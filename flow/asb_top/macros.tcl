@@ -36,3 +36,12 @@ foreach name $staging x $asb::staging_x orient $asb::staging_orient {
 
 # No top-level cell over the slices or in their channels
 create_blockage -region $asb::keepout
+
+# Global placement keeps out of the few rows under the staging macros, between
+# the two halves of the migration unit. Cells of both halves crowded into
+# them, and legalization then sent the overflow across the row of slices. The
+# blockage is soft, so that legalization may still use the rows and their taps
+# stay.
+set under_west [expr {[lindex $asb::staging_x 0] - $asb::halo}]
+set under_east [expr {[lindex $asb::staging_x 1] + $asb::staging_width + $asb::halo}]
+create_blockage -region [list $under_west [lindex $asb::keepout 3] $under_east $asb::staging_y] -soft

@@ -1,0 +1,7 @@
+# End of the floorplan: the M7 tracks, then scan flops in place of the plain flops
+
+source [file join [file dirname [info script]] tracks.tcl]
+
+# The slice's swap serves the top as it is. Scan inputs are joined when the
+# chains are stitched.
+source [file join [file dirname [info script]] .. asb_slice scan_swap.tcl]
