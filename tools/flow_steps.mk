@@ -99,15 +99,16 @@ do-place-checks:
 # in every arc. The level's ABSTRACT_TCL does the writing.
 ABSTRACT_DIR = $(WORK_HOME)/abstract
 ABSTRACT_CORNERS ?= slow fast typical
+ABSTRACT_STAGE ?= 6_final
 abstract_libs_slow = $(SLOW_LIB_FILES)
 abstract_libs_fast = $(FAST_LIB_FILES)
 abstract_libs_typical = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 .PHONY: do-abstract
 do-abstract:
 	mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
-	grep -v '^set_driving_cell' $(RESULTS_DIR)/6_final.sdc > $(ABSTRACT_DIR)/$(DESIGN_NAME).sdc
+	grep -v '^set_driving_cell' $(RESULTS_DIR)/$(ABSTRACT_STAGE).sdc > $(ABSTRACT_DIR)/$(DESIGN_NAME).sdc
 	$(foreach corner,$(ABSTRACT_CORNERS),\
-	  ABSTRACT_CORNER=$(corner) ABSTRACT_CORNERS="$(ABSTRACT_CORNERS)" \
+	  ABSTRACT_CORNER=$(corner) ABSTRACT_CORNERS="$(ABSTRACT_CORNERS)" ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  ABSTRACT_LIBS="$(abstract_libs_$(corner))" ABSTRACT_OUT=$(ABSTRACT_DIR) \
 	  $(OPENROAD_CMD) -no_splash $(ABSTRACT_TCL) > $(LOG_DIR)/abstract_$(corner).log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/abstract_$(corner).log; exit 1; };)
