@@ -75,8 +75,8 @@ do-layout-def:
 	ODB_FILE=$(RESULTS_DIR)/$(LAYOUT_STAGE).odb DEF_FILE=$(RESULTS_DIR)/$(LAYOUT_STAGE).def \
 	  $(OPENROAD_CMD) -no_splash $(SCRIPTS_DIR)/write_def.tcl > $(LOG_DIR)/$(LAYOUT_STAGE)_def.log 2>&1
 do-layout-image: do-layout-def
-	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT_STAGE).def IMAGE_FILE=$(REPORTS_DIR)/$(LAYOUT_STAGE).png \
-	IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(RESULTS_DIR)/$(LAYOUT_STAGE).def IMAGE_FILE=$(or $(IMAGE_FILE),$(REPORTS_DIR)/$(LAYOUT_STAGE).png) \
+	IMAGE_RESOLUTION=$(or $(IMAGE_RESOLUTION),0.1) IMAGE_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOOLS_DIR)/layout_image.tcl > $(LOG_DIR)/$(LAYOUT_STAGE)_image.log 2>&1
 
 # Placement gate of CI: the constraints match the design and time every

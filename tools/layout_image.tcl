@@ -6,7 +6,8 @@ foreach lef $::env(IMAGE_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # the supply straps would hide the cells
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
