@@ -1,42 +1,63 @@
 # ASB build: bench, protocol models, layout of both levels, sign-off
 
-LEVELS := asb_slice asb_top
 SIGNOFF ?= signoff
+SLICE_RESULTS := build/asb_slice/results/asap7/asb_slice/base
+TOP_RESULTS := build/asb_top/results/asap7/asb_top/base
+CHECKS := build/checks
+PLACED_VIEWS := build/asb_slice/abstract_placed
 
 include tools/flow.mk
 $(eval $(call flow_rules,asb_slice))
 $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
+include tools/xcheck.mk
 include model/Makefile.inc
 
-.PHONY: help ci ci-function ci-flow ci-early ci-floorplan function layout signoff
+.PHONY: help ci ci-function ci-layout layout slice-views checks pictures
 
 help:
-	@echo "make ci        checks of every landing (function, slice flow to placement, equivalence, early sign-off)"
-	@echo "make model     protocol models (outside CI)"
-	@echo "make layout    both levels through placement"
-	@echo "make signoff   every level from a clean checkout, then sign-off"
+	@echo "make ci        checks of every landing"
+	@echo "make layout    the slice to GDS and its views, then the top through placement"
+	@echo "make checks    the project's own checks of the finished levels"
+	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
 
 # Checks of every landing
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) run signoff/asb_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/asb_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/asb_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/asb_top.toml --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory xcheck-rtl
 
-ci-flow: global-place-asb_slice
-	$(MAKE) --no-print-directory place-checks-asb_slice equiv-asb_slice EQUIV_STAGE=3_3_place_gp
-
-ci-early: ci-flow synth-asb_top
+# The slice is placed and held to its targets at global placement; the top is
+# synthesized against views of the placed slice for its early check.
+ci-layout:
+	$(MAKE) --no-print-directory place-asb_slice
+	$(MAKE) --no-print-directory place-checks-asb_slice CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory equiv-asb_slice EQUIV_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory def-asb_slice LAYOUT_STAGE=3_3_place_gp
-	$(SIGNOFF) run signoff/asb_slice.toml --early build/asb_slice/results/asap7/asb_slice/base/3_3_place_gp.def
-	$(SIGNOFF) run signoff/asb_top.toml --early build/asb_top/results/asap7/asb_top/base/1_2_yosys.v
-
-ci-floorplan: ci-flow
 	python3 scripts/check_floorplan.py --level asb_slice --stage 3_3_place_gp
+	$(SIGNOFF) run signoff/asb_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory abstract-asb_slice ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(abspath $(PLACED_VIEWS))
+	$(MAKE) --no-print-directory synth-asb_top ASB_SLICE_ABSTRACT=$(abspath $(PLACED_VIEWS))
+	$(SIGNOFF) run signoff/asb_top.toml -D slice_views=$(PLACED_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v
 
-# Both levels through placement
-layout: place-asb_slice image-asb_slice place-asb_top image-asb_top
+# Both levels: the slice to GDS and its views, then the top through placement
+layout:
+	$(MAKE) --no-print-directory final-asb_slice
+	$(MAKE) --no-print-directory abstract-asb_slice image-asb_slice LAYOUT_STAGE=6_final
+	$(MAKE) --no-print-directory place-asb_top
+	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=3_place
 
-function:
-	$(SIGNOFF) run signoff/asb_slice.toml --only function
-	$(SIGNOFF) run signoff/asb_top.toml --only function
+# The project's own checks of a finished slice
+checks: xcheck-rtl
+	python3 scripts/scan_shift.py --top asb_slice --netlist $(SLICE_RESULTS)/6_final.v \
+	  --model macros/fakeram7_128x64.sv --model macros/fakeregfile_128x64.sv \
+	  --clock core_clk --hold rst_n=1 --out $(CHECKS)/scan_shift/asb_slice
+	python3 scripts/vt_share.py $(SLICE_RESULTS)/6_final.def --out $(CHECKS)/vt_share/asb_slice.txt
+
+# The committed pictures of doc/images, from the current layouts
+pictures:
+	$(MAKE) --no-print-directory image-asb_slice LAYOUT_STAGE=6_final IMAGE_RESOLUTION=0.25 \
+	  IMAGE_FILE=$(abspath doc/images/asb_slice_routed.png)
+	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=3_place IMAGE_RESOLUTION=0.5 \
+	  IMAGE_FILE=$(abspath doc/images/asb_top_placed.png)

@@ -121,8 +121,8 @@ port_budget $mode \
 # The register block adds up the slices' energy sums only as step done rises,
 # which the scheduler holds at least four cycles behind the end of the update,
 # when the sums last change. The register block asserts this in simulation.
-set_multicycle_path 5 -setup -through [get_pins {g_slice*/energy_sum*}]
-set_multicycle_path 4 -hold -through [get_pins {g_slice*/energy_sum*}]
+set_multicycle_path 5 -setup -through [get_pins {u_slice*/energy_sum*}]
+set_multicycle_path 4 -hold -through [get_pins {u_slice*/energy_sum*}]
 
 # Scan inputs
 # The specification gives the scan ports no budget. The chip's test controller

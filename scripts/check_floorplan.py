@@ -659,7 +659,7 @@ def kit_lefs(design, extra):
     paths += [Path(path) for path in extra]
     kit = read_lefs(paths)
     for master in sorted({component.master for component in design.components.values()} - kit.macros.keys()):
-        found = [path for path in (Path("build/abstract") / f"{master}.lef", platform / f"{master}.lef") if path.exists()]
+        found = [path for path in (Path("build/asb_slice/abstract") / f"{master}.lef", platform / f"{master}.lef") if path.exists()]
         if found:
             kit.macros.update(read_lefs([found[0]]).macros)
     return kit

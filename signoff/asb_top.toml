@@ -3,6 +3,10 @@ include = "signoff/asb_top.limits.toml"
 design = "designs/asb_top.json"
 patience = 4
 
+# views of the slice: the routed ones, or in CI those of the placed slice
+[vars]
+slice_views = "build/asb_slice/abstract"
+
 [files]
 synth = "build/asb_top/results/asap7/asb_top/base/1_2_yosys.v"
 def = "build/asb_top/results/asap7/asb_top/base/6_final.def"
@@ -11,9 +15,9 @@ gds = "build/asb_top/results/asap7/asb_top/base/6_final.gds"
 # the slice partition, from its own run
 [[macro]]
 name = "asb_slice"
-lef = "build/abstract/asb_slice.lef"
+lef = "$slice_views/asb_slice.lef"
 gds = "build/asb_slice/results/asap7/asb_slice/base/6_final.gds"
-lib = { slow = "build/abstract/asb_slice_slow.lib", typical = "build/abstract/asb_slice_typical.lib", fast = "build/abstract/asb_slice_fast.lib" }
+lib = { slow = "$slice_views/asb_slice_slow.lib", typical = "$slice_views/asb_slice_typical.lib", fast = "$slice_views/asb_slice_fast.lib" }
 
 # behavioural models of the kit's memories, which ship none
 [[macro]]

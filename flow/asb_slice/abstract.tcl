@@ -8,10 +8,18 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The routed stage gives extracted wires and a built tree. An earlier stage,
+# which only CI's early check of the top reads, gets estimated wires.
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $out/$design.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model would carry the clock's source latency in every arc.
 set_clock_latency -source 0 [all_clocks]

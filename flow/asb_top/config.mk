@@ -21,7 +21,7 @@ export SDC_FILE = $(ASB_ROOT)/constraints/asb_top.sdc
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export ASB_SLICE_ABSTRACT ?= $(ASB_ROOT)/build/abstract
+export ASB_SLICE_ABSTRACT ?= $(ASB_ROOT)/build/asb_slice/abstract
 STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(ASB_SLICE_ABSTRACT)/asb_slice.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
