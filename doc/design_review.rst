@@ -8,8 +8,8 @@ kind of failure across the whole design: ordinary operation, limits and
 errors and mode changes, or budgets. They worked concrete cases through the
 plan step by step, recomputed its area, pin, timing and power budgets, and
 reported only faults that they could show with a failing case. The plan was
-then fixed. The revised plan was reviewed again in the same way, and that
-second review found six more cases (S1 to S6).
+then fixed. A second reading of the plan and the requirements, in which
+nothing was run, found six more cases (S1 to S6).
 
 A fault is rated high when it gives wrong results, loses data or hangs the
 block in normal operation, and medium when it misses a target, leaves a layout
@@ -65,7 +65,7 @@ First review
      - The ports close only for the drain. The integrator reads and clears a
        due sum in one consume operation of the accumulate pipeline, so flits
        of the next step sum correctly during the update.
-     - ``next_step``, accumulate pipeline model
+     - ``next_step``, ``flits``, accumulate pipeline model
    * - R5
      - Software writes the dt/m table while ``core_rst_n`` is held, and the
        bus hangs on ``ahb_hreadyout`` low. In mid-traffic the synchronous

@@ -430,7 +430,7 @@ section Clocks and resets. The implementation follows a few rules.
   high otherwise. The state settles within two cycles from any value,
   including the unknown one at power-up.
 
-.. Slice ports section goes here.
+.. include:: slice_ports.rst
 
 Floorplan
 =========
