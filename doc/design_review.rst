@@ -198,14 +198,18 @@ ports unless stated.
        the update has ended in all four slices.
      - ``overflow``
    * - S6
-     - Rev B adds retiming flops on the moved migration ports. When a core
-       reset drops ``mig_in_ready``, the router sees ready one cycle late and
-       hands over a record that the flop passes on while the block does not
-       take it. Credits do not prevent this, because ready also falls outside
-       the credit rules.
+     - Rev B adds a flop stage to the moved ``mig_in`` valid and data and one
+       to its ready. The input staging has a single port, so the inner ready
+       drops for a cycle while a record is read for insertion. With ready
+       high in cycles t - 1 and t and low in t + 1, the port shows the
+       delayed ready and takes record X in t and Y in t + 1. X reaches the
+       inner port in t + 1 and is not taken, and Y overwrites it in t + 2.
+       The credit proved that an entry was free, not that the port was. The
+       same happens on ``mig_out`` when the router lowers its ready.
      - medium
      - In the plan for Rev B, each added stage is a two-entry valid/ready
        buffer, about 1,030 flops in all plus their selects, with room kept in
        the north spine and within the 3% ECO allowance. The stages are built
        only by the Rev B ECO.
-     - Rev B sign-off, with the testbench on the ECO netlist
+     - Test plan for Rev B: the ``migration`` and ``overflow`` runs on the
+       ECO netlist, with the inner ready falling behind the added stages
