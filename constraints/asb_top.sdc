@@ -124,13 +124,17 @@ port_budget $mode \
 set_multicycle_path 5 -setup -through [get_pins {u_slice*/energy_sum*}]
 set_multicycle_path 4 -hold -through [get_pins {u_slice*/energy_sum*}]
 
-# Scan inputs
+# Scan ports
 # The specification gives the scan ports no budget. The chip's test controller
-# drives them slowly, so they take a bound of one core period, with no hold
-# check. The scan outputs are constrained in asb_top_scan.sdc, which is read
-# after this file once the chains are stitched.
+# drives and samples them slowly, so each takes a bound of one period of its
+# chain's clock, with no hold check. Chain 10 is the top's fabric-domain chain,
+# and every other chain runs on the core clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency \
+  -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_max_delay $fab_period -ignore_clock_latency -to [get_ports {scan_out[10]}]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers,

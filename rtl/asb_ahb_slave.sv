@@ -170,14 +170,27 @@ module asb_ahb_slave (
     endcase
   end
 
-  // During the fabric reset the state only steps through IDLE and the two
-  // ERROR cycles, so every transfer taken then is refused. It settles within
-  // two cycles from any state, including the unknown one at power-up.
+  // The first ERROR cycle is also kept in a flop of its own, which is known
+  // from the first cycle of the fabric reset without a transfer. The state
+  // under reset follows it, so that it leaves the unknown power-up value two
+  // cycles into the reset.
+  logic error_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (take && state != ERROR_FIRST) begin
+      error_first <= take && !error_first;
+    end else begin
+      error_first <= state_next == ERROR_FIRST;
+    end
+  end
+
+  // During the fabric reset the state only steps through IDLE and the two
+  // ERROR cycles, so every transfer taken then is refused.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (take && !error_first) begin
         state <= ERROR_FIRST;
-      end else if (state == ERROR_FIRST) begin
+      end else if (error_first) begin
         state <= ERROR_SECOND;
       end else begin
         state <= IDLE;
@@ -190,7 +203,7 @@ module asb_ahb_slave (
   // outputs, with an access caught by the fabric reset dropped at once
   always_comb begin
     if (!rst_n) begin
-      hreadyout = state != ERROR_FIRST;
+      hreadyout = !error_first;
     end else begin
       hreadyout = state == IDLE || state == RESPOND || state == ERROR_SECOND;
     end

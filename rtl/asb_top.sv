@@ -192,9 +192,6 @@ module asb_top
     .rst_out_n(regs_rst_n)
   );
 
-  // scan chains are stitched in the layout
-  assign scan_out = '0;
-
   // slice signals
   logic [LANES*LANE_BITS-1:0]                         lane_data;
   logic [SLICES-1:0][2*CLASSES-1:0]                   acc_sel;
@@ -228,7 +225,12 @@ module asb_top
   // inputs that the design does not decode
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in[10:8], ahb_haddr[31:12], ahb_hburst, ahb_hprot, slice_scan_out};
+  assign unused_inputs = ^{scan_in[10:8], ahb_haddr[31:12], ahb_hburst, ahb_hprot};
+
+  // Scan chains 0 to 7 pass through the slices, two each. The top's own
+  // chains (8 and 9 on core_clk, 10 on fab_clk) are stitched in the layout.
+  assign scan_out[7:0] = slice_scan_out;
+  assign scan_out[10:8] = '0;
 
   // The four slice partitions, named as the floorplan and sign-off find them
   asb_slice u_slice0 (

@@ -26,7 +26,13 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 # One LEF serves every corner. Each routing layer that the slice uses is an
-# obstruction over the whole outline, and the supply pins stay on M6.
+# obstruction over the whole outline, and the supply pins stay on M6. The
+# pins' layer then takes the real shapes along the edges with pins, from a
+# second abstract, so that the top can reach the pins.
 if {$corner eq [lindex $::env(ABSTRACT_CORNERS) 0]} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1 $out/${design}_edges.lef
+  exec python3 [file join [file dirname [info script]] abstract_pins.py] \
+    $out/$design.lef $out/${design}_edges.lef >@ stdout
+  file delete $out/${design}_edges.lef
 }

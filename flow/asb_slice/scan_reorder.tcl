@@ -5,6 +5,8 @@
 # of one leaf net one after another, nearest first, with the leaves in the
 # order in which the old chain first reached them.
 
+source [file join [file dirname [info script]] .. common scan_chains.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -74,6 +76,11 @@ while {[set port [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
+  # a chain that only passes through a partition
+  if {[llength $flops] == 0} {
+    incr chain_index
+    continue
+  }
   set first_net [[[lindex $flops 0] findITerm SI] getNet]
   set last_net [[[lindex $flops end] findITerm QN] getNet]
 
@@ -88,6 +95,7 @@ while {[set port [$block findBTerm "scan_in\[$chain_index\]"]] ne "NULL"} {
     lappend order {*}[nearest_path $leaf_flops $x $y]
     lassign [[lindex $order end] getLocation] x y
   }
+  set order [keep_synchronizers $order]
 
   # new hops
   foreach flop $flops {

@@ -64,3 +64,32 @@ export PRE_GLOBAL_PLACE_TCL = $(ASB_TOP_FLOW)/global_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Scan chains
+# The top's own flops are stitched by location after the first global
+# placement, by clock domain. The slices' chains pass through in the RTL.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ASB_TOP_FLOW)/scan_stitch.tcl
+
+# Clock tree
+# LVT buffers, with wires estimated on M5 where the tree is routed. The tree
+# balances the top's registers against the slices' insertion delay, which
+# their views carry. The staging macros join the register tree after it is
+# built.
+export LAYER_PARASITICS_FILE = $(ASB_ROOT)/flow/asb_slice/wire_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(ASB_TOP_FLOW)/cts_prepare.tcl
+
+# Repair after the tree, once the port budgets count from its mean arrival
+# The hold margin of 10 ps is kept for timing flat across both levels.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ASB_TOP_FLOW)/cts_repair.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+# The slice's own stream goes into the top's.
+export ADDITIONAL_GDS = $(ASB_ROOT)/build/asb_slice/results/asap7/asb_slice/base/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(ASB_TOP_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(ASB_ROOT)/flow/asb_slice/final_report.tcl
