@@ -9,7 +9,9 @@ errors and mode changes, or budgets. They worked concrete cases through the
 plan step by step, recomputed its area, pin, timing and power budgets, and
 reported only faults that they could show with a failing case. The plan was
 then fixed. A second reading of the plan and the requirements, in which
-nothing was run, found six more cases (S1 to S6).
+nothing was run, found six more cases (S1 to S6). Running the testbench
+against the RTL later showed three rules of the interface to be missing or
+wrong (T1 to T3).
 
 A fault is rated high when it gives wrong results, loses data or hangs the
 block in normal operation, and medium when it misses a target, leaves a layout
@@ -213,3 +215,63 @@ ports unless stated.
        only by the Rev B ECO.
      - Test plan for Rev B: the ``migration`` and ``overflow`` runs on the
        ECO netlist, with the inner ready falling behind the added stages
+
+Testbench against the RTL
+=========================
+
+The rules below are now part of the ASB interface, in the section that each
+fix names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The pair pipelines hold ``pos_ready`` low while records keep arriving,
+       so the export queue of a slice fills and an insert into it waits for
+       an entry. Step start is taken, and ``pos_ready`` rises 40 cycles
+       later. The interface allowed the force ports to stay closed for at
+       most 16 cycles, but the drain waits for the insert and they stay
+       closed for 53.
+     - medium
+     - Specification. The 16-cycle bound holds only with no flit waiting
+       inside and nothing else holding the drain. An insert begun by step
+       start, which can wait on ``pos_ready``, and a marker of the last
+       update that is not yet queued (T3) hold it longer (section Step
+       control).
+     - ``migration`` (an insert held at the fix by ``pos_ready``), the
+       16-cycle bound in every run with no flit in the 20 cycles before step
+       start; the marker case no check yet
+   * - T2
+     - During an update each port carries its own class, and the sender
+       picks the slice of each flit at random. Whenever all the flits that a
+       port holds are for the slice whose unit a consume has reserved, the
+       port loses the cycle, and the three ports take about 2,600 flits per
+       1,000 cycles. The interface promised 3,000 to any sender that spreads
+       its flits over the four slices.
+     - medium
+     - Specification. 3,000 flits per 1,000 cycles is promised between
+       updates, and during an update only when each port sends to the four
+       slices in rotation. A random spread gives less, and one slice alone
+       loses up to one cycle in four (section Force-return ports).
+     - ``workload`` (``flits_per_kcycle`` between updates, the rotation and
+       one slice alone during the update of step 4,
+       ``single_class_flits_per_kcycle``); a random spread during an update
+       no check yet
+   * - T3
+     - On an all-due step 131 atoms leave while the router returns no
+       credit. 64 records go out, 64 fill the output staging, and the last
+       three wait in front of it when the update ends. The interface did not
+       say whether the marker of that step was dropped, held step done, or
+       could be passed by records of the next step.
+     - medium
+     - Specification. The marker waits until every record of its step has
+       found room, and is never dropped or passed. Step done does not wait
+       for it, but the drain of the next step does (section Migration
+       ports).
+     - no check yet

@@ -159,7 +159,12 @@ What the chip must guarantee
 
 ``pos_ready`` may be low at any time. The force ports stay open during the
 update, and the pair pipelines may hold ``pos_ready`` low until their force
-output has been taken. This cannot deadlock.
+output has been taken. This cannot deadlock, provided that every flit of a
+step has been sent before its step start. The drain before an update waits
+for an insert that has already begun, and that insert can wait on
+``pos_ready`` (ASB interface, section Step control). A pair pipeline that
+held ``pos_ready`` low until the force ports opened again would then wait on
+the drain, which waits on it.
 
 Clocks and resets
 =================

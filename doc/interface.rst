@@ -112,14 +112,27 @@ depend on arrival order. Flits for one slot may arrive in any order and back
 to back on any ports. A flit of class 3 is dropped and counts as a protocol
 error (FRC_ERRORS).
 
-With one class on each port, the three ports take one flit each in every cycle
-(3,000 flits per 1,000 cycles) for as long as the sender offers them and spreads
-its flits over the four slices, except during the drain of a step. During an
-update, the consumes of each slice take its accumulate units for single cycles
-at staggered times, so a port whose flits go to one slice alone can lose up to
-one cycle in four. When several ports carry one class, the four
-accumulate units of that class serve them and the rate falls; that rate is
-measured but has no target.
+With one class on each port and no update running, the three ports take one
+flit each in every cycle (3,000 flits per 1,000 cycles) for as long as the
+sender offers them, whatever slices the flits go to. The testbench's
+``workload`` run measures this rate (figure ``flits_per_kcycle``) between
+updates, with each port sending one flit for every slot in random order.
+
+During an update, the consumes of each slice reserve its accumulate units of
+the due classes for single cycles, one cycle in four with one integrator lane,
+at times staggered between the slices. A port loses a cycle whenever every
+flit it holds is bound for a slice whose unit is reserved in that cycle. The
+rate of 3,000 per 1,000 cycles is therefore kept during an update when each
+port sends to the four slices in rotation (slice 0, 1, 2, 3, 0 and so on), and
+is not promised for any other pattern. Flits spread over the slices at random
+often come two or three in a row for one slice, and the three ports then take
+about 2,600 flits per 1,000 cycles. A port whose flits all go to one slice
+loses up to one cycle in four.
+
+When several ports carry one class, the four accumulate units of that class
+serve them and the rate falls. The ``workload`` run measures 2,526 flits per
+1,000 cycles with all three ports carrying class 0 to random slots (figure
+``single_class_flits_per_kcycle``). That rate has no target.
 
 Ready is low while the core reset or the clear after it lasts, and during the
 drain of a step (below).
@@ -251,6 +264,13 @@ When every slice has ended the update of step n and the last leaving record of
 that step is queued, the ASB queues one marker (END = 1, STEP = n), also when no atom left. Records and markers
 leave in the order queued.
 
+If the output staging is full at that point, the marker waits until every
+record of step n has found room in it, which needs ``mig_out`` to send records
+as its credits allow. The marker is never dropped, and no record of a later
+step goes ahead of it. Step done does not wait for the marker, but the drain
+of step n + 1 does (`Step control`_), so the next update cannot start before
+the marker is queued.
+
 Step control
 ------------
 
@@ -264,8 +284,23 @@ step, class 1 when U mod 2 = 0, and class 2 when U mod 4 = 0.
 2. Start. ``step_start_ready`` is high when the block is out of reset and
    clear, and the previous step done has been taken. Taking step start
    begins the drain. From the next cycle the three ``frcK_ready`` are low.
-3. Drain. The block waits until every flit taken has reached its sum. The
-   ports are closed for at most 16 cycles when no flit is waiting inside.
+3. Drain. The block waits until every flit taken has reached its sum. Flits
+   still waiting in the port queues are summed first, each accumulate unit
+   taking one per cycle. With no flit waiting inside and nothing else holding
+   the drain, the ports are closed for at most 16 cycles. Two conditions hold
+   the drain longer, and the ports stay closed while either lasts:
+
+   - An insert that began no later than the cycle of step start has not yet
+     been written into its slot. The insert needs a free entry in the export
+     queue of its slice, so while ``pos_ready`` is low it can wait until the
+     port has taken a word of that slice. No new insert begins during the
+     drain.
+   - The end-of-step marker of the previous update has not been queued,
+     because the output staging is full (see `Migration ports`_). This ends
+     once ``mig_out`` has sent enough records to make room for the records
+     still ahead of the marker.
+
+   A low ``pos_ready`` with no insert under way does not hold the drain.
 4. Update. The slots that hold an atom when the drain ends are fixed for the
    update, minus those excluded by their STEP. STEP becomes U + 1 at this
    point, and the force ports open again. Any flit taken from now on belongs
@@ -401,7 +436,9 @@ reset. A fabric reset changes none of them.
      - MARKERS_SEEN
      - R
      - 0
-     - bits 7:0, markers counted and not yet used by a step done
+     - bits 7:0, markers counted and not yet used by a step done,
+       saturating at 255. A marker counted beyond that is lost, though its
+       credit still returns.
    * - 0x030
      - ATOM_COUNT
      - R
@@ -433,6 +470,8 @@ reset. A fabric reset changes none of them.
      - RW
      - 0
      - bits 15:0, force protocol errors, saturating. Any write clears it.
+       Each slice holds up to 256 errors not yet reported, and a burst beyond
+       that in one slice is counted short.
    * - 0x048, 0x04C
      - ENERGY0_LO, ENERGY0_HI
      - R

@@ -338,7 +338,10 @@ in STEP and sends the record straight to the ``mig_out`` register when the
 output staging is empty and a credit is held, and writes it into the staging
 otherwise. This bypass keeps the single-port output macro out of the update
 time. When all slices have ended the update and the last leaving record is
-queued, the unit queues the end-of-step marker.
+queued, the unit queues the end-of-step marker. With the output staging full,
+the marker waits behind the records of its step until they have found room.
+Step done does not wait for it, but the scheduler holds the next drain until
+it is queued.
 
 Register block and crossings
 ----------------------------
@@ -391,7 +394,9 @@ the block a step runs as follows.
 1. Force phase. The force ports take flits and the accumulate units sum them.
 2. Drain. When step start is taken the scheduler closes the force ports,
    waits until all queues are empty, and then waits out the fixed pop-to-write
-   latency.
+   latency. It also waits until an insert already under way has been written
+   and the end-of-step marker of the last update has been queued. No new
+   insert begins during the drain.
 3. Update. The scheduler sends ``upd_start`` with the due classes. Each slice
    fixes the slots that are valid and not marked SKIP, and U becomes U + 1.
    The force ports open again, since any flit from now on belongs to the next
@@ -669,7 +674,9 @@ number, so that in any cycle at most one slice (two with two lanes) holds a
 given class, and a port with a flit queued for another slice keeps going.
 Had the four slices issued in step, each port with a due class would lose the
 same cycle in all four slices and run at three quarters of its rate for the
-whole update.
+whole update. A sender that takes the slices in rotation always has a flit for
+an unreserved slice and keeps the full rate during an update. A random spread
+gives less (ASB interface, section Force-return ports).
 
 South spine tracks
 ------------------
@@ -762,6 +769,28 @@ and together with S = w x h this gives
 For example, A = 3,310 um2 gives S = 12,384 um2, w = 72.2 um and h = 171.5 um.
 The first outline is 72.144 x 172.8 um (1,336 sites by 640 rows), which gives
 a die of about 328.7 x 263.0 um (0.086 mm2).
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze from the routed slice of the trial
+outline, 74.304 x 179.82 um. The project's floorplan check measured 53.6% of
+its 13,361 um2 core there, so the cells, taps and macros took 7,162 um2, of
+which A = 4,032 um2 are standard cells with taps. 52% then needs a core of
+S = 7,162 / 0.52 = 13,773 um2.
+
+We keep the width of 74.304 um (1,376 sites, also 1,548 M5 tracks), because
+the slice's M5 straps and its two macro columns are laid out for it, and take
+the growth in height: 13,773 / 74.304 = 185.36 um, rounded up to 687 rows of
+0.27 um, 185.49 um. The north spine was widened to 53 um after the top's first
+global route, which overflowed by 1,924 tracks under the staging macros at
+50 um, so the die is
+185.49 + 40 + 53 = 278.49 um tall and, at 5:4, 348.1 um wide. The top's
+floorplan snaps it to 348.300 x 278.640 um. The row of slices takes
+4 x 74.304 + 3 x 10 = 327.2 um and leaves 10.5 um at each end, more than the
+4 um that the row needs, because the width stayed as it was.
+
+At this outline the routed slice measures 51.8% (run asb_slice-09).
 
 Force port budget
 -----------------

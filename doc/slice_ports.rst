@@ -59,7 +59,9 @@ lanes use the record layouts of the ASB interface document.
        export beat has been taken on ``px_``
    * - ``ins_busy``
      - out
-     - an insert has begun on ``mi_`` and has not set its slot valid
+     - an insert has begun on ``mi_`` and has not set its slot valid; it
+       stays high while the slice's export queue has no free entry for the
+       insert's word
    * - ``px_valid``, ``px_ready``, ``px_data[63:0]``, ``px_last``
      - out, in, out, out
      - export beats. A word is two beats, bits 63:0 then 127:64 with
@@ -75,7 +77,8 @@ lanes use the record layouts of the ASB interface document.
        top fills in STEP.
    * - ``frc_error``
      - out
-     - one-cycle pulse for each protocol-error flit
+     - one-cycle pulse for each protocol-error flit, from a backlog of at
+       most 256 errors not yet pulsed; errors beyond it are lost
    * - ``atom_count[7:0]``
      - out
      - atoms held
