@@ -12,6 +12,15 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_TOOL
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) TOOLS_DIR=$(FLOW_TOOLS)
 
+# A level's layout is redone when the content of one of its inputs changed
+# since its last finished run: the sources, constraints, layout scripts and
+# settings, the macros' models, these rules, and for a top the views and
+# stream of its blocks (LAYOUT_BLOCK_FILES). The digest of a finished run
+# stands in build/LEVEL/inputs.sha256.
+layout_inputs = $(sort $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))') \
+  $(wildcard macros/*.sv constraints/$(1).sdc flow/$(1)/* flow/asb_slice/* flow/common/*) \
+  $(FLOW_TOOLS)/flow.mk $(FLOW_TOOLS)/flow_steps.mk $(FLOW_TOOLS)/synth.tcl $(LAYOUT_BLOCK_FILES_$(1)))
+
 # flow_rules(level, clocks, resets) gives the rules of one level, with its
 # clocks and its resets at their active value for the equivalence check, as in
 # $(eval $(call flow_rules,asb_slice,core_clk,rst_n=0)); without them the check
@@ -19,12 +28,16 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_TOOL
 # and its results go to build/LEVEL/. EQUIV_STAGE names the stage whose netlist
 # is checked and LAYOUT_STAGE the stage of def- and image- (both 3_place).
 # After placement come cts-, global-route-, route- and final- (which also
-# streams the GDS), and abstract- writes the views of a hardened level. Each
+# streams the GDS), and abstract- writes the views of a hardened level.
+# layout- runs final- only when the level's inputs changed. resume-cts-,
+# resume-global-route-, resume-route- and resume-final- run one stage alone
+# from the database that the stage before it saved. Each
 # stage saves its database, and the flow's own make goes on from any of them
 # by the do- name of the next.
 define flow_rules
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) def-$(1) image-$(1) place-checks-$(1) equiv-$(1)
-.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) abstract-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1) abstract-$(1) layout-$(1)
+.PHONY: resume-cts-$(1) resume-global-route-$(1) resume-route-$(1) resume-final-$(1)
 
 synth-$(1):
 	$$(call flow_make,$(1)) do-gatesyn
@@ -50,8 +63,29 @@ route-$(1): global-route-$(1)
 final-$(1): route-$(1)
 	$$(call flow_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+resume-cts-$(1):
+	$$(call flow_make,$(1)) do-4_1_cts do-4_cts
+
+resume-global-route-$(1):
+	$$(call flow_make,$(1)) do-5_1_grt
+
+resume-route-$(1):
+	$$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+resume-final-$(1):
+	$$(call flow_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 abstract-$(1):
 	$$(call flow_make,$(1)) do-abstract
+
+layout-$(1):
+	@digest=$$$$(sha256sum $$(call layout_inputs,$(1)) | sha256sum | cut -c1-64); \
+	stamp=build/$(1)/inputs.sha256; \
+	if [ -f build/$(1)/results/asap7/$(1)/base/6_final.gds ] && [ "$$$$(cat $$$$stamp 2>/dev/null)" = "$$$$digest" ]; then \
+	  echo "$(1): inputs unchanged since its last finished layout, which is kept"; \
+	else \
+	  rm -f $$$$stamp && $$(MAKE) --no-print-directory final-$(1) && echo $$$$digest > $$$$stamp; \
+	fi
 
 def-$(1):
 	$$(call flow_make,$(1)) do-layout-def
