@@ -12,11 +12,12 @@ $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
 include tools/xcheck.mk
 include model/Makefile.inc
 
-.PHONY: help ci ci-function ci-layout layout slice-views checks pictures
+.PHONY: help ci ci-function ci-layout layout signoff checks pictures
 
 help:
 	@echo "make ci        checks of every landing"
-	@echo "make layout    the slice to GDS and its views, then the top through placement"
+	@echo "make layout    both levels to GDS, the slice's views first"
+	@echo "make signoff   layout, then sign-off of both levels and the project's own checks"
 	@echo "make checks    the project's own checks of the finished levels"
 	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
 
@@ -41,23 +42,47 @@ ci-layout:
 	$(MAKE) --no-print-directory synth-asb_top ASB_SLICE_ABSTRACT=$(abspath $(PLACED_VIEWS))
 	$(SIGNOFF) run signoff/asb_top.toml -D slice_views=$(PLACED_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v
 
-# Both levels: the slice to GDS and its views, then the top through placement
-layout:
-	$(MAKE) --no-print-directory final-asb_slice
-	$(MAKE) --no-print-directory abstract-asb_slice image-asb_slice LAYOUT_STAGE=6_final
-	$(MAKE) --no-print-directory place-asb_top
-	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=3_place
+# Both levels to GDS: the slice with its views, then the top. A level whose
+# inputs are unchanged since its last finished layout keeps it.
+LAYOUT_BLOCK_FILES_asb_top = $(wildcard build/asb_slice/abstract/*) $(SLICE_RESULTS)/6_final.gds
 
-# The project's own checks of a finished slice
-checks: xcheck-rtl
+layout:
+	$(MAKE) --no-print-directory layout-asb_slice
+	$(MAKE) --no-print-directory abstract-asb_slice image-asb_slice LAYOUT_STAGE=6_final
+	$(MAKE) --no-print-directory layout-asb_top
+	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=6_final
+
+# Sign-off of both levels and the project's own checks, from a clean checkout
+signoff: layout
+	$(SIGNOFF) run signoff/asb_slice.toml
+	$(SIGNOFF) run signoff/asb_top.toml
+	$(MAKE) --no-print-directory checks
+
+# The project's own checks of the finished levels
+FLAT_DESIGN = FLAT_TOP=asb_top \
+  FLAT_NETLISTS="$(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v" \
+  FLAT_SPEF=$(TOP_RESULTS)/6_final.spef \
+  FLAT_BLOCK_SPEFS="asb_slice $(SLICE_RESULTS)/6_final.spef" \
+  FLAT_MACROS="fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64" \
+  FLAT_SDC=constraints/asb_top.sdc
+
+checks: xcheck-rtl xcheck-netlist
 	python3 scripts/scan_shift.py --top asb_slice --netlist $(SLICE_RESULTS)/6_final.v \
 	  --model macros/fakeram7_128x64.sv --model macros/fakeregfile_128x64.sv \
 	  --clock core_clk --hold rst_n=1 --out $(CHECKS)/scan_shift/asb_slice
+	python3 scripts/scan_shift.py --top asb_top --netlist $(TOP_RESULTS)/6_final.v \
+	  --netlist $(SLICE_RESULTS)/6_final.v --model macros/fakeram7_64x256.sv \
+	  --model macros/fakeram7_128x64.sv --model macros/fakeregfile_128x64.sv \
+	  --clock core_clk --clock fab_clk --hold core_rst_n=1 --hold fab_rst_n=1 \
+	  --out $(CHECKS)/scan_shift/asb_top
 	python3 scripts/vt_share.py $(SLICE_RESULTS)/6_final.def --out $(CHECKS)/vt_share/asb_slice.txt
+	python3 scripts/vt_share.py $(TOP_RESULTS)/6_final.def --out $(CHECKS)/vt_share/asb_top.txt
+	$(FLAT_DESIGN) scripts/flat_check.sh skew_flat $(CHECKS)/skew_flat
+	$(FLAT_DESIGN) scripts/flat_check.sh flat_timing $(CHECKS)/flat_timing
 
 # The committed pictures of doc/images, from the current layouts
 pictures:
 	$(MAKE) --no-print-directory image-asb_slice LAYOUT_STAGE=6_final IMAGE_RESOLUTION=0.25 \
 	  IMAGE_FILE=$(abspath doc/images/asb_slice_routed.png)
-	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=3_place IMAGE_RESOLUTION=0.5 \
-	  IMAGE_FILE=$(abspath doc/images/asb_top_placed.png)
+	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=6_final IMAGE_RESOLUTION=0.5 \
+	  IMAGE_FILE=$(abspath doc/images/asb_top_routed.png)

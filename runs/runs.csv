@@ -10,4 +10,4 @@ asb_top-01,asb_top,place,-160.9,-14932,-15.7,,,,cb6ba3d-dirty,scan flops in; mig
 asb_top-02,asb_top,place,-62.7,-220,-15.8,0,,,cb6ba3d-dirty,energy total in a five-cycle multicycle path; spine crossings registered at both ends; crossbar lanes formed after the lane registers; forced migration outputs from the reset pin at -62.7 and +51.4 on a trial global route
 asb_top-03,asb_top,place,17.3,0,-11.5,0,,5651.6,709f88b-dirty,migration unit fenced in two halves with a reset stage for the east one; leave register; port synchronizers by their pins; forced fall bounded at one period to the pin; 27960 cells and 2850 taps; spines 32.5% and 11.9% used; trial global route -60.2 at u_mig.in_level
 asb_slice-00,asb_slice,place,46.5,0,-5.9,0,,3770,aec4fde,first placement at 941 ps; outline 74.304 x 179.82 um for 52.1%; ideal clock; hold before the tree
-asb_top-04,asb_top,place,-33.6,-70.4,-11.5,,,5664.8,ea0f515,slices named u_slice0 to u_slice3 and placed against the routed slice's views; worst path ahb slave state to ahb_hreadyout
+asb_top-04,asb_top,place,-33.6,-70.4,-11.5,,,5664.8,ea0f515,slices named u_slice0 to u_slice3 and placed against the routed slice's views; worst path u_mig.in_level[0] to u_mig.in_level[3]

@@ -31,7 +31,7 @@ write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 # second abstract, so that the top can reach the pins.
 if {$corner eq [lindex $::env(ABSTRACT_CORNERS) 0]} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_abstract_lef -bloat_factor 0 -edge_detail 1 $out/${design}_edges.lef
+  write_abstract_lef -bloat_factor 0 $out/${design}_edges.lef
   exec python3 [file join [file dirname [info script]] abstract_pins.py] \
     $out/$design.lef $out/${design}_edges.lef >@ stdout
   file delete $out/${design}_edges.lef

@@ -38,11 +38,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/dont_use.tcl
 
 # Floorplan
 # The outline gives 52% utilization (cells, taps and macros over the core) at
-# the placed cell area, in the 5:4 die of the plan. It is 1,376 sites by 666
-# rows, so that its width is also a whole number of M5 tracks and a mirrored
-# copy stays on the top level's tracks.
-export DIE_AREA = 0 0 74.304 179.82
-export CORE_AREA = 0 0 74.304 179.82
+# the cell area of the routed slice, in the 5:4 die of the plan. It is 1,376
+# sites by 687 rows, so that its width is also a whole number of M5 tracks and
+# a mirrored copy stays on the top level's tracks.
+export DIE_AREA = 0 0 74.304 185.49
+export CORE_AREA = 0 0 74.304 185.49
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
@@ -79,6 +79,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_repair.tcl
 export SLICE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Repair after routing
+# The last timing misses are repaired on the extracted, routed design.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+# The flow passes its own hold margin and extraction rules to earlier stages
+# only, so the routed repair takes them under names of its own.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Finishing
 # The kit's memories have no layout, so the stream leaves them empty.

@@ -24,5 +24,11 @@ add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
 # Macros, by their M4 supply bars under the M5 straps
+# Sign-off draws a macro's whole current from one point of its supply bars, and
+# with only the core's straps over them, 5.4 um apart, the register files
+# dropped 0.65% there. Straps of their own halve the distance to the nearest
+# via.
 define_pdn_grid -name macros -macro -cells {fakeram7_128x64 fakeregfile_128x64} -halo {2 2 2 2}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -28,7 +28,7 @@ export ADDITIONAL_LEFS = $(ASB_SLICE_ABSTRACT)/asb_slice.lef \
 export ADDITIONAL_LIBS = $(ASB_SLICE_ABSTRACT)/asb_slice_slow.lib $(STAGING_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ASB_SLICE_ABSTRACT)/asb_slice_slow.lib $(STAGING_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ASB_SLICE_ABSTRACT)/asb_slice_fast.lib $(STAGING_LIB)
-export GDS_ALLOW_EMPTY = fakeram7_.*
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export ASB_CHANNEL = 10
@@ -87,6 +87,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ASB_TOP_FLOW)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Repair after routing
+# The last timing misses are repaired on the extracted, routed design.
+export POST_DETAIL_ROUTE_TCL = $(ASB_ROOT)/tools/routed_repair.tcl
+# The flow passes its own hold margin and extraction rules to earlier stages
+# only, so the routed repair takes them under names of its own.
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Finishing
 # The slice's own stream goes into the top's.
