@@ -12,7 +12,7 @@ $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
 include tools/xcheck.mk
 include model/Makefile.inc
 
-.PHONY: help ci ci-function ci-layout layout signoff checks pictures
+.PHONY: help ci ci-function ci-layout layout signoff checks bumps pictures
 
 help:
 	@echo "make ci        checks of every landing"
@@ -79,6 +79,10 @@ checks: xcheck-rtl xcheck-netlist
 	python3 scripts/vt_share.py $(TOP_RESULTS)/6_final.def --out $(CHECKS)/vt_share/asb_top.txt
 	$(FLAT_DESIGN) scripts/flat_check.sh skew_flat $(CHECKS)/skew_flat
 	$(FLAT_DESIGN) scripts/flat_check.sh flat_timing $(CHECKS)/flat_timing
+
+# Feed points of the assumed bump map, for the top's IR analysis
+bumps:
+	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.def --out signoff/asb_top.bumps.toml
 
 # The committed pictures of doc/images, from the current layouts
 pictures:

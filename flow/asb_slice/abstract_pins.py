@@ -4,9 +4,9 @@
 # The abstract blocks every layer that the slice uses over the whole outline,
 # and a little beyond it, which covers the pins too: the router then finds no
 # access point on any of them. On the pins' layer, a strip along each edge
-# with pins takes the slice's real shapes instead, from a second abstract that
-# keeps them near the edges, and the pins' own shapes are cut out of it. A wire
-# can then reach each pin along its layer from outside the outline.
+# with pins takes the slice's real shapes instead, from a second abstract of
+# the same layout, without the pins and their own wires. A wire can then
+# reach each pin along its layer from outside the outline.
 
 import argparse
 import re
@@ -88,6 +88,19 @@ def without_pins(box, pins):
     return pieces
 
 
+# A real shape that runs on from a pin along its track is the pin's own wire.
+# Kept as a blockage, it would end each pin in a line end right beside the
+# next pin's wire, which the end-of-line rules of M5 forbid, while in the real
+# layout the pin and its wire are one. The strip above the pins stays open
+# instead, and the rest of the outline beyond it is blocked.
+def continues_pin(box, pins):
+    for pin in pins:
+        if abs(box[0] - pin[0]) < 1e-6 and abs(box[2] - pin[2]) < 1e-6 \
+                and box[1] <= pin[3] + 1e-6 and box[3] >= pin[1] - 1e-6:
+            return True
+    return False
+
+
 def clip(box, low, high):
     return (box[0], max(box[1], low), box[2], min(box[3], high))
 
@@ -128,6 +141,8 @@ def main():
             if not used:
                 continue
             for box in real[layer]:
+                if continues_pin(box, pins[layer]):
+                    continue
                 part = clip(box, strip_low, strip_high)
                 if part[3] > part[1]:
                     pieces += without_pins(part, pins[layer])
