@@ -19,7 +19,16 @@ module asb_reset_sync (
     end
   end
 
-  // scan controls the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan controls the reset straight from the pin. The bypass is a kit cell of
+  // its own (stage2 or test_mode and the pin), because synthesis folded a
+  // plain mux into the logic behind it, and the functional mode's constant on
+  // test_mode then no longer cut the raw reset off from that logic. In scan
+  // the pin also clears stage2, so the cell passes the pin.
+  AO21x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B (stage2),
+    .Y (rst_out_n)
+  );
 
 endmodule
