@@ -51,6 +51,11 @@ read_rtl -top $top {*}$read_options {*}$::env(VERILOG_FILES)
 link_design
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# Each reset synchronizer's scan bypass is a kit cell in the RTL, and stays
+# one, so that the functional mode's constant on test_mode cuts the raw reset
+# off at it.
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO21x1_ASAP7_75t_L}]
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Synthesis, with the inner stages kept for the equivalence check

@@ -9,7 +9,7 @@ XCHECK_NETLISTS = build/asb_top/results/asap7/asb_top/base/6_final.v \
 .PHONY: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	tools/xcheck.sh $(XCHECK_DIR)/rtl $(XCHECK_RTL) tb/cells/ICGx1_ASAP7_75t_L.sv $(XCHECK_MEMORIES)
+	tools/xcheck.sh $(XCHECK_DIR)/rtl $(XCHECK_RTL) $(wildcard tb/cells/*.sv) $(XCHECK_MEMORIES)
 
 xcheck-netlist:
 	tools/xcheck.sh --netlist $(XCHECK_DIR)/netlist $(XCHECK_NETLISTS) $(XCHECK_MEMORIES)
