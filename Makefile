@@ -25,8 +25,8 @@ help:
 ci: ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) run signoff/asb_slice.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/asb_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/asb_slice.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/asb_top.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory xcheck-rtl
 
 # The slice is placed and held to its targets at global placement; the top is

@@ -908,6 +908,16 @@ force queues hold 3 x 4 x 3 flits of 137 bits in flops (about 10,000 cells
 with their muxes), and every one of its 10,178 registers is kept with its own
 polarity, which costs an inverter each in ASAP7.
 
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit e53c1e8, whose change to the reset
+synchronizers' scan bypass came from the top's first crossing check, with the
+slice outline and die of the section Die above. From here
+on an RTL change needs a reason from a sign-off report, a row of the review
+table or a failing test, and names it. Coverage of both levels runs in CI
+with the bench and the mutants.
+
 Rev B
 =====
 

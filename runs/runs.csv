@@ -11,3 +11,7 @@ asb_top-02,asb_top,place,-62.7,-220,-15.8,0,,,cb6ba3d-dirty,energy total in a fi
 asb_top-03,asb_top,place,17.3,0,-11.5,0,,5651.6,709f88b-dirty,migration unit fenced in two halves with a reset stage for the east one; leave register; port synchronizers by their pins; forced fall bounded at one period to the pin; 27960 cells and 2850 taps; spines 32.5% and 11.9% used; trial global route -60.2 at u_mig.in_level
 asb_slice-00,asb_slice,place,46.5,0,-5.9,0,,3770,aec4fde,first placement at 941 ps; outline 74.304 x 179.82 um for 52.1%; ideal clock; hold before the tree
 asb_top-04,asb_top,place,-33.6,-70.4,-11.5,,,5664.8,ea0f515,slices named u_slice0 to u_slice3 and placed against the routed slice's views; worst path u_mig.in_level[0] to u_mig.in_level[3]
+asb_slice-08,asb_slice,signoff,27.6,0,8.8,0,0,3973.8,c1d8f6d-dirty,layout of record 07 judged again: gatesim and power pass; IR drop 0.654% at the register files over the 0.5% limit; not recorded
+asb_slice-09,asb_slice,signoff,22.3,0,9.4,0,0,3955.2,80d73a4-dirty,frozen outline 74.304 x 185.49 um (51.8%) and M5 straps of the macros' own grid; IR drop 0.476%; every check passes but stale pending rows; not recorded
+asb_slice-10,asb_slice,signoff,22.3,0,9.4,0,0,3955.2,9e8b153,SIGNOFF PASS with the final bench and --record; coverage 100% lines and branches; mutants 29/30 and 16/20
+asb_top-05,asb_top,signoff,-3.0,,10.1,9114,0,,c1d8f6d-dirty,first route against the trial slice: DRT-0073 on every slice pin until the abstract opened them; GRT overflow over adjusted capacity with free tracks; routed repair from -63.6 ps; sign-off stopped in DRC: unread inputs, crossings, 4 unbuffered ports, EOL markers at slice pins
