@@ -59,6 +59,10 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # 0.6 some of them spread over the slices into the north spine.
 export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(ASB_TOP_FLOW)/global_place.tcl
+# The repairs of each stage keep the flops and clock gates LVT, as in the
+# slice; the floorplan, global placement and tree hooks source the same list.
+export PRE_RESIZE_TCL = $(ASB_ROOT)/flow/asb_slice/dont_use.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ASB_ROOT)/flow/asb_slice/dont_use.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,7 @@
 # Start of global placement with the pins
 
+source [file join [file dirname [info script]] .. asb_slice dont_use.tcl]
+
 source [file join [file dirname [info script]] north_fence.tcl]
 source [file join [file dirname [info script]] port_resets.tcl]
 

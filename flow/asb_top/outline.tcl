@@ -10,5 +10,6 @@ utl::info FLW 904 "die [format %.3f $asb::die_width] x [format %.3f $asb::die_he
 # Cells
 # The flow applies its list of unused cells from global placement on, but the
 # floorplan's timing repair runs before that and swapped nine in ten LVT flops
-# for RVT ones, so the list is applied here too.
-set_dont_use $::env(DONT_USE_CELLS)
+# for RVT ones, so the list is applied here too, with the slice's own, which
+# keeps every flop and clock gate LVT.
+source [file join [file dirname [info script]] .. asb_slice dont_use.tcl]
