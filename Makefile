@@ -1,6 +1,8 @@
 # ASB build: bench, protocol models, layout of both levels, sign-off
 
 SIGNOFF ?= signoff
+SLICE_RUN ?= of the slice
+TOP_RUN ?= of the top
 SLICE_RESULTS := build/asb_slice/results/asap7/asb_slice/base
 TOP_RESULTS := build/asb_top/results/asap7/asb_top/base
 CHECKS := build/checks
@@ -12,7 +14,7 @@ $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
 include tools/xcheck.mk
 include model/Makefile.inc
 
-.PHONY: help ci ci-function ci-layout layout signoff checks bumps pictures
+.PHONY: help ci ci-function ci-layout layout signoff checks bumps excerpts pictures
 
 help:
 	@echo "make ci        checks of every landing"
@@ -53,10 +55,14 @@ layout:
 	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=6_final
 
 # Sign-off of both levels and the project's own checks, from a clean checkout
+# Every level is judged and every check runs, and the target fails at the end
+# if any of them failed.
 signoff: layout
-	$(SIGNOFF) run signoff/asb_slice.toml
-	$(SIGNOFF) run signoff/asb_top.toml
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	$(SIGNOFF) run signoff/asb_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/asb_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks excerpts || status=1; \
+	exit $$status
 
 # The project's own checks of the finished levels
 FLAT_DESIGN = FLAT_TOP=asb_top \
@@ -79,6 +85,13 @@ checks: xcheck-rtl xcheck-netlist
 	python3 scripts/vt_share.py $(TOP_RESULTS)/6_final.def --out $(CHECKS)/vt_share/asb_top.txt
 	$(FLAT_DESIGN) scripts/flat_check.sh skew_flat $(CHECKS)/skew_flat
 	$(FLAT_DESIGN) scripts/flat_check.sh flat_timing $(CHECKS)/flat_timing
+
+# Short excerpts of the last whole sign-off runs, for runs/excerpts
+excerpts:
+	python3 scripts/signoff_excerpt.py build/signoff/asb_slice/report.json --run "$(SLICE_RUN)" \
+	  --out runs/excerpts/asb_slice.txt
+	python3 scripts/signoff_excerpt.py build/signoff/asb_top/report.json --run "$(TOP_RUN)" \
+	  --out runs/excerpts/asb_top.txt
 
 # Feed points of the assumed bump map, for the top's IR analysis
 bumps:
