@@ -144,22 +144,11 @@ set_false_path -hold -to [get_ports scan_out*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_ports core_rst_n]
-# Every valid and ready output of the core also falls straight from the reset
-# pin, through the clear of its ports' synchronizer. That fall has no launching
-# edge, and a neighbour takes the low level at whichever of its own edges
-# follows, so the port's budget has no meaning for it. We bound it at one core
-# period to our pin. The timer counts a port's output delay into any bound
-# that ends at the port, so each bound adds it back.
-if {$mode eq "func"} {
-  foreach {outputs share} [list \
-    {frc*_ready} $force_share \
-    {pos_valid} $export_share \
-    {mig_in_ready mig_in_credit mig_out_valid} $migration_share \
-    {step_start_ready step_done_valid} $step_share] {
-    set_max_delay [expr {(1 + $share) * $core_period}] -ignore_clock_latency \
-      -from [get_ports core_rst_n] -to [get_ports $outputs]
-  }
-}
+# The valid and ready outputs also fall straight from the reset pin, through
+# the clear of their ports' synchronizer. The timer follows no path through a
+# flop's clear, and in the functional mode the synchronizers' scan bypass is
+# cut off by test_mode, so these falls take no bound of their own.
+
 # The fabric reset only reaches the AHB-Lite side, so its bound is a fabric period.
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
