@@ -92,6 +92,10 @@ export POST_CTS_TCL = $(ASB_TOP_FLOW)/cts_repair.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Global routing ends by buffering again any input port whose buffer a
+# repair took out.
+export POST_GLOBAL_ROUTE_TCL = $(ASB_ROOT)/flow/common/port_buffers.tcl
+
 # Repair after routing
 # The last timing misses are repaired on the extracted, routed design.
 export POST_DETAIL_ROUTE_TCL = $(ASB_ROOT)/tools/routed_repair.tcl
