@@ -275,3 +275,35 @@ fix names.
        for it, but the drain of the next step does (section Migration
        ports).
      - no check yet
+
+Sign-off against the layout
+===========================
+
+Faults of the design that the first whole sign-off runs showed. Faults of the
+flow alone are told in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - In the functional mode, with ``test_mode`` held at 0, the raw core
+       reset reached 679 registers and clock-gate enables of the migration
+       unit in the final netlist. Synthesis had folded each reset
+       synchronizer's bypass mux into the logic behind it, with a redundant
+       term that left the pin sensitizable.
+     - medium
+     - RTL. The bypass is one kit AND-OR cell that synthesis keeps.
+     - sign-off crossings of the top (run asb_top-08)
+   * - L2
+     - The register files drew their whole current from one point of their
+       M4 supply bars, 3.3 um from the nearest via to the core's M5 straps,
+       and the slice dropped 0.65% against its 0.5% share.
+     - medium
+     - Layout. M5 straps of the macros' own grid at a 2.7 um pitch.
+     - sign-off IR drop of the slice (run asb_slice-10)

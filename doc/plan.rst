@@ -419,7 +419,10 @@ What each reset alone does at the ports is specified in the ASB interface,
 section Clocks and resets. The implementation follows a few rules.
 
 * Each reset is asserted asynchronously and released by ``asb_reset_sync`` in
-  its own domain. ``test_mode`` bypasses the synchronizers for scan.
+  its own domain. ``test_mode`` bypasses the synchronizers for scan. The
+  bypass is one kit AND-OR cell (the second stage, or ``test_mode`` and the
+  pin), which synthesis keeps, so that ``test_mode`` held at 0 cuts the raw
+  reset off in the timing and crossing checks.
 * Flip-flops use synchronous reset, because no ASAP7 scan flop has an
   asynchronous one. Only the reset synchronizers use asynchronous flops.
 * Each valid and ready output is gated with the synchronizer output, which
@@ -578,8 +581,8 @@ the die, and its tree drives the four slice clock pins and the top-level
 registers. The top balances its registers to the measured insertion delay of
 the slices. The skew limit of 100 ps holds over both levels together, and a
 script of ours measures it on the flat design. We give the tree builder a skew
-bound of 40 ps in each slice and 50 ps at the top, which keeps the flat figure
-under the limit. ``fab_clk`` reaches only the AHB-Lite side of the register
+bound of 40 ps in each slice and at the top, which kept the flat figure at
+82.8 ps at the slow corner (run asb_top-08). ``fab_clk`` reaches only the AHB-Lite side of the register
 block, next to its pins.
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run
@@ -602,7 +605,11 @@ The macros set the power density. A slice carries six register files at 2 mW
 and four SRAMs at 1.5 mW, or 18 mW on 72 x 172 um. That is 1.45 W/mm2, and the
 logic adds about 0.5 W/mm2 until the workload's activity gives a better
 figure. The two staging macros add 4 mW each in the north spine. In all the
-die draws about 120 mW, some 170 mA per rail at 0.7 V.
+die draws about 120 mW, some 170 mA per rail at 0.7 V. The testbench's
+workload on the final netlists gave 68.1 mW per slice and 294.9 mW for the
+block (runs asb_slice-10 and asb_top-08), almost all of it in the memories,
+whose power comes from their typical views and is an estimate. At that power
+the drop was 0.48% in the slice and 1.04% at the top.
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add, so
 we share the limit out as 0.5% in the slice and 2.5% at the top. A slice is

@@ -55,4 +55,38 @@ top's tree rather than from the ideal driver of the slice's own run; the
 Sign-off
 --------
 
-SIGNOFF_RESULT
+Sign-off ran on 8 cores with ``--record`` at commit 3bf6224, which only drops
+four reset bounds that matched no path on this netlist (the first attempt,
+at ff057ae, failed the exceptions check on them and was stopped). It took 64
+minutes, most of them in the design rule check, and ended in SIGNOFF PASS: 29
+checks passed, and frozen, antenna, rebuilt, faults and record had nothing
+to judge. ``runs/excerpts/asb_top.txt`` holds the excerpt.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +30.2 / +186.3 / +265.9 ps
+   * - hold slack, func, SS / TT / FF
+     - +29.8 / +16.3 / +9.8 ps
+   * - setup slack, shift, SS; hold, shift, FF
+     - +8,214 ps, +9.8 ps
+   * - clock latency (SS mean), clock skew (sign-off's figures)
+     - 410.5 ps, 62.7 ps
+   * - IR drop, fed from the assumed bumps (6,443 points)
+     - 1.04% (7.27 mV), limit 2.5%
+   * - power, workload, with each slice at its own run's 68.1 mW
+     - 294.9 mW
+   * - router violations, DRC, LVS
+     - 0, 0 (134,904 markers in rules that stock blocks break too), clean
+   * - cells of the top's own, synthesized and placed; cell area
+     - 23,414 and 37,251; 6,345 um2
+   * - coverage, lines and branches; mutants, all and control
+     - 100% and 99.75%; 29 of 30 and 15 of 20
+
+Sign-off notes that the staging macros' power and the paths through them
+rest on their typical views and are estimates, that the slices are timed by
+their views rather than flat (the project's flat timing covers that), and
+that the DRC deck ran on 196 of the die's 980 windows.

@@ -15,3 +15,5 @@ asb_slice-08,asb_slice,signoff,27.6,0,8.8,0,0,3973.8,c1d8f6d-dirty,layout of rec
 asb_slice-09,asb_slice,signoff,22.3,0,9.4,0,0,3955.2,80d73a4-dirty,frozen outline 74.304 x 185.49 um (51.8%) and M5 straps of the macros' own grid; IR drop 0.476%; every check passes but stale pending rows; not recorded
 asb_slice-10,asb_slice,signoff,22.3,0,9.4,0,0,3955.2,9e8b153,SIGNOFF PASS with the final bench and --record; coverage 100% lines and branches; mutants 29/30 and 16/20
 asb_top-05,asb_top,signoff,-3.0,,10.1,9114,0,,c1d8f6d-dirty,first route against the trial slice: DRT-0073 on every slice pin until the abstract opened them; GRT overflow over adjusted capacity with free tracks; routed repair from -63.6 ps; sign-off stopped in DRC: unread inputs, crossings, 4 unbuffered ports, EOL markers at slice pins
+asb_top-07,asb_top,signoff,5.9,0,10.2,12657,0,,442e9a9-dirty,top on the frozen slice; every sign-off check passed but crossings (raw reset into the migration unit through a folded bypass mux); Vt check failed on 20 RVT reset flops
+asb_top-08,asb_top,signoff,30.2,0,9.8,7787,0,6344.8,ff057ae,SIGNOFF PASS recorded (sign-off at 3bf6224); reset bypass cells and LVT flops; IR 1.04% from the assumed bumps; flat skew 82.8 ps; flat timing met

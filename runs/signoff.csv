@@ -14,3 +14,20 @@ asb_slice,setup_slack_ns,0.022325
 asb_slice,synth_cells,18076
 asb_slice,timed_endpoints,28038
 asb_slice,wire_length_um,196891
+asb_top,bench_flits_per_kcycle,3000
+asb_top,bench_single_class_flits_per_kcycle,2526
+asb_top,bench_update_cycles,545
+asb_top,cell_area_um2,6344.82
+asb_top,core_area_um2,95700.8
+asb_top,die_area_um2,97050.3
+asb_top,excepted_endpoints,9927
+asb_top,exceptions,38
+asb_top,hold_slack_ns,0.009817
+asb_top,max_delays_ns,13.441
+asb_top,multicycles,9
+asb_top,period_ns,0.941
+asb_top,power_mw,294.871
+asb_top,setup_slack_ns,0.03017
+asb_top,synth_cells,23414
+asb_top,timed_endpoints,48302
+asb_top,wire_length_um,836435
