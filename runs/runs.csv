@@ -17,3 +17,5 @@ asb_slice-10,asb_slice,signoff,22.3,0,9.4,0,0,3955.2,9e8b153,SIGNOFF PASS with t
 asb_top-05,asb_top,signoff,-3.0,,10.1,9114,0,,c1d8f6d-dirty,first route against the trial slice: DRT-0073 on every slice pin until the abstract opened them; GRT overflow over adjusted capacity with free tracks; routed repair from -63.6 ps; sign-off stopped in DRC: unread inputs, crossings, 4 unbuffered ports, EOL markers at slice pins
 asb_top-07,asb_top,signoff,5.9,0,10.2,12657,0,,442e9a9-dirty,top on the frozen slice; every sign-off check passed but crossings (raw reset into the migration unit through a folded bypass mux); Vt check failed on 20 RVT reset flops
 asb_top-08,asb_top,signoff,30.2,0,9.8,7787,0,6344.8,ff057ae,SIGNOFF PASS recorded (sign-off at 3bf6224); reset bypass cells and LVT flops; IR 1.04% from the assumed bumps; flat skew 82.8 ps; flat timing met
+asb_slice-11,asb_slice,signoff,22.2,0,9.4,,0,,41e3b4d,make signoff from a clean checkout: SIGNOFF PASS; within a few cells of record 10
+asb_top-09,asb_top,signoff,40.9,0,2.1,,0,6428,41e3b4d,make signoff from a clean checkout: every design check passed; record failed (clone predates the recorded row); flat timing missed hold by 1.1 ps (SS) and 2.1 ps (FF) at mig_in_data ports

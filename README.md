@@ -69,13 +69,15 @@ timing over both levels, floorplan targets); coverage is 100% of lines at
 both levels and runs in CI; the RTL is frozen with the outline derived; the
 protocol models pass.
 
-Open: `make signoff` from a clean checkout (commit 41e3b4d, with the port
-buffers moved to the end of global routing) rebuilt both levels to GDS, and
-its slice sign-off passed; its top sign-off and checks were still running when
-these figures were written. The figures of the memories (power, IR drop and
-the paths through them) rest on their typical views and are estimates, and
-the block's power (295 mW) is well above the plan's first estimate of
-120 mW. `signoff/pending` lists no item.
+Open: `make signoff` from a clean checkout of commit 41e3b4d (the first with
+the port buffers moved to the end of global routing) rebuilt both levels to
+GDS in 1 h 55 min. The slice passed sign-off again; the top passed every
+design check but failed the record (the clone predates the recorded row), and
+flat timing on that rebuild misses hold by 1.1 ps (SS) and 2.1 ps (FF) at
+the migration input ports, listed in `signoff/pending` (record
+make-signoff-01). The figures of the memories (power, IR drop and the paths
+through them) rest on their typical views and are estimates, and the block's
+power (295 mW) is well above the plan's first estimate of 120 mW.
 
 ## Use
 
