@@ -13,6 +13,9 @@ do-gatesyn:
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(LOG_DIR)/1_2_yosys.log || true
 	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
 
+# Settings of the router that a level's floorplan hook applies
+export LAYOUT_SETTINGS_TCL = $(TOOLS_DIR)/layout_settings.tcl
+
 # Clock tree
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # A level that sets CTS_MAX_SKEW, in its SDC's time unit, gets the flow's own
