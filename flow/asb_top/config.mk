@@ -68,6 +68,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(ASB_ROOT)/flow/asb_slice/dont_use.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(ASB_TOP_FLOW)/fastroute.tcl
 
 # Scan chains
 # The top's own flops are stitched by location after the first global
