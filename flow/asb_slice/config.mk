@@ -73,11 +73,13 @@ export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts_prepare.tcl
 
 # Repair after the tree, once the port budgets count from its mean arrival
-# The hold margin of 10 ps is kept for timing across both levels, where hold
-# inside a partition reads a few ps worse than in the partition alone.
+# The hold margin of 10 ps covers the flow's own extraction, whose wires read
+# about 10% more capacitance than sign-off's and make hold look a few ps
+# better. Flat timing finds the slice's paths as in the slice alone (plan,
+# Flat against slice timing).
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_FLOW)/cts_repair.tcl
-export SLICE_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing ends by buffering again any input port whose buffer a

@@ -89,8 +89,8 @@ export PRE_CTS_TCL = $(ASB_TOP_FLOW)/cts_prepare.tcl
 # Repair after the tree, once the port budgets count from its mean arrival
 # The hold margin of 10 ps is kept for timing flat across both levels.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ASB_TOP_FLOW)/cts_repair.tcl
-export TOP_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(ASB_ROOT)/flow/common/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing ends by buffering again any input port whose buffer a

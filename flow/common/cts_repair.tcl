@@ -1,17 +1,20 @@
-# After the clock tree: scan order, staging macro clocks, port budgets, then repair
+# After the clock tree: scan order, macro clocks, port budgets, then repair
 
 source [file join [file dirname [info script]] .. asb_slice scan_reorder.tcl]
-source [file join [file dirname [info script]] .. common macro_clocks.tcl]
+source [file join [file dirname [info script]] macro_clocks.tcl]
 
 set block [ord::get_db_block]
 set clock_gates [free_clock_gates $block core_clk]
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
+source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
+if {[info exists ::env(PORT_BUDGET_TCL)]} {
+  source $::env(PORT_BUDGET_TCL)
+}
 
-# Staging macro clocks on the register tree
+# Macro clocks on the register tree
 hang_macro_clocks $block core_clk $::macro_clock_pins $clock_gates $::env(MACRO_CLOCK_BUFFER)
 detailed_placement
 estimate_parasitics -placement
@@ -19,6 +22,9 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Setup and hold at both corners, then legal places for the new cells
+# The platform bars the hold buffers (HB*xp67) with its other small cells, and
+# without them hold repair padded short paths with two plain buffers where one
+# of these serves.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
