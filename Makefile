@@ -65,10 +65,13 @@ signoff: layout
 	exit $$status
 
 # The project's own checks of the finished levels
+# Flat checks read the parasitics that sign-off extracted from each level, so
+# that they judge the same wires; the flow's own extraction read a slice path
+# 7 ps slower. CORNER stands for SS or FF.
 FLAT_DESIGN = FLAT_TOP=asb_top \
   FLAT_NETLISTS="$(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v" \
-  FLAT_SPEF=$(TOP_RESULTS)/6_final.spef \
-  FLAT_BLOCK_SPEFS="asb_slice $(SLICE_RESULTS)/6_final.spef" \
+  FLAT_SPEF=build/signoff/asb_top/parasitics/CORNER.spef \
+  FLAT_BLOCK_SPEFS="asb_slice build/signoff/asb_slice/parasitics/CORNER.spef" \
   FLAT_MACROS="fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64" \
   FLAT_SDC=constraints/asb_top.sdc
 
@@ -85,6 +88,10 @@ checks: xcheck-rtl xcheck-netlist
 	python3 scripts/vt_share.py $(TOP_RESULTS)/6_final.def --out $(CHECKS)/vt_share/asb_top.txt
 	$(FLAT_DESIGN) scripts/flat_check.sh skew_flat $(CHECKS)/skew_flat
 	$(FLAT_DESIGN) scripts/flat_check.sh flat_timing $(CHECKS)/flat_timing
+	python3 scripts/cell_breakdown.py asb_slice=$(SLICE_RESULTS)/6_final.def \
+	  asb_top=$(TOP_RESULTS)/6_final.def --out $(CHECKS)/cell_breakdown.txt
+	python3 scripts/hold_cells.py $(SLICE_RESULTS)/6_final.v --out $(CHECKS)/hold_cells_asb_slice.txt
+	python3 scripts/hold_cells.py $(TOP_RESULTS)/6_final.v --out $(CHECKS)/hold_cells_asb_top.txt
 
 # Short excerpts of the last whole sign-off runs, for runs/excerpts
 excerpts:
@@ -103,3 +110,6 @@ pictures:
 	  IMAGE_FILE=$(abspath doc/images/asb_slice_routed.png)
 	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=6_final IMAGE_RESOLUTION=0.5 \
 	  IMAGE_FILE=$(abspath doc/images/asb_top_routed.png)
+	python3 scripts/congestion_map.py build/asb_top/reports/asap7/asb_top/base/congestion.rpt \
+	  $(TOP_RESULTS)/6_final.def --sizes asb_slice=74.304x185.49 fakeram7_64x256=33.25x46.8 \
+	  --out doc/images/asb_top_congestion.png

@@ -2,7 +2,8 @@
 # Flat check of a hierarchy in the static timer, one session a corner and mode
 # usage: scripts/flat_check.sh skew_flat|flat_timing OUT_DIR
 # The design comes from FLAT_TOP, FLAT_NETLISTS, FLAT_SPEF, FLAT_BLOCK_SPEFS
-# (module and SPEF pairs), FLAT_MACROS and FLAT_SDC.
+# (module and SPEF pairs, CORNER in a SPEF's name standing for SS or FF),
+# FLAT_MACROS and FLAT_SDC.
 
 check=$1
 out=$2
@@ -22,7 +23,8 @@ for name in FLAT_TOP FLAT_NETLISTS FLAT_SPEF FLAT_SDC FLAT_MACROS; do
     exit 1
   fi
 done
-for file in $FLAT_NETLISTS $FLAT_SPEF $FLAT_SDC $(echo $FLAT_BLOCK_SPEFS | tr ' ' '\n' | sed -n '2~2p'); do
+spefs="$FLAT_SPEF $(echo $FLAT_BLOCK_SPEFS | tr ' ' '\n' | sed -n '2~2p')"
+for file in $FLAT_NETLISTS $FLAT_SDC $(echo $spefs | sed 's/CORNER/SS/g') $(echo $spefs | sed 's/CORNER/FF/g'); do
   if [ ! -f "$file" ]; then
     echo "$label FAIL: $file not found"
     exit 1

@@ -23,16 +23,17 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# Parasitics
-read_spef $::env(FLAT_SPEF)
+# Parasitics of the corner, as sign-off extracted them
+# CORNER in a file name stands for the sign-off corner (SS or FF).
+read_spef [string map [list CORNER $corner_tag] $::env(FLAT_SPEF)]
 set blocks {}
 foreach {module spef} [expr {[info exists ::env(FLAT_BLOCK_SPEFS)] ? $::env(FLAT_BLOCK_SPEFS) : {}}] {
   foreach inst [get_cells -hierarchical -filter "ref_name == $module"] {
-    read_spef -path [get_full_name $inst] $spef
+    read_spef -path [get_full_name $inst] [string map [list CORNER $corner_tag] $spef]
     lappend blocks [get_full_name $inst]
   }
 }
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # Constraints of the top in the mode, with the clock tree built
 set ::SIGNOFF_MODE $mode
