@@ -14,13 +14,14 @@ $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
 include tools/xcheck.mk
 include model/Makefile.inc
 
-.PHONY: help ci ci-function ci-layout layout signoff checks bumps excerpts pictures
+.PHONY: help ci ci-function ci-layout layout signoff checks power-breakdown bumps excerpts pictures
 
 help:
 	@echo "make ci        checks of every landing"
 	@echo "make layout    both levels to GDS, the slice's views first"
 	@echo "make signoff   layout, then sign-off of both levels and the project's own checks"
 	@echo "make checks    the project's own checks of the finished levels"
+	@echo "make power-breakdown  power of both levels by group of cells, and the gated flops"
 	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
 
 # Checks of every landing
@@ -92,6 +93,17 @@ checks: xcheck-rtl xcheck-netlist
 	  asb_top=$(TOP_RESULTS)/6_final.def --out $(CHECKS)/cell_breakdown.txt
 	python3 scripts/hold_cells.py $(SLICE_RESULTS)/6_final.v --out $(CHECKS)/hold_cells_asb_slice.txt
 	python3 scripts/hold_cells.py $(TOP_RESULTS)/6_final.v --out $(CHECKS)/hold_cells_asb_top.txt
+
+# Power of the finished levels by group of cells, on the activity of the last
+# sign-off's workload, and the flops behind a clock gate
+SLICE_ACTIVITY ?= build/signoff/asb_slice/activity/activity.tcl
+TOP_ACTIVITY ?= build/signoff/asb_top/activity/activity.tcl
+SLICE_VIEWS ?= build/asb_slice/abstract
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --slice-results $(SLICE_RESULTS) --top-results $(TOP_RESULTS) \
+	  --slice-activity $(SLICE_ACTIVITY) --top-activity $(TOP_ACTIVITY) \
+	  --slice-lib $(SLICE_VIEWS)/asb_slice_typical.lib --out $(CHECKS)/power_breakdown
 
 # Short excerpts of the last whole sign-off runs, for runs/excerpts
 excerpts:
