@@ -625,6 +625,93 @@ review, R11), above its share. The ASB integration notes state this bump
 map as an assumption for the chip team. The IR analysis adds 2 mW per 1R1W
 128x64, 1.5 mW per single-port 128x64 and 4 mW per 64x256.
 
+Power by group of cells
+-----------------------
+
+The table gives the power of the final netlists of the clean rebuild at
+commit 41e3b4d (record make-signoff-01, runs asb_slice-11 and asb_top-09).
+They were read in the static timer with the flow's parasitics at the typical
+corner, and every pin took its activity from the sign-off's simulation of the
+testbench's workload (``test=workload``, 10.07 us with ``core_clk`` at
+0.941 ns and ``fab_clk`` at 2.5 ns). The slice's activity is that of
+``u_slice0``, and the block counts it four times. The clock network is every
+cell that carries a clock on an output, including the clock gates. The
+macros are the memories, with the power of their typical views.
+``make power-breakdown`` repeats the analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - ``asb_slice``
+     - ``asb_top`` alone
+     - block
+   * - clock network
+     - 1.07
+     - 1.83
+     - 6.12
+   * - registers
+     - 1.18
+     - 2.74
+     - 7.48
+   * - macros
+     - 47.08
+     - 5.98
+     - 194.29
+   * - other logic
+     - 0.83
+     - 4.12
+     - 7.45
+   * - total
+     - 50.17
+     - 14.68
+     - 215.34
+
+The macros' power is almost all internal power of their views. In the clock
+network and the other logic, switching power is larger than internal power,
+and leakage is below 0.05 mW in each group except the macros (1.29 mW in a
+slice).
+
+The sign-off's figures of 68.1 mW per slice and 294.9 mW for the block hold
+the same Liberty power (50.13 mW and 14.43 mW) and also the memory adders of
+the IR analysis, 18 mW per slice and 8 mW at the top. The adders come on top
+of the views' own power, so the memories are counted twice there. Without
+them the sign-off gives 214.95 mW for the block. The 0.39 mW left over comes
+from the flow's parasitics, which carry 9.5% more wire capacitance in the
+slice and 8.1% more at the top than the sign-off's own extraction.
+
+Flops behind a clock gate were counted from each flop's clock pin back
+through buffers and inverters to an ICG cell. Flops are the edge-triggered
+registers, so the clock gates' own latches are left out. The reset
+synchronizers count as ungated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - behind a gate
+     - share
+   * - ``asb_slice``
+     - 6465
+     - 6349
+     - 98.2%
+   * - ``asb_top``
+     - 10477
+     - 9861
+     - 94.1%
+   * - block
+     - 36337
+     - 35257
+     - 97.0%
+
+Most ungated flops have no enable. The 101 ungated flops that synthesis
+mapped with an enable draw 0.14 mW in the block. The crossbar's
+``slice_after_last`` and the output queues' read pointers take their enable
+late in the cycle and use a plain enable on purpose. The rest are counters
+and single flags in the migration unit, the step scheduler, the accumulators
+and the integrator, each a few bits wide.
+
 Sizes and margins
 =================
 
