@@ -62,7 +62,7 @@ signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/asb_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/asb_top.toml || status=1; \
-	$(MAKE) --no-print-directory -k checks excerpts || status=1; \
+	$(MAKE) --no-print-directory -k checks power-breakdown excerpts || status=1; \
 	exit $$status
 
 # The project's own checks of the finished levels

@@ -589,7 +589,10 @@ The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run
 at 100 MHz and ``scan_en`` and ``test_mode`` are 1.
 
 A register bank with an enable is clocked through ``asb_clock_gate``, on
-the kit's ICG cell, with ``scan_en`` as its test enable. There are 11 scan
+the kit's ICG cell, with ``scan_en`` as its test enable. Counters and flags
+of a few bits keep a plain enable, as do the crossbar's and the output
+queues' pointers, whose enable comes late in the cycle (101 flops in the
+block, 0.14 mW, see `Power by group of cells`_). There are 11 scan
 chains. Each slice has two, the top has two in the core domain, and chain 10
 is the fabric chain of the top. No chain mixes the two domains.
 
@@ -679,6 +682,13 @@ of the views' own power, so the memories are counted twice there. Without
 them the sign-off gives 214.95 mW for the block. The 0.39 mW left over comes
 from the flow's parasitics, which carry 9.5% more wire capacitance in the
 slice and 8.1% more at the top than the sign-off's own extraction.
+
+Against the first estimate of 120 mW the difference is all in the memories.
+Their typical views draw 47 mW per slice, where we had allowed 18 mW, and
+6 mW for the two staging macros, where we had allowed 8 mW. The logic, clock
+network and registers of the whole block come to 21 mW, under half of the
+0.5 W/mm2 (48 mW over the die) that we had allowed for them. The memories'
+figures rest on their typical views alone, so the 215 mW stays an estimate.
 
 Flops behind a clock gate were counted from each flop's clock pin back
 through buffers and inverters to an ICG cell. Flops are the edge-triggered
