@@ -73,10 +73,18 @@ set fab_outside [at_mean_arrival fab_clk]
 
 # Functional ports
 # In func every interface takes its budget, a share of its clock's period.
+# The layout flow repairs core_clk input hold against the mean arrival over
+# the slices' registers too, which their views hide and which came earlier
+# than the top's own. It sets that lead as ::input_hold_lead; sign-off and
+# flat timing leave it unset.
 proc port_budget {mode inputs outputs outside share period} {
+  set lead 0
+  if {[info exists ::input_hold_lead] && [lindex $outside 1] eq "core_clk"} {
+    set lead $::input_hold_lead
+  }
   if {$mode eq "func"} {
     set_input_delay {*}$outside -max [expr {$share * $period}] $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min [expr {-$lead}] $inputs
     set_output_delay {*}$outside -max [expr {$share * $period}] $outputs
     set_output_delay {*}$outside -min 0 $outputs
   } else {

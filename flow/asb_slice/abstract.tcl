@@ -25,6 +25,22 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
+# Mean insertion delay from the clock pin to the registers, and their count
+# The model gives only the shortest and longest clock path. The top needs the
+# mean, with its own registers', for the reference of its port budgets.
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  set sinks [lindex [dict values [::clock_arrival::sinks core_clk]] 0]
+  set insertion [::clock_arrival::mean $sinks]
+  set record [open $out/${design}_insertion_$corner.tcl w]
+  puts $record "set ::slice_insertion($corner) $insertion"
+  puts $record "set ::slice_registers [dict size $sinks]"
+  close $record
+  utl::info FLW 932 [format "%d registers, mean insertion delay %.1f ps at the %s corner" \
+    [dict size $sinks] $insertion $corner]
+}
+
 # One LEF serves every corner. Each routing layer that the slice uses is an
 # obstruction over the whole outline, and the supply pins stay on M6. The
 # pins' layer then takes the real shapes along the edges with pins, from a

@@ -92,6 +92,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ASB_ROOT)/flow/common/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Input hold is repaired against the mean arrival over the slices' registers
+# too, which the views hide.
+export PORT_BUDGET_TCL = $(ASB_TOP_FLOW)/port_hold.tcl
 
 # Global routing ends by buffering again any input port whose buffer a
 # repair took out.
