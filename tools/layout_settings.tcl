@@ -4,8 +4,4 @@
 # about 6,000 at the top, and no sign-off limit asks for them.
 set_signoff_parts -noise_cures 0
 
-# Every input port keeps its buffer at the pin, and hold padding goes behind
-# it. Repairs had taken the buffers of some migration inputs out and left one
-# repeater before the register, which then missed hold flat.
-set_opt_config -keep_port_buffers 1
-utl::info FLW 931 "router settings: [get_signoff_parts], port buffers kept"
+utl::info FLW 931 "router settings: [get_signoff_parts]"
