@@ -1,6 +1,8 @@
 # ASB build: bench, protocol models, layout of both levels, sign-off
 
 SIGNOFF ?= signoff
+# Options of each whole sign-off run, such as --record or --release
+SIGNOFF_FLAGS ?= -j 8
 SLICE_RUN ?= of the slice
 TOP_RUN ?= of the top
 SLICE_RESULTS := build/asb_slice/results/asap7/asb_slice/base
@@ -60,8 +62,8 @@ layout:
 # if any of them failed.
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/asb_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/asb_top.toml || status=1; \
+	$(SIGNOFF) run signoff/asb_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks power-breakdown excerpts || status=1; \
 	exit $$status
 

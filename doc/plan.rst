@@ -969,6 +969,49 @@ to the export queue's count) and 282 ps to an output pin, which left 51 ps and
 top is routed with the slice's abstract, and are then read off the top's
 timing.
 
+Reference of the top's port budgets
+-----------------------------------
+
+The top's port budgets count from the mean clock arrival at its registers.
+Sign-off of the top sees the slices only through their views, so its mean
+takes the top's own 10,380 registers. Flat timing takes all 36,280, and the
+25,900 in the slices come earlier. In the clean rebuild at commit 41e3b4d the
+means at the fast corner, midway between early and late arrival, were
+244.0 ps over the top's registers, 234.3 ps over the slices' and 237.0 ps over
+both. Flat timing therefore starts the input budgets 7 ps earlier than the
+top's sign-off, and ``mig_in_data[167]`` into ``u_mig.u_in_held``, which the
+top's sign-off passed with +4.3 ps of hold, missed by 2.1 ps flat.
+
+We keep the sign-off's definition and repair the top's input hold against the
+earlier mean. The slice's views record its register count and their mean
+insertion delay from the clock pin (6,475 registers, 251.4 ps at the slow
+corner and 152.1 ps at the fast one). After the top's clock tree the flow adds
+that insertion to each slice pin's arrival, forms the mean over both levels and
+repairs ``core_clk`` input hold that far ahead of the top's own mean, at the
+fast corner's lead. At the slow corner the lead is about twice as long, but the
+input paths are slower there too. The lead exists only in the flow, and
+sign-off and flat timing read the constraints as written.
+
+Flat against slice timing
+-------------------------
+
+A slice is signed off alone, with a ``BUFx2`` driving its clock pin, and flat
+timing places it under the top's tree. With the parasitics that sign-off
+extracted at each level, flat timing of the 41e3b4d layouts finds every
+slice's worst internal paths within 0.1 ps of the slice's own sign-off:
+setup +22.2 ps at the slow corner and hold +28.9 ps (slow) and +9.4 ps (fast)
+in all four slices. The top's tree changes the edge at the clock pin, but the
+launching and capturing registers share that edge. The 8 ps that flat timing
+once showed (+14.1 against +22.3 ps) came from the flow's own extraction,
+which reads about 10% more wire capacitance than sign-off's (32.5 against
+29.6 pF over the slice's nets), and flat timing now reads sign-off's
+parasitics.
+
+The slice therefore needs no setup margin for the flat result. It keeps the
+flow's hold margin of 10 ps, because the flow's extraction makes hold look
+better than sign-off reads it. At the top, a hold target of 10 ps in the flow
+came out as +2.1 ps in sign-off at the fast corner (record make-signoff-01).
+
 Cell count and lane count
 -------------------------
 
