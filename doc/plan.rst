@@ -825,6 +825,24 @@ west. We add the eastern slices' energy sums in the spine under them, so one
 middle then carries about 780 bits, 71% of the tracks. Both figures are
 checked against the congestion map at the first global route.
 
+The congestion map of the first routed tops bore this out in the west, but
+the global route still ran over capacity on M2, M4 and M6 under slices 0
+to 2 (7,787 tracks in run asb_top-08, 16,225 in the rebuild at 41e3b4d).
+More than a fifth of the overflowing gcell edges lay in the column beside each
+M5 power strap (5.4 um pitch), 2.5 times the share of any other column, where
+the platform's reserve of a quarter of every layer came on top of the tracks
+that the straps' vias block. The worst spot was the mouth of the middle
+channel, where the register block's cells sat packed under their pins. The router's own crosstalk cures
+added 5,958 buffers on nets over and into the slices. The flow now keeps a
+quarter of M2 for pin access and a tenth of the layers above, holds the
+middle of the south spine to half its rows in global placement, and turns the
+crosstalk cures off, which no sign-off limit asks for. The overflow then fell
+to about 1,230 tracks, nearly all single tracks near the channel mouth
+(the congestion picture that ``make pictures`` draws), and detailed
+routing cleared them (record asb_top-10). The north spine shows no edge
+over capacity, which leaves its M4 and M6 tracks for the 520 migration
+wires that Rev B moves there.
+
 Pin counts
 ----------
 
