@@ -19,3 +19,8 @@ asb_top-07,asb_top,signoff,5.9,0,10.2,12657,0,,442e9a9-dirty,top on the frozen s
 asb_top-08,asb_top,signoff,30.2,0,9.8,7787,0,6344.8,ff057ae,SIGNOFF PASS recorded (sign-off at 3bf6224); reset bypass cells and LVT flops; IR 1.04% from the assumed bumps; flat skew 82.8 ps; flat timing met
 asb_slice-11,asb_slice,signoff,22.2,0,9.4,,0,,41e3b4d,make signoff from a clean checkout: SIGNOFF PASS; within a few cells of record 10
 asb_top-09,asb_top,signoff,40.9,0,2.1,,0,6428,41e3b4d,make signoff from a clean checkout: every design check passed; record failed (clone predates the recorded row); flat timing missed hold by 1.1 ps (SS) and 2.1 ps (FF) at mig_in_data ports
+asb_top-10a,asb_top,global-route,,,,1139,,,e37e88b-trial,trial A: no crosstalk buffering; a quarter of M2 and a tenth above held back; middle of the south spine thinned; 989 and 644 hold cells after the tree and global routing
+asb_top-10b,asb_top,global-route,,,,2183,,,e37e88b-trial,trial B: A with input port buffers kept at their pins and a buffer before each slice clock pin; 1421 and 2966 hold cells
+asb_top-10c,asb_top,global-route,,,,1898,,,38fbbca-trial,trial C: A with kept input buffers and input hold 20.4 ps ahead of the top's mean; tree 35 ps later than A's; routed clean
+asb_top-10d,asb_top,global-route,,,,2163,,,38fbbca-trial,trial D: C at the fast corner's lead of 9.8 ps; 1471 and 2690 hold cells
+asb_top-10e,asb_top,final,,,,1230,0,,5971475-trial,trial E: A with input hold 4.2 ps ahead of the top's mean; 36778 placed cells with taps; flat timing met (hold +15.6 SS and +9.4 ps FF)
