@@ -96,3 +96,62 @@ What was not tried: a tree that places the slices' registers at the top's mean
 by the tree builder itself (it balances a block's pin against its view's
 clock paths, and no option of its own moves that target), and a detailed route
 of trials A to D.
+
+Placed cells and hold cells
+---------------------------
+
+``make checks`` now counts each level's placed cells by origin
+(scripts/cell_breakdown.py, from the final DEF) and the hold cells by the path
+that they pad (scripts/hold_cells.py). Before and after, at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - rebuild at 41e3b4d
+     - trial E
+   * - synthesis
+     - 23,338
+     - 23,344
+   * - taps and end caps
+     - 2,850
+     - 2,850
+   * - ties
+     - 59
+     - 61
+   * - clock tree
+     - 733
+     - 914
+   * - hold repair
+     - 2,746
+     - 2,347
+   * - setup repair
+     - 2,044
+     - 3,439
+   * - design repair
+     - 8,116
+     - 2,624
+   * - port buffers
+     - 1,044
+     - 1,199
+   * - all
+     - 40,930
+     - 36,778
+
+The slice of 41e3b4d holds 24,460 cells: 17,936 from synthesis, 1,980 taps,
+426 ties, 396 in the clock tree, 1,614 hold, 1,309 setup and 799 port
+buffers, with no design repair.
+
+Record asb_top-05 had counted 4,706 hold buffers, about 900 of them on the
+export merge's word registers, whose gated branches then stood 37 ps apart.
+In trial E the mean clock arrival of each queue entry's gated branch lies
+between 206.1 and 217.4 ps at the fast corner, and the merge's word and low
+registers between 212.0 and 221.7 ps, so the gated branches now stand within
+about 11 ps of their siblings. The export merge's registers take 274 hold
+cells. The largest groups left are the migration input ports (513 cells, two
+a bit, from the input hold lead and the derate on the reference register's
+clock, which gets no credit for a shared tree), the queues' shifts from entry
+to entry (438, direct register-to-register paths that need the 8 ps hold
+uncertainty and the 10 ps margin) and the force ports (278). None of these
+comes from a clock gate far from its registers or a gated branch out of
+balance, so the tree was left as it is.
