@@ -42,6 +42,7 @@
       "rtl/asb_mig.sv",
       "rtl/asb_top.sv",
       "tb/asb_model_pkg.sv",
+      "tb/asb_tb_clocks.sv",
       "tb/asb_tb_ahb_master.sv",
       "tb/asb_tb_frc_driver.sv",
       "tb/asb_tb_mig_in_driver.sv",

@@ -54,6 +54,7 @@
     "top": "asb_tb",
     "files": [
       "tb/asb_model_pkg.sv",
+      "tb/asb_tb_clocks.sv",
       "tb/asb_tb_ahb_master.sv",
       "tb/asb_tb_frc_driver.sv",
       "tb/asb_tb_mig_in_driver.sv",
