@@ -30,6 +30,7 @@ fi
 for source in "$@"; do
   realpath "$source" >> "$sources"
 done
+realpath "$(dirname "$0")/../tb/asb_tb_clocks.sv" >> "$sources"
 realpath "$(dirname "$0")/../tb/asb_xcheck_tb.sv" >> "$sources"
 
 # Every variable starts unknown, since no option gives them a value.
