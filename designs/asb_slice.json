@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=flits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
