@@ -104,7 +104,9 @@ all-due updates send 40 and 26 leaving records, and the first update's marker
 lies between them. That fills the port register, the staged entry, the 64
 entries of the staging and the leave register, so the second marker finds
 the leave register taken by a record that has no room. The mutant loads
-nothing and drops the marker, and ``credits`` then waits for it in vain.
+nothing and drops the marker, and ``credits`` then waits for it in vain. The
+two counts follow the capacity of the output path, so a change to that path
+needs new counts.
 
 Core resets in test mode (slice 103, top 13 and 108). With ``test_mode``
 high the pin drives every reset without a synchronizer, and a reset can be
@@ -256,6 +258,11 @@ in ``test_mode``, and top 97 in ``credits``. Its mutant runs simulate the RTL
 without assertions, so top 108 passes ``test_mode`` there, as the
 equivalence above predicts. The remaining survivors are the five equivalent
 mutants.
+
+Only the bench and mutants checks were run. Coverage and the gate-level
+runs of the new and changed runs were not, because this checkout holds no
+synthesized netlist. The four-state check of the top's RTL passed with the
+shared clock module.
 
 Findings
 --------
