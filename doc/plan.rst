@@ -1083,6 +1083,12 @@ on an RTL change needs a reason from a sign-off report, a row of the review
 table or a failing test, and names it. Coverage of both levels runs in CI
 with the bench and the mutants.
 
+Since the freeze one assertion has changed. ``a_write_latency`` in the
+accumulate unit looked two cycles back across a reset of one edge, which
+test mode allows, and failed the bench's ``test_mode`` run on an operation
+that the reset had flushed (record mutants-01). It now looks back only over
+edges with the reset high. No logic changed.
+
 Rev B
 =====
 

@@ -189,9 +189,9 @@ module asb_accum
     end
   end
 
-  // every operation writes its slot two cycles after the ingress register
-  a_write_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(op_valid, 2) |-> write_enable && !init_busy && write_address == $past(op_slot, 2));
+  // every operation writes its slot two cycles after the ingress register, unless a reset came between
+  a_write_latency: assert property (@(posedge clk) disable iff (!rst_n) $past(op_valid, 2) && $past(rst_n, 1)
+    && $past(rst_n, 2) |-> write_enable && !init_busy && write_address == $past(op_slot, 2));
 
   a_no_op_in_init: assert property (@(posedge clk) disable iff (!rst_n) !(op_valid && init_busy));
 

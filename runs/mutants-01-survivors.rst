@@ -271,5 +271,12 @@ The accumulate unit's assertion ``a_write_latency`` looks two cycles back,
 across a reset that lasts fewer than three core edges, and fails on the
 unmutated design after a one-edge reset in test mode if an operation entered
 the unit just before it. Functional resets last at least four edges at the
-slice, so it never fires there. The ``test_mode`` run keeps the two cycles
-before each short reset free of operations, and the RTL is unchanged.
+slice, so it never fired there. The ``test_mode`` run now sends the flits of
+slice 2 into a one-edge reset 1 to 6 cycles after the port takes them, which
+puts an operation at each stage of the accumulate unit when the reset comes.
+With the assertion as it stood the bench failed there (sign-off's bench
+check, ``test=test_mode``: "Assertion failed in
+asb_tb.dut.u_slice2.g_class[0].u_accum.a_write_latency"). The assertion now
+also needs the reset to have been high at the two edges it looks back over.
+This is an RTL change after the freeze, for this failing test. It changes no
+logic and no line number, and the bench then passed all 15 items.
