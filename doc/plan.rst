@@ -582,7 +582,7 @@ registers. The top balances its registers to the measured insertion delay of
 the slices. The skew limit of 100 ps holds over both levels together, and a
 script of ours measures it on the flat design. We give the tree builder a skew
 bound of 40 ps in each slice and at the top, which kept the flat figure at
-82.8 ps at the slow corner (run asb_top-08). ``fab_clk`` reaches only the AHB-Lite side of the register
+56.8 ps at the slow corner (record make-signoff-02). ``fab_clk`` reaches only the AHB-Lite side of the register
 block, next to its pins.
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run
@@ -609,8 +609,8 @@ and four SRAMs at 1.5 mW, or 18 mW on 72 x 172 um. That is 1.45 W/mm2, and the
 logic adds about 0.5 W/mm2 until the workload's activity gives a better
 figure. The two staging macros add 4 mW each in the north spine. In all the
 die draws about 120 mW, some 170 mA per rail at 0.7 V. The testbench's
-workload on the final netlists gave 68.1 mW per slice and 294.9 mW for the
-block (runs asb_slice-10 and asb_top-08), almost all of it in the memories,
+workload on the final netlists gave 68.1 mW per slice and 294.4 mW for the
+block (runs asb_slice-12 and asb_top-11), almost all of it in the memories,
 whose power comes from their typical views and is an estimate. At that power
 the drop was 0.48% in the slice and 1.04% at the top.
 
@@ -632,7 +632,7 @@ Power by group of cells
 -----------------------
 
 The table gives the power of the final netlists of the clean rebuild at
-commit 41e3b4d (record make-signoff-01, runs asb_slice-11 and asb_top-09).
+commit f86d96e (record make-signoff-02, runs asb_slice-12 and asb_top-11).
 They were read in the static timer with the flow's parasitics at the typical
 corner, and every pin took its activity from the sign-off's simulation of the
 testbench's workload (``test=workload``, 10.07 us with ``core_clk`` at
@@ -651,42 +651,42 @@ macros are the memories, with the power of their typical views.
      - block
    * - clock network
      - 1.07
-     - 1.83
-     - 6.12
+     - 1.92
+     - 6.20
    * - registers
      - 1.18
-     - 2.74
-     - 7.48
+     - 2.82
+     - 7.56
    * - macros
      - 47.08
      - 5.98
      - 194.29
    * - other logic
      - 0.83
-     - 4.12
-     - 7.45
+     - 3.33
+     - 6.66
    * - total
      - 50.17
-     - 14.68
-     - 215.34
+     - 14.05
+     - 214.72
 
 The macros' power is almost all internal power of their views. In the clock
 network and the other logic, switching power is larger than internal power,
 and leakage is below 0.05 mW in each group except the macros (1.29 mW in a
 slice).
 
-The sign-off's figures of 68.1 mW per slice and 294.9 mW for the block hold
-the same Liberty power (50.13 mW and 14.43 mW) and also the memory adders of
+The sign-off's figures of 68.1 mW per slice and 294.4 mW for the block hold
+the same Liberty power (50.13 mW and 13.83 mW) and also the memory adders of
 the IR analysis, 18 mW per slice and 8 mW at the top. The adders come on top
 of the views' own power, so the memories are counted twice there. Without
-them the sign-off gives 214.95 mW for the block. The 0.39 mW left over comes
-from the flow's parasitics, which carry 9.5% more wire capacitance in the
-slice and 8.1% more at the top than the sign-off's own extraction.
+them the sign-off gives 214.35 mW for the block. The 0.37 mW left over comes
+from the flow's parasitics, which carry about 8 to 10% more wire capacitance
+than the sign-off's own extraction (9.5% in the slice).
 
 Against the first estimate of 120 mW the difference is all in the memories.
 Their typical views draw 47 mW per slice, where we had allowed 18 mW, and
 6 mW for the two staging macros, where we had allowed 8 mW. The logic, clock
-network and registers of the whole block come to 21 mW, under half of the
+network and registers of the whole block come to 20 mW, under half of the
 0.5 W/mm2 (48 mW over the die) that we had allowed for them. The memories'
 figures rest on their typical views alone, so the 215 mW stays an estimate.
 

@@ -24,3 +24,5 @@ asb_top-10b,asb_top,global-route,,,,2183,,,e37e88b-trial,trial B: A with input p
 asb_top-10c,asb_top,global-route,,,,1898,,,38fbbca-trial,trial C: A with kept input buffers and input hold 20.4 ps ahead of the top's mean; tree 35 ps later than A's; routed clean
 asb_top-10d,asb_top,global-route,,,,2163,,,38fbbca-trial,trial D: C at the fast corner's lead of 9.8 ps; 1471 and 2690 hold cells
 asb_top-10e,asb_top,final,,,,1230,0,,5971475-trial,trial E: A with input hold 4.2 ps ahead of the top's mean; 36778 placed cells with taps; flat timing met (hold +15.6 SS and +9.4 ps FF)
+asb_slice-12,asb_slice,signoff,22.2,0,9.4,0,0,3955.3,f86d96e,make signoff 02 from a clean checkout: SIGNOFF PASS recorded; same layout as asb_slice-11
+asb_top-11,asb_top,signoff,73.6,0,13.3,1230,0,6030.9,f86d96e,make signoff 02 from a clean checkout: SIGNOFF PASS recorded; IR 1.04%; flat timing met (hold +15.6 SS and +9.4 ps FF); flat skew 56.8 ps

@@ -2,32 +2,32 @@ name,figure,value
 asb_slice,bench_flits_per_kcycle,3000
 asb_slice,bench_single_class_flits_per_kcycle,2526
 asb_slice,bench_update_cycles,545
-asb_slice,cell_area_um2,3955.19
+asb_slice,cell_area_um2,3955.34
 asb_slice,core_area_um2,13782.6
 asb_slice,die_area_um2,13782.6
 asb_slice,excepted_endpoints,0
 asb_slice,exceptions,2
-asb_slice,hold_slack_ns,0.00941
+asb_slice,hold_slack_ns,0.009431
 asb_slice,period_ns,0.941
-asb_slice,power_mw,68.1292
-asb_slice,setup_slack_ns,0.022325
+asb_slice,power_mw,68.1296
+asb_slice,setup_slack_ns,0.022168
 asb_slice,synth_cells,18076
 asb_slice,timed_endpoints,28038
-asb_slice,wire_length_um,196891
+asb_slice,wire_length_um,196889
 asb_top,bench_flits_per_kcycle,3000
 asb_top,bench_single_class_flits_per_kcycle,2526
 asb_top,bench_update_cycles,545
-asb_top,cell_area_um2,6344.82
+asb_top,cell_area_um2,6030.94
 asb_top,core_area_um2,95700.8
 asb_top,die_area_um2,97050.3
 asb_top,excepted_endpoints,9927
 asb_top,exceptions,38
-asb_top,hold_slack_ns,0.009817
+asb_top,hold_slack_ns,0.01327
 asb_top,max_delays_ns,13.441
 asb_top,multicycles,9
 asb_top,period_ns,0.941
-asb_top,power_mw,294.871
-asb_top,setup_slack_ns,0.03017
-asb_top,synth_cells,23414
+asb_top,power_mw,294.351
+asb_top,setup_slack_ns,0.073568
+asb_top,synth_cells,23441
 asb_top,timed_endpoints,48302
-asb_top,wire_length_um,836435
+asb_top,wire_length_um,785475

@@ -24,60 +24,69 @@ has the notes for the chip team and `doc/design_review.rst` the review table.
 
 ## Status
 
-Both levels are signed off: SIGNOFF PASS for the slice in run asb_slice-10 and
-for the top in run asb_top-08, in both modes at the slow, typical and fast
-corners, and the project's own checks pass on the same layouts. The RTL is
-frozen at commit e53c1e8 (plan, section RTL freeze). Figures come from the
-runs named in the last column, at the commits that `runs/runs.csv` gives for
-them (the top's layout at ff057ae, its sign-off at 3bf6224); `runs/excerpts/`
-holds short excerpts of each level's last sign-off report.
+Both levels are signed off by one `make signoff` from a clean checkout of
+commit f86d96e (record make-signoff-02): SIGNOFF PASS for the slice in run
+asb_slice-12 and for the top in run asb_top-11, in both modes at the slow,
+typical and fast corners, with the die-area goals of the locked limits, and
+every project check passes on the same layouts. The figures below come from
+that run, except where a row names another, and are recorded in
+`runs/signoff.csv`; `runs/excerpts/` holds short
+excerpts of both sign-off reports. The RTL is frozen at commit e53c1e8 (plan,
+section RTL freeze), with one assertion corrected since.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | update of 512 atoms | at most 600 cycles | 545 | bench run `workload` |
 | force rate, one class per port | at least 3,000 flits per 1,000 cycles | 3,000 | bench run `workload` |
 | force rate, one class on all ports | none | 2,526 | bench run `workload` |
-| slice setup slack, func, SS / TT / FF | at least 0 | +22.3 / +151.2 / +206.1 ps | slice sign-off, asb_slice-10 |
-| slice hold slack, func, SS / TT / FF | at least 0 | +29.2 / +16.5 / +9.4 ps | slice sign-off, asb_slice-10 |
-| slice IR drop | at most 0.5% | 0.476% | slice sign-off, asb_slice-10 |
-| slice DRC, router violations, LVS | none | 0, 0, clean | slice sign-off, asb_slice-10 |
-| slice utilization | 52% (plus or minus 2) | 51.8% | slice sign-off, asb_slice-10 |
-| slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,478 placed | slice sign-off, asb_slice-10 |
-| slice power (workload) | none | 68.1 mW | slice sign-off, asb_slice-10 |
-| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.8% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 16, top 29 and 15 | sign-off mutants |
-| top setup slack, func, SS / TT / FF | at least 0 | +30.2 / +186.3 / +265.9 ps | top sign-off, asb_top-08 |
-| top hold slack, func, SS / TT / FF | at least 0 | +29.8 / +16.3 / +9.8 ps | top sign-off, asb_top-08 |
-| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.27 mV) | top sign-off, asb_top-08 |
-| top DRC, router violations, LVS | none | 0, 0, clean | top sign-off, asb_top-08 |
-| top cells of its own | about 15,000, ceiling 30,000 | 23,420 synthesized, 37,251 placed | top sign-off, asb_top-08 |
-| power of the block (workload) | none | 294.9 mW, of which 68.1 mW in each slice (estimate) | top sign-off, asb_top-08 |
-| core-domain skew over both levels | at most 100 ps | 82.8 ps (SS), 35.6 ps (FF) | own flat skew script |
-| flat timing over both levels | setup and hold met, both modes and corners | worst setup +14.1 ps (func, SS), worst hold +10.1 ps (func, FF) | own flat timing script, asb_top-08 |
-| SLVT share | at most 28% per level | slice 4.8%, top 8.1%, every flop and clock cell LVT | own Vt script |
-| scan chains | every chain shifts | 2 in each slice, 11 at the top (36,299 flops) | own scan shift script |
+| slice setup slack, func, SS / TT / FF | at least 0 | +22.2 / +154.7 / +208.6 ps | slice sign-off, asb_slice-12 |
+| slice hold slack, func, SS / TT / FF | at least 0 | +28.9 / +16.5 / +9.4 ps | slice sign-off, asb_slice-12 |
+| slice IR drop | at most 0.5% | 0.475% | slice sign-off, asb_slice-12 |
+| slice DRC, router violations, LVS | none | 0, 0, clean | slice sign-off, asb_slice-12 |
+| slice die area | at most 13,783 um2 | 13,783 um2 (74.304 x 185.49 um) | slice sign-off, asb_slice-12 |
+| slice utilization | 52% (plus or minus 2) | 51.8% | slice sign-off, asb_slice-12 |
+| slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,480 placed | slice sign-off, asb_slice-12 |
+| slice power (workload) | none | 68.1 mW (estimate) | slice sign-off, asb_slice-12 |
+| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | sign-off mutants |
+| top setup slack, func, SS / TT / FF | at least 0 | +73.6 / +200.6 / +236.4 ps | top sign-off, asb_top-11 |
+| top hold slack, func, SS / TT / FF | at least 0 | +30.4 / +21.2 / +13.3 ps | top sign-off, asb_top-11 |
+| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.27 mV) | top sign-off, asb_top-11 |
+| top DRC, router violations, LVS | none | 0, 0, clean | top sign-off, asb_top-11 |
+| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | top sign-off, asb_top-11 |
+| top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | top sign-off, asb_top-11 |
+| power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | top sign-off, asb_top-11; plan, Power by group of cells |
+| core-domain skew over both levels | at most 100 ps | 56.8 ps (SS), 34.8 ps (FF) | own flat skew script |
+| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | own flat timing script |
+| SLVT share | at most 28% per level | slice 4.8%, top 6.4%, every flop and clock cell LVT | own Vt script |
+| scan chains | every chain shifts | 2 in each slice, 11 at the top | own scan shift script |
 | control outputs after reset | none unknown | none, RTL and final netlists | own four-state check |
-| die | rectangle 5:4 | 348.300 x 278.640 um | floorplan check |
-| channels between slices | at most 12 um | 9.94 to 10.37 um | floorplan check |
-| M7 tracks | every third kept free | 1,814 of 5,442 left out and blocked, none used | floorplan check |
+| channels between slices | at most 12 um | 9.94 to 10.37 um | floorplan check, asb_top-08 (floorplan unchanged since) |
+| M7 tracks | every third kept free | 1,814 of 5,442 left out and blocked, none used | floorplan check, asb_top-08 (floorplan unchanged since) |
 | integrator lanes | 1 to 2 | 1, from the cell counts | plan, Cell count and lane count |
 
-Closed: both levels are signed off (SIGNOFF PASS, runs asb_slice-10 and
-asb_top-08); every project check passes on the final layouts (scan shift
-through all eleven chains, Vt share, four-state runs, flat skew and flat
-timing over both levels, floorplan targets); coverage is 100% of lines at
-both levels and runs in CI; the RTL is frozen with the outline derived; the
-protocol models pass.
+Closed: both levels are signed off from one clean `make signoff` (SIGNOFF
+PASS, runs asb_slice-12 and asb_top-11) and every project check passes on
+those layouts (four-state runs, scan shift through all eleven chains, Vt
+share, flat skew and flat timing over both levels, floorplan targets);
+`signoff/pending` is empty. The flat hold miss of the earlier rebuild at the
+migration inputs is fixed at its cause, the reference of the top's port
+budgets (plan, Reference of the top's port budgets), and the top's global
+route fell from 16,225 to 1,230 tracks over capacity (record asb_top-10).
 
-Open: `make signoff` from a clean checkout of commit 41e3b4d (the first with
-the port buffers moved to the end of global routing) rebuilt both levels to
-GDS in 1 h 55 min. The slice passed sign-off again; the top passed every
-design check but failed the record (the clone predates the recorded row), and
-flat timing on that rebuild misses hold by 1.1 ps (SS) and 2.1 ps (FF) at
-the migration input ports, listed in `signoff/pending` (record
-make-signoff-01). The figures of the memories (power, IR drop and the paths
-through them) rest on their typical views and are estimates, and the block's
-power (295 mW) is well above the plan's first estimate of 120 mW.
+Open: Rev B, its ECO and the hand-off views are not started. The figures of
+the memories (power, IR drop and the paths through them) rest on their
+typical views and are estimates. The top's DRC runs on the sign-off command's
+sample of 196 of 980 windows. Global routing of the top still ends about
+1,230 tracks over its adjusted capacity near the mouth of the middle channel,
+which detailed routing clears. The six mutants that survive (two in the
+slice, four at the top) are argued equivalent in record mutants-01, not
+proven by a tool.
+
+![congestion](doc/images/asb_top_congestion.png)
+
+Global routing's congestion over the top (yellow one track over the adjusted
+capacity, red ten or more), drawn by `make pictures` from the last layout.
 
 ## Use
 
@@ -93,7 +102,9 @@ runs the early sign-off of both levels. `make layout` takes the slice to GDS
 and its views and then the top to GDS, redoing a level only when the content
 of its inputs changed; `make signoff` adds the sign-off of both levels, the
 project's own checks (`make checks`: scan shift, Vt share, four-state runs,
-flat skew and flat timing over both levels) and the report excerpts;
+flat skew and flat timing over both levels, placed cells by origin and hold
+cells by path), the power breakdown (`make power-breakdown`) and the report
+excerpts;
 `make bumps` writes the feed points of the assumed bump map for the top's IR
 analysis; `make model` checks the two protocol models (outside CI; it needs
 the Debian package `rumur`).
