@@ -1092,20 +1092,211 @@ edges with the reset high. No logic changed.
 Rev B
 =====
 
-Rev B tightens the force budget to 52% and the export budget to 50%, and
-moves the migration bus to the west half of the north edge. The clock tree,
-the SRAM placement and the slice outlines are frozen, and at most 3% of all
-placed standard cells (about 3,300) may be added or moved. Rev A is built for
-it in three ways.
+Rev B is taken from the signed-off Rev A database by an ECO. The pair
+pipelines move farther away, so the force-return budget rises from 40% to 52%
+of the period and the position-export budget from 40% to 50%. The migration bus
+moves from the east edge to the west half of the north edge, in an order that
+we write. Migration keeps its 45%, step control its 35% and AHB-Lite its 45%
+of 2.5 ns. The clock tree (its buffers and gates, their masters, places and
+connections), the SRAM placement and the slice outlines are frozen, and at
+most 3% of all placed standard cells of the block may be added or moved.
 
-* The force and export ports are registered next to their pins, so Rev B
-  closes by sizing and buffering.
-* Each direction of the moved migration bus gets one added stage near the new
-  pins. Because the ports are valid/ready, a plain retiming flop would lose or
-  repeat transfers. Each stage is a two-entry valid/ready buffer, about 1,030
-  flops in all plus their selects.
-* The west half of the north spine keeps about 900 um2 free for those stages,
-  and the clock leaves that serve it are built with room for their load. The
-  new flops join those leaves and the core scan chains of the top.
+The slice does not change. Its Rev A layout and sign-off serve both
+revisions, and only the top takes the ECO.
 
-The stages are not built until the Rev B ECO.
+Budgets at Rev B
+----------------
+
+The inside part of each path is the period less the outside share and the
+setup uncertainty of 28.3 ps. The last column is Rev A's routed top timed at
+the Rev B budgets with sign-off's parasitics at the slow corner, before any
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - Rev A share
+     - Rev B share
+     - outside (ps)
+     - inside (ps)
+     - Rev A's slack at Rev B budgets (ps)
+   * - force return, inputs
+     - 40%
+     - 52%
+     - 489.3
+     - 423.4
+     - -1.8
+   * - force return, ``frcK_ready``
+     - 40%
+     - 52%
+     - 489.3
+     - 423.4
+     - +22.3
+   * - position export, ``pos_ready``
+     - 40%
+     - 50%
+     - 470.5
+     - 442.2
+     - +15.8
+   * - position export, outputs
+     - 40%
+     - 50%
+     - 470.5
+     - 442.2
+     - +32.3
+   * - migration, inputs
+     - 45%
+     - 45%
+     - 423.5
+     - 489.2
+     - +82.6 at the east pins
+   * - migration, outputs
+     - 45%
+     - 45%
+     - 423.5
+     - 489.2
+     - +179.1 at the east pins
+
+The force miss is ``frc2_data[17]`` into its port register. The path is a
+pin, a hold buffer and two inverters that Rev A added for input hold, and the
+port register's clock comes 47 ps before the mean. Its fast-corner hold slack
+is +20 ps, so resizing the chain recovers the 1.8 ps without new cells. The
+force outputs and both export directions keep positive slack unchanged.
+
+Migration is different. The worst migration input path in Rev A is
+``mig_out_ready`` through four gates to the clock gate of the leave register
+(``u_mig.u_leave``), with 82.6 ps of slack from a pin on the east edge next to
+it. The same path from the west half of the north edge is about 250 um longer,
+and 250 um of buffered M4 or M6 wire costs about 100 ps at the slow corner, so
+it would miss. The data registers at the east end (``u_mig.u_in_held`` and
+``u_mig.u_port``) would also sit 150 to 250 um from their pins. Rev B therefore
+puts one stage next to the new pins in each direction, and every migration
+port then meets a register within about 20 um.
+
+Migration stages
+----------------
+
+A plain flop on valid, data and ready would lose or repeat transfers (review
+table, case S6). Each stage is a two-entry valid/ready buffer
+(``asb_mig_stage``) with registered outputs on both sides.
+
+* The main entry drives the outward valid and data. The spare entry takes a
+  record that arrives while the main entry is full and not being taken.
+* The inward ready is a register. It is high when the spare entry will be
+  empty in the next cycle, so a record taken while it is high always has an
+  entry to go to.
+* When the main entry is taken or empty, it loads the spare entry if that is
+  full, and the incoming record otherwise. Records leave in arrival order.
+* Every entry is written through a hold multiplexer. The stages add no clock
+  gate, since the tree is frozen.
+
+The input stage (``u_mig_in_stage``) sits between the ``mig_in`` pins and
+the migration unit, whose ``mig_in_ready`` becomes the stage's outward ready.
+The output stage (``u_mig_out_stage``) sits between the migration unit's port
+register and the ``mig_out`` pins, and its inward ready becomes the unit's
+``mig_out_ready``. Each stage adds one cycle of latency in its direction.
+
+* Credits. The input staging still has 64 entries, and the router still holds
+  64 credits for it. The input stage's two entries are not offered as credits,
+  so a sender that keeps to its credits never fills them, and ``mig_in_ready``
+  falls only when the staging and the stage are full. On the output side a
+  record has spent its credit when the unit sends it into the stage. With no
+  credit held the unit sends nothing, and records already in the stage go out
+  as ``mig_out_ready`` allows. The credit wires (``mig_in_credit`` from the
+  unit's register and ``mig_out_credit`` into the unit's register) are single
+  pulses, counted on both sides, and take no stage. Their 489 ps inside part
+  covers 250 um of wire.
+* Clear. The input stage's ready register also takes the clear, so
+  ``mig_in_ready`` stays low until the clear after a core reset is done, as
+  the interface requires.
+* Reset. Both stages' valid and ready registers take the migration unit's
+  east reset, which the core reset asserts and releases with the rest of the
+  unit. The top still forces ``mig_in_ready``, ``mig_in_credit`` and
+  ``mig_out_valid`` low while the core reset is asserted. A fabric reset does
+  not reach the stages.
+
+Migration pins
+--------------
+
+The 518 migration pins lie on M5 at the north edge, in two groups over the
+stages. The input group is nearer the input staging macro, whose write data
+pins face west at x = 140.8 um, and the output group lies west of it. Within
+each group the data bits run in ascending order from west to east, as the
+staging macros' ``wd_in`` and ``rd_out`` pins run in ascending order up their
+faces, so that each stage's columns, the pins and the macro pins keep one
+order and the wires do not cross. The control pins stand at the inner end of
+their group, next to the stage's control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from west to east
+     - pins
+   * - output group
+     - ``mig_out_data[0]`` to ``mig_out_data[255]``, then ``mig_out_valid``,
+       ``mig_out_ready``, ``mig_out_credit``
+   * - input group
+     - ``mig_in_valid``, ``mig_in_ready``, ``mig_in_credit``, then
+       ``mig_in_data[0]`` to ``mig_in_data[255]``
+
+The pins stand on every fourth M5 track (0.192 um apart), skipping the tracks
+within 0.1 um of an M5 power strap. The straps come in pairs every 5.4 um, so
+a group of 259 pins is about 54 um wide. The input group ends about 4 um west
+of the input staging macro, at about x = 136 um, and the output group ends
+about 4 um west of the input group, at about x = 78 um. The written order is
+the file ``eco/asb_top_revb_pins.tsv``, which the ECO places and a check of
+ours compares with the layout.
+
+Where the added cells go
+------------------------
+
+The north spine west of the staging macros holds the input half of the
+migration unit between x = 80 and 140 um at about 24% of its area, and is
+nearly empty west of x = 80 um.
+
+* The input stage's cells go below the input group, between x = 80 and
+  138 um, in the free sites among the input half.
+* The output stage's cells go below the output group, between x = 20 and
+  80 um.
+* Each new cell is first placed at the mean of the pins that it connects to,
+  and then legalised with every Rev A cell locked, so that no existing cell
+  moves.
+* New flops join the nearest ungated ``core_clk`` leaves of the top. Thirteen
+  lie in the north spine between x = 93 and 134 um and drive 5 to 9 sinks
+  each in Rev A. A leaf takes at most 80 new sinks.
+* The output stage's flops join core chain 8 and the input stage's flops
+  core chain 9, each after the chain flop nearest to the stage, in location
+  order. The two chains (about 5,200 flops each) then stay within 10% of
+  each other.
+* The old migration pin buffers and hold cells at the east edge are removed,
+  and the router's repair then buffers the new wires where slew or timing
+  needs it.
+
+Disturbance estimate
+--------------------
+
+Rev A has 123,848 placed standard cells without taps (four slices of 22,480
+and the top's 33,928), and 134,618 with them, so 3% allows 3,715 cells
+counted without taps. We count against that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - added cells
+     - estimate
+   * - flops, two entries of 257 bits in each stage
+     - 1,028
+   * - hold multiplexers of both entries
+     - 1,028
+   * - control and select fan-out of both stages
+     - 120
+   * - input hold cells at the new ``mig_in`` and ``mig_out_ready`` pins
+     - up to 260
+   * - repeaters and timing repair on the new wires
+     - up to 500
+   * - total
+     - up to 2,940, or 79% of the allowance
+
+No Rev A cell is to move. Resized cells and removed cells are counted and
+reported, and the bar applies to added and moved cells.
