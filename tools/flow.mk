@@ -99,3 +99,41 @@ place-checks-$(1):
 equiv-$(1):
 	$$(call flow_make,$(1)) do-eqcheck $(if $(2),EQUIV_CLOCKS="$(2)") $(if $(3),EQUIV_RESETS="$(3)")
 endef
+
+# ECO levels
+# eco_rules(level, module, parameters) gives the rules of a level that an ECO
+# makes from another level's final database: stage-LEVEL synthesizes the added
+# module alone, synth-LEVEL the whole patched level for the equivalence
+# check, eco-LEVEL runs the ECO and the flow's last steps, and
+# layout-LEVEL does both only when the content of their inputs changed
+# (ECO_INPUTS_LEVEL, the start database among them).
+define eco_rules
+.PHONY: synth-$(1) stage-$(1) eco-$(1) layout-$(1) def-$(1) image-$(1)
+
+synth-$(1):
+	$$(call flow_make,$(1)) do-gatesyn
+
+stage-$(1):
+	$$(call flow_make,$(1)) do-stage-synth STAGE_TOP=$(2) STAGE_PARAMETERS="$(3)" \
+	  STAGE_FILE=$$(ASB_STAGE_FILE_$(1)) STAGE_SDC=$$(ASB_STAGE_SDC_$(1))
+
+eco-$(1): stage-$(1)
+	$$(call flow_make,$(1)) do-eco ECO_TCL=$(abspath flow/$(1)/eco.tcl)
+	$$(call flow_make,$(1)) do-6_final.sdc do-6_report do-gds
+
+layout-$(1):
+	@digest=$$$$(sha256sum $$(sort $$(ECO_INPUTS_$(1))) $(FLOW_TOOLS)/flow.mk $(FLOW_TOOLS)/flow_steps.mk \
+	  $(FLOW_TOOLS)/stage_synth.tcl | sha256sum | cut -c1-64); \
+	stamp=build/$(1)/inputs.sha256; \
+	if [ -f build/$(1)/results/asap7/asb_top/base/6_final.gds ] && [ "$$$$(cat $$$$stamp 2>/dev/null)" = "$$$$digest" ]; then \
+	  echo "$(1): inputs unchanged since its last finished ECO, which is kept"; \
+	else \
+	  rm -f $$$$stamp && $$(MAKE) --no-print-directory eco-$(1) && echo $$$$digest > $$$$stamp; \
+	fi
+
+def-$(1):
+	$$(call flow_make,$(1)) do-layout-def
+
+image-$(1):
+	$$(call flow_make,$(1)) do-layout-image
+endef

@@ -116,3 +116,22 @@ do-abstract:
 	  $(OPENROAD_CMD) -no_splash $(ABSTRACT_TCL) > $(LOG_DIR)/abstract_$(corner).log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/abstract_$(corner).log; exit 1; };)
 	ls -l $(ABSTRACT_DIR)
+
+# A module that an ECO adds, synthesized alone with the level's libraries
+STAGE_DIR ?= $(WORK_HOME)/stage
+.PHONY: do-stage-synth
+do-stage-synth:
+	mkdir -p $(STAGE_DIR) $(LOG_DIR)
+	STAGE_OUT=$(STAGE_DIR) gatesyn --run-record $(STAGE_DIR)/synth_run.json $(TOOLS_DIR)/stage_synth.tcl \
+	  > $(LOG_DIR)/stage_synth.log 2>&1 || { tail -40 $(LOG_DIR)/stage_synth.log; exit 1; }
+
+# An ECO on a routed database: the level's ECO_TCL edits a copy of the final
+# database of ECO_START and saves 6_1_fill, from which the flow's last steps
+# write the final database, netlist, parasitics and GDS.
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	cp $(ECO_START)/6_final.odb $(RESULTS_DIR)/6_0_reva.odb
+	cp $(ECO_START)/6_final.sdc $(RESULTS_DIR)/6_0_reva.sdc
+	$(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_0_eco.log 2>&1 \
+	  || { tail -40 $(LOG_DIR)/6_0_eco.log; exit 1; }
