@@ -1,0 +1,34 @@
+# asb_top Rev B: Rev A's routed top with the moved migration bus, by ECO
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../asb_top/config.mk
+ASB_REVB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export ASB_ROOT
+
+# Sources and constraints
+# The patched copy of the RTL, with Rev B's port budgets read after Rev A's
+ASB_REVB_SRC ?= $(ASB_ROOT)/build/revb/src
+export VERILOG_FILES = $(ASB_REVB_SRC)/rtl/asb_pkg.sv \
+  $(filter-out $(ASB_REVB_SRC)/rtl/asb_pkg.sv,$(sort $(wildcard $(ASB_REVB_SRC)/rtl/*.sv)))
+export SDC_FILE = $(ASB_ROOT)/constraints/asb_top_revb.sdc
+export TREE_SDC_FILE = $(SDC_FILE)
+
+# The ECO
+# It starts from Rev A's final database. The output stage is synthesized
+# alone, and its cells join the top under the stage's name.
+export ECO_START = $(ASB_ROOT)/build/asb_top/results/asap7/asb_top/base
+export ECO_STAGE_NETLIST = $(ASB_ROOT)/build/asb_top_revb/stage/asb_mig_stage.v
+export ECO_PIN_ORDER = $(ASB_ROOT)/eco/asb_top_revb_pins.tsv
+
+# Pins: the input group ends 4 um west of the input staging macro, and the
+# output group 4 um west of the input group.
+export ECO_INPUT_PINS_EAST = 136.8
+export ECO_PIN_GROUP_GAP = 4
+
+# Places, in um (west south east north): the input register beside the input
+# staging's write pins, the output stage between its pins and the clock leaves
+export ECO_INPUT_REGISTER_AREA = 84 228 139 277
+export ECO_OUTPUT_STAGE_AREA = 50 228 96 277
+
+# New flops per clock leaf, and the core chain that takes the output stage
+export ECO_LEAF_NEW_SINKS = 45
+export ECO_OUTPUT_STAGE_CHAIN = 8
