@@ -23,6 +23,7 @@ ECO_INPUTS_asb_top_revb = $(wildcard flow/asb_top_revb/* constraints/*.sdc eco/*
   $(wildcard build/revb/src/rtl/*.sv) $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 include tools/xcheck.mk
 include model/Makefile.inc
+include eco/eco.mk
 
 .PHONY: help ci ci-function ci-layout layout signoff checks power-breakdown bumps excerpts pictures
 
@@ -33,6 +34,7 @@ help:
 	@echo "make checks    the project's own checks of the finished levels"
 	@echo "make power-breakdown  power of both levels by group of cells, and the gated flops"
 	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
+	@echo "make revb-src  the Rev B sources with the ECO patches, in build/revb/src"
 
 # Checks of every landing
 ci: ci-function ci-layout
