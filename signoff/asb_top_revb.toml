@@ -1,0 +1,31 @@
+# asb_top, Rev B: the top level after the ECO, with the moved migration bus
+# the locked limits, the feed points of the bump map, and what both revisions share
+include = ["signoff/asb_top.limits.toml", "signoff/asb_top.bumps.toml", "signoff/asb_top.common.toml"]
+name = "asb_top_revb"
+design = "designs/asb_top_revb.json"
+patience = 4
+
+# views of the slice: the routed ones, or in CI those of the placed slice
+[vars]
+slice_views = "build/asb_slice/abstract"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asb_top_revb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asb_top_revb.sdc"]
+
+# Rev B port budgets, as shares of the core clock's period
+[[timing.port]]
+name = ["frc*"]
+modes = ["func"]
+input_pct = [0, 52]
+output_pct = [0, 52]
+
+[[timing.port]]
+name = ["pos_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
