@@ -1,6 +1,7 @@
---- /dev/null
+diff -ruN a/rtl/asb_mig_stage.sv b/rtl/asb_mig_stage.sv
+--- a/rtl/asb_mig_stage.sv
 +++ b/rtl/asb_mig_stage.sv
-@@ -0,0 +1,83 @@
+@@ -0,0 +1,81 @@
 +// Two-entry valid/ready stage beside the migration pins
 +//
 +// The main entry drives out_valid and out_data. A record that arrives while
@@ -15,7 +16,6 @@
 +) (
 +  input  logic             clk,
 +  input  logic             rst_n,
-+  input  logic             hold_off,
 +
 +  input  logic             in_valid,
 +  output logic             in_ready,
@@ -46,7 +46,7 @@
 +    end else begin
 +      out_valid <= !main_free || spare_valid || in_take;
 +      spare_valid <= spare_valid_next;
-+      in_ready <= !hold_off && !spare_valid_next;
++      in_ready <= !spare_valid_next;
 +    end
 +  end
 +
@@ -81,9 +81,9 @@
 +    out_valid && !out_ready |=> out_valid && $stable(out_data));
 +  a_spare_held: assert property (@(posedge clk) disable iff (!rst_n)
 +    spare_valid && !main_free |=> spare_valid && $stable(spare_data));
-+  a_held_off: assert property (@(posedge clk) disable iff (!rst_n) hold_off |=> !in_ready);
 +
 +endmodule
+diff -ruN a/rtl/asb_top.sv b/rtl/asb_top.sv
 --- a/rtl/asb_top.sv
 +++ b/rtl/asb_top.sv
 @@ -3,7 +3,8 @@
@@ -91,46 +91,28 @@
  // the accumulate units of the four slices over three lanes. The slices' export
  // beats are merged onto pos_, their migration beats meet the migration unit,
 -// and the step scheduler and the register block control them all. Each reset
-+// whose ports pass a two-entry stage beside the pins in each direction, and
-+// the step scheduler and the register block control them all. Each reset
++// whose output passes a two-entry stage beside the pins, and the step
++// scheduler and the register block control them all. Each reset
  // is synchronized in its own domain, and every valid and ready output of a
  // domain is forced low from the moment its reset is asserted.
  module asb_top
-@@ -525,18 +526,57 @@
+@@ -525,6 +526,27 @@
    logic        error_step;
    logic        error_credit;
  
-+  // between the stages and the unit
-+  logic                mig_in_stage_valid;
-+  logic                mig_in_stage_ready;
-+  logic [REC_BITS-1:0] mig_in_stage_data;
++  // between the output stage and the unit
 +  logic                mig_out_stage_valid;
 +  logic                mig_out_stage_ready;
 +  logic [REC_BITS-1:0] mig_out_stage_data;
 +
-+  // Each migration port meets a stage of its own beside the pins. The input
-+  // stage keeps mig_in_ready low through the clear after a core reset, as the
-+  // unit does behind it. The credits pass without a stage.
-+  asb_mig_stage #(
-+    .WIDTH(REC_BITS)
-+  ) u_mig_in_stage (
-+    .clk      (core_clk),
-+    .rst_n    (mig_east_rst_n),
-+    .hold_off (clearing),
-+    .in_valid (mig_in_valid),
-+    .in_ready (mig_in_ready_core),
-+    .in_data  (mig_in_data),
-+    .out_valid(mig_in_stage_valid),
-+    .out_ready(mig_in_stage_ready),
-+    .out_data (mig_in_stage_data)
-+  );
-+
++  // The migration unit's output meets a stage beside the pins, so that
++  // mig_out_ready reaches only the stage's registers. The input and the
++  // credits pass without a stage.
 +  asb_mig_stage #(
 +    .WIDTH(REC_BITS)
 +  ) u_mig_out_stage (
 +    .clk      (core_clk),
 +    .rst_n    (mig_east_rst_n),
-+    .hold_off (1'b0),
 +    .in_valid (mig_out_stage_valid),
 +    .in_ready (mig_out_stage_ready),
 +    .in_data  (mig_out_stage_data),
@@ -142,14 +124,9 @@
    asb_mig u_mig (
      .clk             (core_clk),
      .rst_n           (mig_rst_n),
-     .east_rst_n      (mig_east_rst_n),
-     .scan_en         (scan_en),
--    .mig_in_valid    (mig_in_valid),
--    .mig_in_ready    (mig_in_ready_core),
--    .mig_in_data     (mig_in_data),
-+    .mig_in_valid    (mig_in_stage_valid),
-+    .mig_in_ready    (mig_in_stage_ready),
-+    .mig_in_data     (mig_in_stage_data),
+@@ -534,9 +556,9 @@
+     .mig_in_ready    (mig_in_ready_core),
+     .mig_in_data     (mig_in_data),
      .mig_in_credit   (mig_in_credit_core),
 -    .mig_out_valid   (mig_out_valid_core),
 -    .mig_out_ready   (mig_out_ready),
