@@ -210,9 +210,9 @@ ports unless stated.
        same happens on ``mig_out`` when the router lowers its ready.
      - medium
      - In the plan for Rev B, each added stage is a two-entry valid/ready
-       buffer, about 1,030 flops in all plus their selects, with room kept in
-       the north spine and within the 3% ECO allowance. The stages are built
-       only by the Rev B ECO.
+       buffer. After the Rev B review (B1) only ``mig_out`` takes one, and the
+       input keeps the migration unit's own port register and registered
+       ready, moved beside the new pins.
      - Test plan for Rev B: the ``migration`` and ``overflow`` runs on the
        ECO netlist, with the inner ready falling behind the added stages
 
@@ -307,3 +307,61 @@ flow alone are told in the run records.
      - medium
      - Layout. M5 straps of the macros' own grid at a 2.7 um pitch.
      - sign-off IR drop of the slice (run asb_slice-10)
+
+Rev B review
+============
+
+The Rev B section of the plan was reviewed once, before the ECO script, by a
+reviewer who had no part in it and was given only the requirements and the
+plan. The reviewer worked the inner ready falling while a record is taken,
+backpressure on ``mig_out_ready``, credits at zero across a stage, each reset
+in mid-transfer and hold at the new pins, and recomputed the budgets, the pin
+groups and the cell estimate. The handshake cases worked. The four faults
+below were found, and the plan was changed before the script was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With every Rev A cell locked, ``u_mig.u_in_held`` stays at the east
+       end. A record from the new pins would cross the staging macros to it
+       and back to the input staging's write pins, and the output stage takes
+       a third crossing from ``u_mig.u_port``. Only M6 runs east to west over
+       the macros (731 tracks), and the crossings would need about 1,020.
+     - medium
+     - No input stage. The input register moves beside the new pins and the
+       input staging's write pins, so the input needs no crossing. Only the
+       output stage is added.
+     - ECO run revb-01, global route
+   * - B2
+     - The added flops hang on frozen leaves that drive 5 to 9 sinks each in
+       Rev A. At 80 new sinks a leaf, nothing in the plan bounded their slew,
+       insertion delay or the skew against the flat limit.
+     - medium
+     - One stage only (515 flops), at most 45 new sinks a leaf, the stage
+       placed next to the leaves, and the clock network and the flat skew
+       checked after the ECO.
+     - clock network check, flat skew at Rev B
+   * - B3
+     - The estimate left out one inverter per bit, since the kit's flops have
+       only an inverted output, and counted one hold cell a pin where Rev A
+       used up to three. The total could exceed 3%.
+     - medium
+     - One stage, synthesized at 5 cells a bit (1,299 cells), and the ECO's
+       own count of added and moved cells against 3,715.
+     - disturbance check
+   * - B4
+     - The gates that force ``mig_out_valid``, ``mig_in_ready`` and
+       ``mig_in_credit`` low in a reset stay at the east edge, so
+       ``mig_out_valid`` would run from the stage east to its gate and back,
+       about 535 um, against the 489 ps inside part.
+     - medium
+     - The three gates move beside the new pins, with their buffers and
+       inverters.
+     - sign-off timing of Rev B

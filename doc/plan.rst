@@ -1168,65 +1168,68 @@ Migration is different. The worst migration input path in Rev A is
 ``mig_out_ready`` through four gates to the clock gate of the leave register
 (``u_mig.u_leave``), with 82.6 ps of slack from a pin on the east edge next to
 it. The same path from the west half of the north edge is about 250 um longer,
-and 250 um of buffered M4 or M6 wire costs about 100 ps at the slow corner, so
-it would miss. The data registers at the east end (``u_mig.u_in_held`` and
-``u_mig.u_port``) would also sit 150 to 250 um from their pins. Rev B therefore
-puts one stage next to the new pins in each direction, and every migration
-port then meets a register within about 20 um.
+and 250 um of buffered wire costs 100 to 175 ps at the slow corner, so it
+would miss. Rev B therefore puts a stage on ``mig_out``, next to its pins, so
+that ``mig_out_ready`` reaches only the stage's registers.
 
-Migration stages
-----------------
+The input needs no stage. Its port register (``u_mig.u_in_held``) and
+registered ready already make ``mig_in`` a registered port, and the ECO moves
+that register from the east end to the new pins. It then sits beside the
+input staging's write pins, which face west, so a record crosses the staging
+macros neither on its way in nor on its way to the staging. A stage on
+``mig_in`` with the register left in the east would have sent every record
+over the macros twice, where only M6 runs east to west (review B1).
+
+Output stage
+------------
 
 A plain flop on valid, data and ready would lose or repeat transfers (review
-table, case S6). Each stage is a two-entry valid/ready buffer
+table, case S6). The stage is a two-entry valid/ready buffer
 (``asb_mig_stage``) with registered outputs on both sides.
 
-* The main entry drives the outward valid and data. The spare entry takes a
-  record that arrives while the main entry is full and not being taken.
-* The inward ready is a register. It is high when the spare entry will be
-  empty in the next cycle, so a record taken while it is high always has an
-  entry to go to.
+* The main entry drives ``mig_out_valid`` and ``mig_out_data``. The spare
+  entry takes a record that arrives while the main entry is full and not
+  taken.
+* The ready towards the migration unit is a register. It is high when the
+  spare entry will be empty in the next cycle, so a record taken while it is
+  high always has an entry to go to.
 * When the main entry is taken or empty, it loads the spare entry if that is
-  full, and the incoming record otherwise. Records leave in arrival order.
-* Every entry is written through a hold multiplexer. The stages add no clock
-  gate, since the tree is frozen.
+  full, and the incoming record otherwise. Records leave in arrival order, at
+  up to one a cycle.
+* Every entry is written through a hold multiplexer, since no clock gate may
+  be added under the frozen tree. The kit's flops have only an inverted
+  output, so the spare entry is held inverted and its multiplexer is one
+  inverting cell. A bit costs two flops, two multiplexer cells and one
+  inverter.
 
-The input stage (``u_mig_in_stage``) sits between the ``mig_in`` pins and
-the migration unit, whose ``mig_in_ready`` becomes the stage's outward ready.
-The output stage (``u_mig_out_stage``) sits between the migration unit's port
-register and the ``mig_out`` pins, and its inward ready becomes the unit's
-``mig_out_ready``. Each stage adds one cycle of latency in its direction.
+The stage adds one cycle to ``mig_out``. A record has spent its credit when
+the unit sends it into the stage. With no credit held the unit sends nothing,
+and records already in the stage go out as ``mig_out_ready`` allows.
+MIG_OUT_COUNT counts records as they leave the unit, so it can lead the pins
+by the two records that the stage holds. The credit wires (``mig_in_credit``
+from the unit's register and ``mig_out_credit`` into the unit's register) are
+single pulses, counted on both sides, and take no stage. Their 489 ps inside
+part covers 250 um of wire.
 
-* Credits. The input staging still has 64 entries, and the router still holds
-  64 credits for it. The input stage's two entries are not offered as credits,
-  so a sender that keeps to its credits never fills them, and ``mig_in_ready``
-  falls only when the staging and the stage are full. On the output side a
-  record has spent its credit when the unit sends it into the stage. With no
-  credit held the unit sends nothing, and records already in the stage go out
-  as ``mig_out_ready`` allows. The credit wires (``mig_in_credit`` from the
-  unit's register and ``mig_out_credit`` into the unit's register) are single
-  pulses, counted on both sides, and take no stage. Their 489 ps inside part
-  covers 250 um of wire.
-* Clear. The input stage's ready register also takes the clear, so
-  ``mig_in_ready`` stays low until the clear after a core reset is done, as
-  the interface requires.
-* Reset. Both stages' valid and ready registers take the migration unit's
-  east reset, which the core reset asserts and releases with the rest of the
-  unit. The top still forces ``mig_in_ready``, ``mig_in_credit`` and
-  ``mig_out_valid`` low while the core reset is asserted. A fabric reset does
-  not reach the stages.
+The stage's valid and ready registers take the migration unit's east reset,
+which the core reset asserts and releases with the rest of the unit. The gates
+that force ``mig_in_ready``, ``mig_in_credit`` and ``mig_out_valid`` low while
+the core reset is asserted move with their buffers beside the new pins, so
+that ``mig_out_valid`` does not run from the stage to the east edge and back
+(review B4). A fabric reset does not reach the stage.
 
 Migration pins
 --------------
 
-The 518 migration pins lie on M5 at the north edge, in two groups over the
-stages. The input group is nearer the input staging macro, whose write data
-pins face west at x = 140.8 um, and the output group lies west of it. Within
-each group the data bits run in ascending order from west to east, as the
-staging macros' ``wd_in`` and ``rd_out`` pins run in ascending order up their
-faces, so that each stage's columns, the pins and the macro pins keep one
-order and the wires do not cross. The control pins stand at the inner end of
-their group, next to the stage's control logic.
+The 518 migration pins lie on M5 at the north edge, in two groups. The input
+group is nearer the input staging macro, whose write data pins face west at
+x = 140.8 um, over the moved input register, and the output group lies west
+of it, over the output stage. Within each group the data bits run in
+ascending order from west to east, as the staging macros' ``wd_in`` and
+``rd_out`` pins run in ascending order up their faces, so that the pins, the
+registers between them and the macro pins keep one order and the wires do not
+cross. The control pins stand at the inner end of their group, next to the
+control logic.
 
 .. list-table::
    :header-rows: 1
@@ -1248,30 +1251,30 @@ about 4 um west of the input group, at about x = 78 um. The written order is
 the file ``eco/asb_top_revb_pins.tsv``, which the ECO places and a check of
 ours compares with the layout.
 
-Where the added cells go
-------------------------
+Where the cells go
+------------------
 
 The north spine west of the staging macros holds the input half of the
 migration unit between x = 80 and 140 um at about 24% of its area, and is
 nearly empty west of x = 80 um.
 
-* The input stage's cells go below the input group, between x = 80 and
-  138 um, in the free sites among the input half.
-* The output stage's cells go below the output group, between x = 20 and
-  80 um.
-* Each new cell is first placed at the mean of the pins that it connects to,
-  and then legalised with every Rev A cell locked, so that no existing cell
-  moves.
-* New flops join the nearest ungated ``core_clk`` leaves of the top. Thirteen
-  lie in the north spine between x = 93 and 134 um and drive 5 to 9 sinks
-  each in Rev A. A leaf takes at most 80 new sinks.
-* The output stage's flops join core chain 8 and the input stage's flops
-  core chain 9, each after the chain flop nearest to the stage, in location
-  order. The two chains (about 5,200 flops each) then stay within 10% of
-  each other.
-* The old migration pin buffers and hold cells at the east edge are removed,
-  and the router's repair then buffers the new wires where slew or timing
-  needs it.
+* The input register's 256 flops move below the input group, between
+  x = 84 and 139 um, beside the input staging's write pins. They keep their
+  clock gate and leaves in the east.
+* The output stage's cells go between x = 50 and 96 um, below the output
+  group and next to the ungated ``core_clk`` leaves of the spine.
+* The three reset masks and their buffers go between the new pins and the
+  staging macros.
+* Each cell starts at the mean of the pins that it joins, within its part,
+  and is then legalized with every other Rev A cell locked.
+* The stage's flops join the nearest ungated ``core_clk`` leaves. Thirteen
+  lie in the north spine between x = 93 and 134 um and drive 5 to 9 sinks each
+  in Rev A. A leaf takes at most 45 new sinks.
+* The stage's flops join core chain 8 after the chain's flop nearest to the
+  stage, in location order.
+* The old buffers and hold cells between the ``mig_in`` pins and the input
+  register, and between the port register and the old ``mig_out`` pins, are
+  removed. Repair buffers the new wires and pads input hold where needed.
 
 Disturbance estimate
 --------------------
@@ -1283,20 +1286,19 @@ counted without taps. We count against that figure.
 .. list-table::
    :header-rows: 1
 
-   * - added cells
+   * - cells
      - estimate
-   * - flops, two entries of 257 bits in each stage
-     - 1,028
-   * - hold multiplexers of both entries
-     - 1,028
-   * - control and select fan-out of both stages
-     - 120
-   * - input hold cells at the new ``mig_in`` and ``mig_out_ready`` pins
-     - up to 260
+   * - output stage, as synthesized (515 flops, 512 multiplexer cells,
+       259 inverters, 13 others)
+     - 1,299 added
+   * - input hold cells at the 258 new input pins
+     - up to 260 added
    * - repeaters and timing repair on the new wires
-     - up to 500
+     - up to 400 added
+   * - input register and the three reset masks with their buffers
+     - 266 moved
    * - total
-     - up to 2,940, or 79% of the allowance
+     - up to 2,225, or 60% of the allowance
 
-No Rev A cell is to move. Resized cells and removed cells are counted and
+No other Rev A cell is to move. Resized and removed cells are counted and
 reported, and the bar applies to added and moved cells.
