@@ -137,3 +137,6 @@ pictures:
 	python3 scripts/congestion_map.py build/asb_top/reports/asap7/asb_top/base/congestion.rpt \
 	  $(TOP_RESULTS)/6_final.def --sizes asb_slice=74.304x185.49 fakeram7_64x256=33.25x46.8 \
 	  --out doc/images/asb_top_congestion.png
+
+# Checks of the Rev B ECO
+include eco/checks.mk

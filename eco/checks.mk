@@ -1,0 +1,27 @@
+# Checks of Rev B against Rev A
+
+REVB_DEF ?= build/asb_top_revb/6_final.def
+REVA_DEF ?= $(TOP_RESULTS)/6_final.def
+REVB_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+REVB_SLICE_COUNT ?= 4
+REVB_CHECKS ?= build/checks/revb
+REVB_CASES := tests/cases
+
+.PHONY: revb-checks revb-checks-fail
+
+# Every check runs, and the target fails at the end if any of them failed
+revb-checks:
+	status=0; \
+	python3 scripts/eco_disturbance.py --rev-a $(REVA_DEF) --rev-b $(REVB_DEF) \
+	  --slice-def $(REVB_SLICE_DEF) --slice-count $(REVB_SLICE_COUNT) \
+	  --out $(REVB_CHECKS)/eco_disturbance.txt || status=1; \
+	exit $$status
+
+# Each check must fail on its bad case, and for the planted reason rather
+# than a file it could not read
+revb-checks-fail:
+	! python3 scripts/eco_disturbance.py --rev-a $(REVB_CASES)/eco_disturbance_a.def \
+	  --rev-b $(REVB_CASES)/eco_disturbance_b.def --slice-def $(REVB_CASES)/eco_disturbance_slice.def \
+	  --slice-count 4 --out $(REVB_CHECKS)/cases/eco_disturbance.txt
+	grep -q "^ECO DISTURBANCE FAIL: 2 added and moved" $(REVB_CHECKS)/cases/eco_disturbance.txt
+	@echo "revb-checks-fail: every check failed on its bad case"
