@@ -15,6 +15,8 @@ revb-checks:
 	python3 scripts/eco_disturbance.py --rev-a $(REVA_DEF) --rev-b $(REVB_DEF) \
 	  --slice-def $(REVB_SLICE_DEF) --slice-count $(REVB_SLICE_COUNT) \
 	  --out $(REVB_CHECKS)/eco_disturbance.txt || status=1; \
+	python3 scripts/clock_network_compare.py --rev-a $(REVA_DEF) --rev-b $(REVB_DEF) \
+	  --out $(REVB_CHECKS)/clock_network.txt || status=1; \
 	exit $$status
 
 # Each check must fail on its bad case, and for the planted reason rather
@@ -24,4 +26,8 @@ revb-checks-fail:
 	  --rev-b $(REVB_CASES)/eco_disturbance_b.def --slice-def $(REVB_CASES)/eco_disturbance_slice.def \
 	  --slice-count 4 --out $(REVB_CHECKS)/cases/eco_disturbance.txt
 	grep -q "^ECO DISTURBANCE FAIL: 2 added and moved" $(REVB_CHECKS)/cases/eco_disturbance.txt
+	! python3 scripts/clock_network_compare.py --rev-a $(REVB_CASES)/clock_network_a.def \
+	  --rev-b $(REVB_CASES)/clock_network_b.def --out $(REVB_CHECKS)/cases/clock_network.txt
+	grep -q "clkbuf_leaf_0_core_clk: master BUFx4_ASAP7_75t_L to BUFx8" $(REVB_CHECKS)/cases/clock_network.txt
+	grep -q "^CLOCK NETWORK FAIL: Rev B differs from Rev A.s clock network in 1 place$$" $(REVB_CHECKS)/cases/clock_network.txt
 	@echo "revb-checks-fail: every check failed on its bad case"
