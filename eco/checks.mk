@@ -4,6 +4,7 @@ REVB_DEF ?= build/asb_top_revb/6_final.def
 REVA_DEF ?= $(TOP_RESULTS)/6_final.def
 REVB_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
 REVB_SLICE_COUNT ?= 4
+REVB_PINS ?= eco/asb_top_revb_pins.tsv
 REVB_CHECKS ?= build/checks/revb
 REVB_CASES := tests/cases
 
@@ -17,6 +18,8 @@ revb-checks:
 	  --out $(REVB_CHECKS)/eco_disturbance.txt || status=1; \
 	python3 scripts/clock_network_compare.py --rev-a $(REVA_DEF) --rev-b $(REVB_DEF) \
 	  --out $(REVB_CHECKS)/clock_network.txt || status=1; \
+	python3 scripts/pin_order_check.py $(REVB_DEF) --order $(REVB_PINS) \
+	  --out $(REVB_CHECKS)/pin_order.txt || status=1; \
 	exit $$status
 
 # Each check must fail on its bad case, and for the planted reason rather
@@ -30,4 +33,7 @@ revb-checks-fail:
 	  --rev-b $(REVB_CASES)/clock_network_b.def --out $(REVB_CHECKS)/cases/clock_network.txt
 	grep -q "clkbuf_leaf_0_core_clk: master BUFx4_ASAP7_75t_L to BUFx8" $(REVB_CHECKS)/cases/clock_network.txt
 	grep -q "^CLOCK NETWORK FAIL: Rev B differs from Rev A.s clock network in 1 place$$" $(REVB_CHECKS)/cases/clock_network.txt
+	! python3 scripts/pin_order_check.py $(REVB_CASES)/pin_order_bad.def --order $(REVB_CASES)/pin_order_bad.tsv \
+	  --out $(REVB_CHECKS)/cases/pin_order.txt
+	grep -q "^PIN ORDER FAIL: 0 of 6 pins off their edge or layer, 2 out of order" $(REVB_CHECKS)/cases/pin_order.txt
 	@echo "revb-checks-fail: every check failed on its bad case"
