@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from def_reader import DefError, read_def
+
 # Instance names that the layout steps give their cells, and the kit's
 # physical-only masters. Everything else comes from synthesis.
 ORIGINS = [
@@ -23,24 +25,11 @@ LAYOUT_NAME = re.compile(r"^[a-z_]+\d+$")
 
 
 def read_components(path):
-    components = []
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                expected = int(line.split()[1])
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if inside and line.lstrip().startswith("- "):
-                fields = line.split()
-                components.append((fields[1], fields[2]))
-    if not inside:
-        sys.exit(f"CELL BREAKDOWN FAIL: {path} has no COMPONENTS section")
-    if len(components) != expected:
-        sys.exit(f"CELL BREAKDOWN FAIL: {path} declares {expected} components and lists {len(components)}")
-    return components
+    try:
+        design = read_def(path, ("COMPONENTS",))
+    except (OSError, DefError) as error:
+        sys.exit(f"CELL BREAKDOWN FAIL: {error}")
+    return [(name, component.master) for name, component in design.components.items()]
 
 
 def origin(name, master):
@@ -64,10 +53,7 @@ def main():
     lines = []
     for pair in args.defs:
         level, _, path = pair.partition("=")
-        try:
-            components = read_components(path)
-        except OSError as error:
-            sys.exit(f"CELL BREAKDOWN FAIL: {error}")
+        components = read_components(path)
         counts = dict.fromkeys(order, 0)
         unknown = []
         for name, master in components:

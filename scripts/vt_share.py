@@ -7,48 +7,30 @@ import re
 import sys
 from pathlib import Path
 
+from def_reader import DefError, read_def
+
 SLVT_LIMIT = 28.0
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 # Components, and the cells on nets marked USE CLOCK
-def read_def(path):
-    masters = {}
+def read_cells(path):
+    design = read_def(path, ("COMPONENTS", "NETS"))
+    masters = {name: component.master for name, component in design.components.items()}
     clocked = set()
-    section = None
-    statement = []
-    with open(path) as lines:
-        for line in lines:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] in ("COMPONENTS", "NETS"):
-                section = words[0]
-                continue
-            if words[0] == "END":
-                section = None
-                continue
-            if section == "COMPONENTS" and words[0] == "-":
-                masters[words[1]] = words[2]
-            elif section == "NETS":
-                statement.append(line)
-                if line.rstrip().endswith(";"):
-                    text = "".join(statement)
-                    statement = []
-                    if "USE CLOCK" in text:
-                        head = text.split(" + ")[0]
-                        clocked.update(inst for inst, _ in CONNECTION.findall(head) if inst != "PIN")
+    for net in design.nets.values():
+        if net.use == "CLOCK":
+            clocked.update(inst for inst, _ in net.connections if inst != "PIN")
     return masters, clocked
 
 
 def check(def_file, limit):
     try:
-        masters, clocked = read_def(def_file)
-    except OSError as error:
+        masters, clocked = read_cells(def_file)
+    except (OSError, DefError) as error:
         return [f"VT SHARE FAIL: {error}"]
 
     counts = collections.Counter()
