@@ -39,7 +39,7 @@ def read_order(path):
 
 def on_edge(rect, edge, die):
     x0, y0, x1, y1 = rect
-    return {"north": y1 == die[3], "south": y0 == die[1], "east": x1 == die[2], "west": x0 == die[0]}[edge]
+    return {"north": y1 >= die[3], "south": y0 <= die[1], "east": x1 >= die[2], "west": x0 <= die[0]}[edge]
 
 
 def where(pin, die):

@@ -109,6 +109,14 @@ excerpts;
 analysis; `make model` checks the two protocol models (outside CI; it needs
 the Debian package `rumur`).
 
+Rev B is checked against Rev A with `make revb-checks`, which reads the ECO's
+top from `build/asb_top_revb/6_final.def` (or `REVB_DEF`) and writes its
+reports to `build/checks/revb`. It counts the cells added and moved against
+3% of the block's placed standard cells, compares the clock network with
+Rev A's cell for cell, and holds the migration pins to
+`eco/asb_top_revb_pins.tsv`. `make revb-checks-fail` runs each of the three
+on its bad case in `tests/cases` and expects it to fail.
+
 The project needs the machine's sign-off command `signoff`,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Yosys, and
 the four tools listed in `tools/README.rst`. Build output goes to `build/`.
