@@ -1,6 +1,6 @@
 # Checks of Rev B against Rev A
 
-REVB_DEF ?= build/asb_top_revb/6_final.def
+REVB_DEF ?= $(REVB_RESULTS)/6_final.def
 REVA_DEF ?= $(TOP_RESULTS)/6_final.def
 REVB_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
 REVB_SLICE_COUNT ?= 4
