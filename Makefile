@@ -42,6 +42,9 @@ ci: ci-function ci-layout
 ci-function:
 	$(SIGNOFF) run signoff/asb_slice.toml --only lock,design,bench,mutants,coverage
 	$(SIGNOFF) run signoff/asb_top.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory revb-src
+	$(SIGNOFF) run signoff/asb_top_revb.toml --only lock,design,bench
+	$(MAKE) --no-print-directory revb-checks-fail
 	$(MAKE) --no-print-directory xcheck-rtl
 
 # The slice is placed and held to its targets at global placement; the top is
