@@ -32,3 +32,7 @@ export ECO_OUTPUT_STAGE_AREA = 50 228 96 277
 # New flops per clock leaf, and the core chain that takes the output stage
 export ECO_LEAF_NEW_SINKS = 45
 export ECO_OUTPUT_STAGE_CHAIN = 8
+
+# The masks of the outputs that the port reset forces low, with their
+# buffers, go anywhere between the new pins and the staging macros.
+export ECO_PORT_CHAIN_AREA = 20 228 139 277

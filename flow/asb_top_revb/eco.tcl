@@ -104,6 +104,11 @@ proc true_nets {inst_name pin_name} {
   }
 }
 
+# Names of the stage's cells and nets keep the database's escaped brackets.
+proc odb_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Stage netlist
 # The stage is synthesized alone. Its cells and nets come in under the
 # instance's name, its flops as scan flops of the same drive.
@@ -153,7 +158,7 @@ foreach stage {u_mig_out_stage} {
     if {$master eq "NULL"} {
       utl::error FLW 963 "no master $master_name for $stage.$name"
     }
-    set inst [odb::dbInst_create $block $master "$stage.$name"]
+    set inst [odb::dbInst_create $block $master [odb_name "$stage.$name"]]
     lappend new_cells $inst
     if {[string match SDFH* $master_name]} {
       lappend new_flops $inst
@@ -162,9 +167,9 @@ foreach stage {u_mig_out_stage} {
       if {$pin eq "CLK"} {
         continue
       }
-      set net [$block findNet "$stage.$net_name"]
+      set net [$block findNet [odb_name "$stage.$net_name"]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "$stage.$net_name"]
+        set net [odb::dbNet_create $block [odb_name "$stage.$net_name"]]
       }
       [$inst findITerm $pin] connect $net
     }
@@ -173,7 +178,7 @@ foreach stage {u_mig_out_stage} {
 puts $report "cells added from the stage netlist: [llength $new_cells], of them flops: [llength $new_flops]"
 
 proc stage_port {stage port} {
-  set net [[ord::get_db_block] findNet "$stage.$port"]
+  set net [[ord::get_db_block] findNet [odb_name "$stage.$port"]]
   if {$net eq "NULL"} {
     utl::error FLW 964 "the stage netlist has no net $port"
   }
@@ -270,13 +275,27 @@ $gate_pin disconnect
 $gate_pin connect [stage_port $stage out_valid]
 bind_input $stage in_valid $inner_valid
 puts $report "mig_out_valid: [[$gate_pin getInst] getName]/[[$gate_pin getMTerm] getName] now takes the output stage's valid"
-set movers [list [$gate_pin getInst]]
-set net [[output_pin [$gate_pin getInst]] getNet]
-while {[llength [$net getBTerms]] == 0} {
-  set load [[lindex [$net getITerms] [expr {[[lindex [$net getITerms] 0] isOutputSignal] ? 1 : 0}]] getInst]
-  lappend movers $load
-  set net [[output_pin $load] getNet]
+
+# The masks of the three outputs that the port reset forces low, with their
+# buffers and inverters out to the pin, move beside the new pins.
+proc port_chain {gate} {
+  set chain [list $gate]
+  set net [[output_pin $gate] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set next ""
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        set next [$pin getInst]
+      }
+    }
+    lappend chain $next
+    set net [[output_pin $next] getNet]
+  }
+  return $chain
 }
+set movers [port_chain [$gate_pin getInst]]
+lappend movers {*}[port_chain [[masked_input mig_in_ready u_mig.mig_in_ready\$_DFF_P_] getInst]]
+lappend movers {*}[port_chain [[masked_input mig_in_credit u_mig.mig_in_credit\$_SDFF_PP0_] getInst]]
 set net [[$block findBTerm mig_out_ready] getNet]
 move_loads $net $stage in_ready
 bind_input $stage out_ready $net
@@ -381,9 +400,61 @@ proc buffer_chain {net forward} {
   }
   return $chain
 }
-set bypassed [buffer_chain [[$block findBTerm mig_in_valid] getNet] 1]
+# From each mig_in pin the chain of buffers, hold cells and inverter pairs
+# runs to the register or logic that the pin feeds. Those loads join the pin's
+# net, and the chain goes.
+set chain_cells {}
+proc input_chain {port} {
+  global block touched_nets
+  set port_net [[$block findBTerm $port] getNet]
+  set net $port_net
+  set chain {}
+  set inverted 0
+  while {1} {
+    set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+    if {[llength $loads] != 1 || ![buffer_like [[lindex $loads 0] getInst]]} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    lappend chain $inst
+    set inverted [expr {$inverted ^ [inverts $inst]}]
+    set net [[output_pin $inst] getNet]
+  }
+  if {$inverted || [llength $chain] == 0} {
+    return {}
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin disconnect
+      $pin connect $port_net
+    }
+  }
+  lappend touched_nets [$port_net getName]
+  foreach inst $chain {
+    set out [[output_pin $inst] getNet]
+    lappend ::removed_names [$inst getName]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  return [llength $chain]
+}
+set removed_names {}
+set chain_removed 0
+set ports mig_in_valid
 for {set bit 0} {$bit < 256} {incr bit} {
-  lappend bypassed {*}[buffer_chain [[$block findBTerm "mig_in_data\[$bit\]"] getNet] 1]
+  lappend ports "mig_in_data\[$bit\]"
+}
+foreach port $ports {
+  incr chain_removed [input_chain $port]
+}
+puts $report "buffers, hold cells and inverters removed behind the mig_in pins: $chain_removed"
+
+# Between the port register and the output stage only the buffers go, since
+# the inverter behind the register's inverted output is needed.
+set bypassed {}
+for {set bit 0} {$bit < 256} {incr bit} {
   lappend bypassed {*}[buffer_chain [dict get $bound_nets "u_mig_out_stage.in_data\[$bit\]"] 0]
 }
 set bypassed [lsort -unique $bypassed]
@@ -398,9 +469,9 @@ foreach name $bypassed {
 if {[llength $bypassed] > 0} {
   remove_buffers [get_cells $bypassed]
 }
-puts $report "buffers removed: [llength $bypassed]"
+puts $report "buffers removed behind the port register: [llength $bypassed]"
 set removed_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
-puts $removed_file [join $bypassed \n]
+puts $removed_file [join [concat $removed_names $bypassed] \n]
 close $removed_file
 
 # First places
@@ -411,15 +482,19 @@ close $removed_file
 # and unmoved cells first and then the cells placed so far, inside their part
 # of the north spine. Detailed placement then makes them legal.
 foreach inst [$block getInsts] {
-  if {[string match "u_mig.u_in_held.q\\\[*" [$inst getName]]} {
+  if {[string match {u_mig.u_in_held.q\\\[*} [$inst getName]]} {
     lappend movers $inst
   }
 }
 set region(u_mig_out_stage) [lmap value $::env(ECO_OUTPUT_STAGE_AREA) { expr {round($value * $dbu)} }]
 set region(moved) [lmap value $::env(ECO_INPUT_REGISTER_AREA) { expr {round($value * $dbu)} }]
+set region(port) [lmap value $::env(ECO_PORT_CHAIN_AREA) { expr {round($value * $dbu)} }]
 set placing {}
-foreach inst [concat $new_cells $movers] {
-  dict set placing [$inst getName] [expr {[string match u_mig.u_in_held.* [$inst getName]] ? "moved" : "u_mig_out_stage"}]
+foreach inst $new_cells {
+  dict set placing [$inst getName] u_mig_out_stage
+}
+foreach inst $movers {
+  dict set placing [$inst getName] [expr {[string match u_mig.u_in_held.* [$inst getName]] ? "moved" : "port"}]
 }
 set placed {}
 
@@ -448,8 +523,11 @@ for {set round 0} {$round < 6} {incr round} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
       }
+      if {[[$pin getMTerm] getName] in {SI SE}} {
+        continue
+      }
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} {
+        if {[$other getInst] eq $inst || [[$other getMTerm] getName] in {SI SE}} {
           continue
         }
         set point [pin_point $other]
@@ -478,6 +556,66 @@ for {set round 0} {$round < 6} {incr round} {
 dict for {name part} $placing {
   if {![dict exists $placed $name]} {
     utl::error FLW 969 "$name joins nothing that has a place"
+  }
+}
+
+# The output stage's bits
+# Each bit's two flops, their multiplexers and the inverter behind the main
+# flop stand together, in rows from the north edge down, bit after bit in the
+# order of the pins, and turning at the end of each row.
+proc bit_cells {bit} {
+  global block
+  set cells {}
+  foreach flop_name [list "u_mig_out_stage.out_data\\\[$bit\\\]\$_DFF_P_" \
+                          "u_mig_out_stage.spare_data_n\\\[$bit\\\]\$_DFF_P_"] {
+    set flop [$block findInst $flop_name]
+    if {$flop eq "NULL"} {
+      utl::error FLW 970 "no flop $flop_name"
+    }
+    lappend cells $flop
+    set driver [[[$flop findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend cells [$driver getInst]
+    }
+  }
+  foreach pin [[[[lindex $cells 0] findITerm QN] getNet] getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [inverts $inst] && [string match u_mig_out_stage.* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+lassign $region(u_mig_out_stage) west south east north
+set row_height [[[lindex $new_cells 0] getMaster] getHeight]
+set x $west
+set y [expr {$north - $row_height}]
+set eastwards 1
+for {set bit 0} {$bit < 256} {incr bit} {
+  set cells [bit_cells $bit]
+  set width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
+  if {($eastwards && $x + $width > $east) || (!$eastwards && $x - $width < $west)} {
+    set y [expr {$y - $row_height}]
+    set eastwards [expr {!$eastwards}]
+    set x [expr {$eastwards ? $west : $east}]
+  }
+  foreach inst $cells {
+    set cell_width [[$inst getMaster] getWidth]
+    if {!$eastwards} {
+      set x [expr {$x - $cell_width}]
+    }
+    $inst setLocation $x $y
+    if {$eastwards} {
+      set x [expr {$x + $cell_width}]
+    }
+  }
+}
+puts $report [format "output stage bits in rows down to y = %.2f um" [expr {double($y) / $dbu}]]
+foreach inst $movers {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched_nets [[$pin getNet] getName]
+    }
   }
 }
 puts $report "cells moved: [llength $movers]"
@@ -521,7 +659,8 @@ proc clock_leaves {net} {
     set inst [$pin getInst]
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       lappend leaves {*}[clock_leaves [[output_pin $inst] getNet]]
-    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+              && ![string match ICG* [[$inst getMaster] getName]]} {
       incr sinks
     }
   }
@@ -571,7 +710,7 @@ proc chain_flops {index} {
       set inst [$pin getInst]
       if {[[$pin getMTerm] getName] eq "SI"} {
         set next $inst
-      } elseif {[$pin isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[$pin isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set next [list buffer $inst]
       }
     }
@@ -671,6 +810,14 @@ detailed_placement
 global_route -end_incremental
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_grt_setup.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $::env(REPORTS_DIR)/eco_grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_grt_hold.rpt
+flush $report
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
+  exit
+}
 
 # Detailed routing and the last repair on extracted wires
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
