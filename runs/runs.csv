@@ -26,3 +26,8 @@ asb_top-10d,asb_top,global-route,,,,2163,,,38fbbca-trial,trial D: C at the fast 
 asb_top-10e,asb_top,final,,,,1230,0,,5971475-trial,trial E: A with input hold 4.2 ps ahead of the top's mean; 36778 placed cells with taps; flat timing met (hold +15.6 SS and +9.4 ps FF)
 asb_slice-12,asb_slice,signoff,22.2,0,9.4,0,0,3955.3,f86d96e,make signoff 02 from a clean checkout: SIGNOFF PASS recorded; same layout as asb_slice-11
 asb_top-11,asb_top,signoff,73.6,0,13.3,1230,0,6030.9,f86d96e,make signoff 02 from a clean checkout: SIGNOFF PASS recorded; IR 1.04%; flat timing met (hold +15.6 SS and +9.4 ps FF); flat skew 56.8 ps
+asb_top_revb-01a,asb_top_revb,eco global route,-112.4,,8.2,,,,8b0295d-trial,trial 1: output stage from a trial netlist; input register not moved (name match missed)
+asb_top_revb-01b,asb_top_revb,eco global route,-153.8,,,,,,8b0295d-trial,trial 2: input register and three masks moved; hold cells on mig_out_ready; stage cells scattered
+asb_top_revb-01c,asb_top_revb,eco global route,-61.8,,1.4,,,,8b0295d-trial,trial 3: input chains removed; stage laid by bit; Rev A write chain of the input register left in place
+asb_top_revb-01d,asb_top_revb,eco global route,15.6,,10.1,,,,8b0295d-trial,trial 4: write chain removed; 4434 added and 517 moved cells (4.00%); 1937 hold cells
+asb_top_revb-01e,asb_top_revb,eco global route,-48.8,,4.5,,,,8b0295d-trial,trial 5: input register stays east; 3505 added and 2 moved cells (2.83%); misses in the stage's select tree

@@ -276,8 +276,10 @@ $gate_pin connect [stage_port $stage out_valid]
 bind_input $stage in_valid $inner_valid
 puts $report "mig_out_valid: [[$gate_pin getInst] getName]/[[$gate_pin getMTerm] getName] now takes the output stage's valid"
 
-# The masks of the three outputs that the port reset forces low, with their
-# buffers and inverters out to the pin, move beside the new pins.
+# The mask that forces mig_out_valid low in a reset, with its buffers out to
+# the pin, moves beside the new pins, so that the valid does not run from the
+# stage to the east edge and back. The masks of mig_in_ready and
+# mig_in_credit stay beside their registers.
 proc port_chain {gate} {
   set chain [list $gate]
   set net [[output_pin $gate] getNet]
@@ -294,8 +296,6 @@ proc port_chain {gate} {
   return $chain
 }
 set movers [port_chain [$gate_pin getInst]]
-lappend movers {*}[port_chain [[masked_input mig_in_ready u_mig.mig_in_ready\$_DFF_P_] getInst]]
-lappend movers {*}[port_chain [[masked_input mig_in_credit u_mig.mig_in_credit\$_SDFF_PP0_] getInst]]
 set net [[$block findBTerm mig_out_ready] getNet]
 move_loads $net $stage in_ready
 bind_input $stage out_ready $net
@@ -470,31 +470,20 @@ if {[llength $bypassed] > 0} {
   remove_buffers [get_cells $bypassed]
 }
 puts $report "buffers removed behind the port register: [llength $bypassed]"
-set removed_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
-puts $removed_file [join [concat $removed_names $bypassed] \n]
-close $removed_file
 
 # First places
-# The input register (u_mig.u_in_held) moves from the east end to the new
-# mig_in pins, beside the input staging's write pins, so that no record
-# crosses the staging macros twice. Its cells, the output stage's cells and
-# the mask of mig_out_valid start at the mean of the pins that they join, ports
-# and unmoved cells first and then the cells placed so far, inside their part
-# of the north spine. Detailed placement then makes them legal.
-foreach inst [$block getInsts] {
-  if {[string match {u_mig.u_in_held.q\\\[*} [$inst getName]]} {
-    lappend movers $inst
-  }
-}
+# The output stage's cells and the mask of mig_out_valid start at the mean
+# of the pins that they join, ports and unmoved cells first and then the cells
+# placed so far, inside their part of the north spine. Detailed placement then
+# makes them legal.
 set region(u_mig_out_stage) [lmap value $::env(ECO_OUTPUT_STAGE_AREA) { expr {round($value * $dbu)} }]
-set region(moved) [lmap value $::env(ECO_INPUT_REGISTER_AREA) { expr {round($value * $dbu)} }]
 set region(port) [lmap value $::env(ECO_PORT_CHAIN_AREA) { expr {round($value * $dbu)} }]
 set placing {}
 foreach inst $new_cells {
   dict set placing [$inst getName] u_mig_out_stage
 }
 foreach inst $movers {
-  dict set placing [$inst getName] [expr {[string match u_mig.u_in_held.* [$inst getName]] ? "moved" : "port"}]
+  dict set placing [$inst getName] port
 }
 set placed {}
 
@@ -813,6 +802,9 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_grt_setup.rpt
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $::env(REPORTS_DIR)/eco_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_grt_hold.rpt
+set removed_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
+puts $removed_file [join [concat $removed_names $bypassed] \n]
+close $removed_file
 flush $report
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
