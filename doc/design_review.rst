@@ -317,7 +317,8 @@ plan. The reviewer worked the inner ready falling while a record is taken,
 backpressure on ``mig_out_ready``, credits at zero across a stage, each reset
 in mid-transfer and hold at the new pins, and recomputed the budgets, the pin
 groups and the cell estimate. The handshake cases worked. The four faults
-below were found, and the plan was changed before the script was run.
+below were found, and the plan was changed before the script was run and
+again after its first trials.
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +336,12 @@ below were found, and the plan was changed before the script was run.
        a third crossing from ``u_mig.u_port``. Only M6 runs east to west over
        the macros (731 tracks), and the crossings would need about 1,020.
      - medium
-     - No input stage. The input register moves beside the new pins and the
-       input staging's write pins, so the input needs no crossing. Only the
-       output stage is added.
-     - ECO run revb-01, global route
+     - No input stage, so only the output stage crosses. Moving the input
+       register beside the new pins was tried as well. Its frozen leaves
+       then clocked it 90 ps late, and input hold took 1,937 hold cells, over
+       the 3% bar, so the register stays in the east. Open until detailed
+       routing shows whether the remaining crossing routes.
+     - ECO trials asb_top_revb-01, global route
    * - B2
      - The added flops hang on frozen leaves that drive 5 to 9 sinks each in
        Rev A. At 80 new sinks a leaf, nothing in the plan bounded their slew,
@@ -362,6 +365,7 @@ below were found, and the plan was changed before the script was run.
        ``mig_out_valid`` would run from the stage east to its gate and back,
        about 535 um, against the 489 ps inside part.
      - medium
-     - The three gates move beside the new pins, with their buffers and
-       inverters.
+     - The gate of ``mig_out_valid`` moves beside the new pins with its
+       buffer. The other two stay beside their registers in the east, which
+       is one crossing, as for any output of the migration unit.
      - sign-off timing of Rev B

@@ -1173,12 +1173,15 @@ would miss. Rev B therefore puts a stage on ``mig_out``, next to its pins, so
 that ``mig_out_ready`` reaches only the stage's registers.
 
 The input needs no stage. Its port register (``u_mig.u_in_held``) and
-registered ready already make ``mig_in`` a registered port, and the ECO moves
-that register from the east end to the new pins. It then sits beside the
-input staging's write pins, which face west, so a record crosses the staging
-macros neither on its way in nor on its way to the staging. A stage on
-``mig_in`` with the register left in the east would have sent every record
-over the macros twice, where only M6 runs east to west (review B1).
+registered ready already make ``mig_in`` a registered port, and its 489 ps
+inside part covers the 250 um from the new pins to the register in the east.
+The review asked for the register to move beside the new pins (B1), so that
+records would not cross the staging macros on their way in. The ECO trials
+showed the cost: the register's clock leaves are frozen in the east, its
+clock then came about 90 ps after the mean, and input hold took about seven
+hold cells a pin, which broke the 3% bar (record asb_top_revb-01). The
+register therefore stays in the east, and whether the extra crossing routes
+is left to detailed routing.
 
 Output stage
 ------------
@@ -1212,19 +1215,17 @@ single pulses, counted on both sides, and take no stage. Their 489 ps inside
 part covers 250 um of wire.
 
 The stage's valid and ready registers take the migration unit's east reset,
-which the core reset asserts and releases with the rest of the unit. The gates
-that force ``mig_in_ready``, ``mig_in_credit`` and ``mig_out_valid`` low while
-the core reset is asserted move with their buffers beside the new pins, so
-that ``mig_out_valid`` does not run from the stage to the east edge and back
-(review B4). A fabric reset does not reach the stage.
+which the core reset asserts and releases with the rest of the unit. The gate
+that forces ``mig_out_valid`` low while the core reset is asserted moves with
+its buffer beside the new pins, so that the valid does not run from the stage
+to the east edge and back (review B4). A fabric reset does not reach the stage.
 
 Migration pins
 --------------
 
 The 518 migration pins lie on M5 at the north edge, in two groups. The input
 group is nearer the input staging macro, whose write data pins face west at
-x = 140.8 um, over the moved input register, and the output group lies west
-of it, over the output stage. Within each group the data bits run in
+x = 140.8 um, and the output group lies west of it, over the output stage. Within each group the data bits run in
 ascending order from west to east, as the staging macros' ``wd_in`` and
 ``rd_out`` pins run in ascending order up their faces, so that the pins, the
 registers between them and the macro pins keep one order and the wires do not
@@ -1258,13 +1259,11 @@ The north spine west of the staging macros holds the input half of the
 migration unit between x = 80 and 140 um at about 24% of its area, and is
 nearly empty west of x = 80 um.
 
-* The input register's 256 flops move below the input group, between
-  x = 84 and 139 um, beside the input staging's write pins. They keep their
-  clock gate and leaves in the east.
 * The output stage's cells go between x = 50 and 96 um, below the output
   group and next to the ungated ``core_clk`` leaves of the spine.
-* The three reset masks and their buffers go between the new pins and the
-  staging macros.
+* The mask of ``mig_out_valid`` and its output buffer go between the new
+  pins and the staging macros. The masks of ``mig_in_ready`` and
+  ``mig_in_credit`` stay beside their registers.
 * Each cell starts at the mean of the pins that it joins, within its part,
   and is then legalized with every other Rev A cell locked.
 * The stage's flops join the nearest ungated ``core_clk`` leaves. Thirteen
@@ -1293,12 +1292,16 @@ counted without taps. We count against that figure.
      - 1,299 added
    * - input hold cells at the 258 new input pins
      - up to 260 added
-   * - repeaters and timing repair on the new wires
-     - up to 400 added
-   * - input register and the three reset masks with their buffers
-     - 266 moved
+   * - repeaters on the 250 um wires from the pins to the input register
+       and from the port register to the stage, and timing repair
+     - up to 1,500 added
+   * - mask of ``mig_out_valid`` and its buffer
+     - 2 moved
    * - total
-     - up to 2,225, or 60% of the allowance
+     - up to 3,061, or 82% of the allowance
+
+The best ECO trial so far added 3,505 cells and moved 2, 2.83% of the block
+(record asb_top_revb-01), with 1,256 repeaters and 463 hold cells.
 
 No other Rev A cell is to move. Resized and removed cells are counted and
 reported, and the bar applies to added and moved cells.

@@ -24,15 +24,14 @@ export ECO_PIN_ORDER = $(ASB_ROOT)/eco/asb_top_revb_pins.tsv
 export ECO_INPUT_PINS_EAST = 136.8
 export ECO_PIN_GROUP_GAP = 4
 
-# Places, in um (west south east north): the input register beside the input
-# staging's write pins, the output stage between its pins and the clock leaves
-export ECO_INPUT_REGISTER_AREA = 84 228 139 277
+# Places, in um (west south east north): the output stage between its pins
+# and the clock leaves
 export ECO_OUTPUT_STAGE_AREA = 50 228 96 277
 
 # New flops per clock leaf, and the core chain that takes the output stage
 export ECO_LEAF_NEW_SINKS = 45
 export ECO_OUTPUT_STAGE_CHAIN = 8
 
-# The masks of the outputs that the port reset forces low, with their
-# buffers, go anywhere between the new pins and the staging macros.
+# The mask of mig_out_valid, which the port reset forces low, with its
+# buffer, goes anywhere between the new pins and the staging macros.
 export ECO_PORT_CHAIN_AREA = 20 228 139 277

@@ -74,7 +74,19 @@ migration inputs is fixed at its cause, the reference of the top's port
 budgets (plan, Reference of the top's port budgets), and the top's global
 route fell from 16,225 to 1,230 tracks over capacity (record asb_top-10).
 
-Open: Rev B, its ECO and the hand-off views are not started. The figures of
+Open: Rev B is not signed off. Its plan, review (B1 to B4), RTL patch
+(`eco/rtl.patch`: one two-entry stage on `mig_out`), pin order
+(`eco/asb_top_revb_pins.tsv`), sign-off configuration and the three checks
+against Rev A (`make revb-checks`) are in place, and the bench passes all 12
+runs on the patched RTL (`signoff/asb_top_revb.toml`, bench only; workload 545
+cycles and 3,000 flits per 1,000 cycles). The ECO stage
+(`flow/asb_top_revb/eco.tcl`, `make layout-asb_top_revb`) has only been taken
+to global routing: its best trial adds 3,505 cells and moves 2 (2.83% of the
+block, under the 3% bar) and misses setup by 48.8 ps in the stage's select
+tree (record asb_top_revb-01). It is not yet part of `make signoff`. Rev B's
+detailed routing, sign-off, flat, scan, Vt and four-state checks, the
+equivalence of its netlist, its own bench runs (ready cases, credits at zero,
+resets), the hand-off views of both revisions and the release are not done. The figures of
 the memories (power, IR drop and the paths through them) rest on their
 typical views and are estimates. The top's DRC runs on the sign-off command's
 sample of 196 of 980 windows. Global routing of the top still ends about
@@ -110,7 +122,7 @@ analysis; `make model` checks the two protocol models (outside CI; it needs
 the Debian package `rumur`).
 
 Rev B is checked against Rev A with `make revb-checks`, which reads the ECO's
-top from `build/asb_top_revb/6_final.def` (or `REVB_DEF`) and writes its
+top from its final DEF under `build/asb_top_revb` (or `REVB_DEF`) and writes its
 reports to `build/checks/revb`. It counts the cells added and moved against
 3% of the block's placed standard cells, compares the clock network with
 Rev A's cell for cell, and holds the migration pins to
