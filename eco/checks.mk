@@ -25,6 +25,7 @@ revb-checks:
 # Each check must fail on its bad case, and for the planted reason rather
 # than a file it could not read
 revb-checks-fail:
+	rm -rf $(REVB_CHECKS)/cases
 	! python3 scripts/eco_disturbance.py --rev-a $(REVB_CASES)/eco_disturbance_a.def \
 	  --rev-b $(REVB_CASES)/eco_disturbance_b.def --slice-def $(REVB_CASES)/eco_disturbance_slice.def \
 	  --slice-count 4 --out $(REVB_CHECKS)/cases/eco_disturbance.txt

@@ -98,5 +98,13 @@ paths from ``mig_out_ready`` and were put on the shared nets, so the hold
 repair must reach the short branches alone (insert_buffer -load_pins, or the
 repair with its setup guard on), and the tree wants the repeaters first.
 
+The project's checks, run on a DEF of trial 5's global-route database: the
+pin order passes (518 pins in the written order on M5 at the north edge), the
+disturbance check passes (3,505 added and 2 moved, 2.83%), and the clock
+network check fails in two places. Repair buffered the enable of the clock
+gate of ``g_port[2].u_voq.u_port_entry`` (a force input at 52%) and the scan
+enable net of one gate of ``u_mig.g_map``, which the stage's flops had
+loaded. The nets on clock gates' pins must be kept from repair as well.
+
 Not run: detailed routing, the routed repair, fill, sign-off, and the
 project's clock, pin-order, scan, flat and Vt checks on any trial.

@@ -4,9 +4,8 @@
 import argparse
 import re
 import sys
-from pathlib import Path
 
-from def_reader import DefError, read_def
+from def_reader import DefError, finish, read_def
 
 CLOCK_PORTS = ["core_clk", "fab_clk"]
 # Master, clock input and output of each kind of clock cell
@@ -170,12 +169,7 @@ def main():
     args = parser.parse_args()
     args.clock = args.clock or CLOCK_PORTS
 
-    lines = check(args)
-    print("\n".join(lines))
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text("\n".join(lines) + "\n")
-    return 0 if lines[-1].startswith("CLOCK NETWORK PASS") else 1
+    return finish(check(args), args.out, "CLOCK NETWORK PASS")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 """Die, components, pins and net connections of a DEF, read line by line."""
 
 from collections import namedtuple
+from pathlib import Path
 
 Component = namedtuple("Component", "name master status x y orient")
 Pin = namedtuple("Pin", "name net direction use status shapes")
@@ -241,3 +242,12 @@ def net_connections(tokens, name, path, number):
         connections.append((instance, pin))
         index = close + 1
     return connections
+
+
+def finish(lines, out, passed):
+    """Print a check's report, copy it to out, and give its exit code."""
+    print("\n".join(lines))
+    if out:
+        Path(out).parent.mkdir(parents=True, exist_ok=True)
+        Path(out).write_text("\n".join(lines) + "\n")
+    return 0 if lines[-1].startswith(passed) else 1

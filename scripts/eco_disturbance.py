@@ -4,9 +4,8 @@
 import argparse
 import re
 import sys
-from pathlib import Path
 
-from def_reader import PLACEMENT, DefError, read_def
+from def_reader import PLACEMENT, DefError, finish, read_def
 
 BAR = 3.0
 STANDARD = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
@@ -133,12 +132,7 @@ def main():
     parser.add_argument("--out", help="copy of the report")
     args = parser.parse_args()
 
-    lines = check(args)
-    print("\n".join(lines))
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text("\n".join(lines) + "\n")
-    return 0 if lines[-1].startswith("ECO DISTURBANCE PASS") else 1
+    return finish(check(args), args.out, "ECO DISTURBANCE PASS")
 
 
 if __name__ == "__main__":

@@ -4,9 +4,8 @@
 import argparse
 import fnmatch
 import sys
-from pathlib import Path
 
-from def_reader import DefError, read_def
+from def_reader import DefError, finish, read_def
 
 COLUMNS = ["index", "edge", "layer", "group", "pin"]
 EDGES = ["north", "south", "east", "west"]
@@ -135,12 +134,7 @@ def main():
     parser.add_argument("--out", help="copy of the report")
     args = parser.parse_args()
 
-    lines = check(args)
-    print("\n".join(lines))
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text("\n".join(lines) + "\n")
-    return 0 if lines[-1].startswith("PIN ORDER PASS") else 1
+    return finish(check(args), args.out, "PIN ORDER PASS")
 
 
 if __name__ == "__main__":
