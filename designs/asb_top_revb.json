@@ -72,15 +72,15 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=next_step",
       "+test=migration",
       "+test=overflow",
-      "+test=credits",
-      "+test=registers",
-      "+test=flits",
+      "+test=credits +mig_out_extra=2",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=test_mode"
+      "+test=mig_ready_inner",
+      "+test=mig_out_backpressure",
+      "+test=mig_credits_zero",
+      "+test=mig_reset_core",
+      "+test=mig_reset_fab"
     ]
   },
   "spec": "doc/interface.rst",

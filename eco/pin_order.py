@@ -7,11 +7,11 @@ DATA_BITS = 256
 
 
 def order():
-    output_group = [f"mig_out_data[{bit}]" for bit in range(DATA_BITS)]
-    output_group += ["mig_out_valid", "mig_out_ready", "mig_out_credit"]
-    input_group = ["mig_in_valid", "mig_in_ready", "mig_in_credit"]
-    input_group += [f"mig_in_data[{bit}]" for bit in range(DATA_BITS)]
-    return [("output", name) for name in output_group] + [("input", name) for name in input_group]
+    input_group = [f"mig_in_data[{bit}]" for bit in range(DATA_BITS)]
+    input_group += ["mig_in_valid", "mig_in_ready", "mig_in_credit"]
+    output_group = ["mig_out_valid", "mig_out_ready", "mig_out_credit"]
+    output_group += [f"mig_out_data[{bit}]" for bit in range(DATA_BITS)]
+    return [("input", name) for name in input_group] + [("output", name) for name in output_group]
 
 
 def main():

@@ -29,3 +29,10 @@ name = ["pos_*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# Rev A's runs that the output stage does not reach run as a second bench of
+# the same testbench, since a bench takes twelve runs at most
+[[extra_bench]]
+top = "asb_tb"
+files = ["build/revb/src/tb/asb_model_pkg.sv", "build/revb/src/tb/asb_tb_clocks.sv", "build/revb/src/tb/asb_tb_ahb_master.sv", "build/revb/src/tb/asb_tb_frc_driver.sv", "build/revb/src/tb/asb_tb_mig_in_driver.sv", "build/revb/src/tb/asb_tb_mig_out_sink.sv", "build/revb/src/tb/asb_tb_pos_sink.sv", "build/revb/src/tb/asb_tb_scoreboard.sv", "build/revb/src/tb/asb_tb_step_driver.sv", "build/revb/src/tb/asb_tb.sv"]
+plusargs = ["+test=next_step", "+test=registers", "+test=flits", "+test=random +seed=2", "+test=test_mode"]

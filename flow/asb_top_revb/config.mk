@@ -19,17 +19,17 @@ export ECO_START = $(ASB_ROOT)/build/asb_top/results/asap7/asb_top/base
 export ECO_STAGE_NETLIST = $(ASB_ROOT)/build/asb_top_revb/stage/asb_mig_stage.v
 export ECO_PIN_ORDER = $(ASB_ROOT)/eco/asb_top_revb_pins.tsv
 
-# Pins: the input group ends 4 um west of the input staging macro, and the
-# output group 4 um west of the input group.
-export ECO_INPUT_PINS_EAST = 136.8
+# Pins: the output group ends 4 um west of the input staging macro, above the
+# output stage, and the input group ends 4 um west of the output group.
+export ECO_PINS_EAST = 136.8
 export ECO_PIN_GROUP_GAP = 4
 
-# Places, in um (west south east north): the output stage between its pins
-# and the clock leaves
-export ECO_OUTPUT_STAGE_AREA = 50 228 96 277
+# Places, in um (west south east north): the output stage beside the clock
+# leaves of the north spine, under its pins
+export ECO_OUTPUT_STAGE_AREA = 90 228 138 277
 
 # New flops per clock leaf, and the core chain that takes the output stage
-export ECO_LEAF_NEW_SINKS = 45
+export ECO_LEAF_NEW_SINKS = 40
 export ECO_OUTPUT_STAGE_CHAIN = 8
 
 # The mask of mig_out_valid, which the port reset forces low, with its

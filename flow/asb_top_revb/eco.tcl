@@ -347,7 +347,7 @@ set track_pitch [expr {round(0.048 * $dbu)}]
 set pin_pitch [expr {4 * $track_pitch}]
 set pin_width [expr {round(0.024 * $dbu)}]
 set pin_depth [expr {round(0.288 * $dbu)}]
-set group_end(input) [expr {round($::env(ECO_INPUT_PINS_EAST) * $dbu)}]
+set pins_east [expr {round($::env(ECO_PINS_EAST) * $dbu)}]
 set group_gap [expr {round($::env(ECO_PIN_GROUP_GAP) * $dbu)}]
 
 proc place_group {pins east_end} {
@@ -374,10 +374,15 @@ proc place_group {pins east_end} {
   }
   return $west_end
 }
-set input_west [place_group [dict get $order input] $group_end(input)]
-set output_west [place_group [dict get $order output] [expr {$input_west - $group_gap}]]
-puts $report [format "pins: input group from x = %.3f um, output group from x = %.3f um" \
-  [expr {double($input_west) / $dbu}] [expr {double($output_west) / $dbu}]]
+set east_end $pins_east
+set groups [lreverse [dict keys $order]]
+foreach group $groups {
+  set west_end($group) [place_group [dict get $order $group] $east_end]
+  set east_end [expr {$west_end($group) - $group_gap}]
+}
+foreach group $groups {
+  puts $report [format "pins: %s group from x = %.3f um" $group [expr {double($west_end($group)) / $dbu}]]
+}
 
 # Buffers left behind
 # The buffers and hold cells of the old pins at the east edge would now sit
@@ -618,10 +623,14 @@ proc stage_centre {stage} {
 }
 
 set reset_nets [true_nets u_mig_east_reset.u_bypass Y]
-set scan_enable_nets [lmap entry [signal_nets [[$block findBTerm scan_en] getNet] 0] {
-  if {[lindex $entry 1]} continue
-  lindex $entry 0
-}]
+set scan_enable_nets {}
+foreach entry [signal_nets [[$block findBTerm scan_en] getNet] 0] {
+  lassign $entry net inverted
+  set gates [lmap pin [$net getITerms] { if {![string match ICG* [[[$pin getInst] getMaster] getName]]} continue; set pin }]
+  if {!$inverted && [llength $gates] == 0} {
+    lappend scan_enable_nets $net
+  }
+}
 foreach stage {u_mig_out_stage} {
   lassign [stage_centre $stage] x y
   set reset [nearest_net $reset_nets $x $y]
@@ -770,6 +779,11 @@ foreach inst [$block getInsts] {
   if {$clock_cell} {
     $inst setDoNotTouch 1
     incr tree_cells
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
   }
 }
 foreach net [$block getNets] {
