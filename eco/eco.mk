@@ -22,3 +22,10 @@ revb-src:
 	  done && \
 	  echo $$digest > $(REVB_STAMP); \
 	fi
+
+# Rev B's [frozen] table of sign-off, with the cells that the ECO moved or
+# removed, written from both final DEFs
+.PHONY: revb-frozen
+revb-frozen:
+	python3 scripts/frozen_table.py --rev-a $(TOP_RESULTS)/6_final.def --rev-b $(REVB_RESULTS)/6_final.def \
+	  --out signoff/asb_top_revb.frozen.toml

@@ -1,6 +1,7 @@
 # asb_top, Rev B: the top level after the ECO, with the moved migration bus
 # the locked limits, the feed points of the bump map, and what both revisions share
-include = ["signoff/asb_top.limits.toml", "signoff/asb_top.bumps.toml", "signoff/asb_top.common.toml"]
+include = ["signoff/asb_top.limits.toml", "signoff/asb_top.bumps.toml", "signoff/asb_top.common.toml",
+           "signoff/asb_top_revb.frozen.toml"]
 name = "asb_top_revb"
 design = "designs/asb_top_revb.json"
 patience = 4
@@ -8,6 +9,12 @@ patience = 4
 # views of the slice: the routed ones, or in CI those of the placed slice
 [vars]
 slice_views = "build/asb_slice/abstract"
+
+# the patched RTL's synthesis, and the ECO's final layout
+[files]
+synth = "build/asb_top_revb/results/asap7/asb_top/base/1_2_yosys.v"
+def = "build/asb_top_revb/results/asap7/asb_top/base/6_final.def"
+gds = "build/asb_top_revb/results/asap7/asb_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
