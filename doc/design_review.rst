@@ -212,7 +212,7 @@ ports unless stated.
      - In the plan for Rev B, each added stage is a two-entry valid/ready
        buffer. After the Rev B review (B1) only ``mig_out`` takes one, and the
        input keeps the migration unit's own port register and registered
-       ready, moved beside the new pins.
+       ready, moved beside the input staging's write pins.
      - Test plan for Rev B: the ``migration`` and ``overflow`` runs on the
        ECO netlist, with the inner ready falling behind the added stages
 
@@ -336,12 +336,12 @@ again after its first trials.
        a third crossing from ``u_mig.u_port``. Only M6 runs east to west over
        the macros (731 tracks), and the crossings would need about 1,020.
      - medium
-     - No input stage, so only the output stage crosses. Moving the input
-       register beside the new pins was tried as well. Its frozen leaves
-       then clocked it 90 ps late, and input hold took 1,937 hold cells, over
-       the 3% bar, so the register stays in the east. Open until detailed
-       routing shows whether the remaining crossing routes.
-     - ECO trials asb_top_revb-01, global route
+     - No input stage, and the input register moves from the east end to the
+       input staging's write pins, so that only the output stage's wires
+       cross. With the register left in the east the detailed router stalled
+       at over 20,000 violations over the macros; moved, it costs about 1,200
+       input hold cells, since its frozen leaves clock it later.
+     - ECO trials asb_top_revb-01, detailed routing
    * - B2
      - The added flops hang on frozen leaves that drive 5 to 9 sinks each in
        Rev A. At 80 new sinks a leaf, nothing in the plan bounded their slew,

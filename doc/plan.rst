@@ -1173,15 +1173,15 @@ would miss. Rev B therefore puts a stage on ``mig_out``, next to its pins, so
 that ``mig_out_ready`` reaches only the stage's registers.
 
 The input needs no stage. Its port register (``u_mig.u_in_held``) and
-registered ready already make ``mig_in`` a registered port, and its 489 ps
-inside part covers the 250 um from the new pins to the register in the east.
-The review asked for the register to move beside the new pins (B1), so that
-records would not cross the staging macros on their way in. The ECO trials
-showed the cost: the register's clock leaves are frozen in the east, its
-clock then came about 90 ps after the mean, and input hold took about seven
-hold cells a pin, which broke the 3% bar (record asb_top_revb-01). The
-register therefore stays in the east, and whether the extra crossing routes
-is left to detailed routing.
+registered ready already make ``mig_in`` a registered port. The ECO moves the
+register from the east end to the input staging's write pins, which face
+west, so that a record crosses the staging macros neither on its way in nor on
+its way to the staging (review B1). Only M6 runs east to west over the macros,
+and with the register left in the east the detailed router stalled at over
+20,000 violations over the macros (record asb_top_revb-01). The register keeps
+its clock gate and leaves in the east, so its clock comes later than before,
+and its 256 inputs take hold cells. It stands at the macro's west face, as
+near its leaves as the macro allows.
 
 Output stage
 ------------
@@ -1223,9 +1223,11 @@ to the east edge and back (review B4). A fabric reset does not reach the stage.
 Migration pins
 --------------
 
-The 518 migration pins lie on M5 at the north edge, in two groups. The input
-group is nearer the input staging macro, whose write data pins face west at
-x = 140.8 um, and the output group lies west of it, over the output stage. Within each group the data bits run in
+The 518 migration pins lie on M5 at the north edge, in two groups. The output
+group is nearer the staging macros, over the output stage, which stands next
+to the spine's ungated clock leaves between x = 93 and 134 um. The input group
+lies west of it, so that its wires to the input register at the macro's west
+face are 50 to 110 um long and give input hold part of its delay. Within each group the data bits run in
 ascending order from west to east, as the staging macros' ``wd_in`` and
 ``rd_out`` pins run in ascending order up their faces, so that the pins, the
 registers between them and the macro pins keep one order and the wires do not
@@ -1246,9 +1248,9 @@ control logic.
 
 The pins stand on every fourth M5 track (0.192 um apart), skipping the tracks
 within 0.1 um of an M5 power strap. The straps come in pairs every 5.4 um, so
-a group of 259 pins is about 54 um wide. The input group ends about 4 um west
-of the input staging macro, at about x = 136 um, and the output group ends
-about 4 um west of the input group, at about x = 78 um. The written order is
+a group of 259 pins is about 54 um wide. The output group ends about 4 um west
+of the input staging macro, at x = 136.8 um, and the input group ends 4 um
+west of the output group, at about x = 79 um. The written order is
 the file ``eco/asb_top_revb_pins.tsv``, which the ECO places and a check of
 ours compares with the layout.
 
@@ -1259,16 +1261,20 @@ The north spine west of the staging macros holds the input half of the
 migration unit between x = 80 and 140 um at about 24% of its area, and is
 nearly empty west of x = 80 um.
 
-* The output stage's cells go between x = 50 and 96 um, below the output
-  group and next to the ungated ``core_clk`` leaves of the spine.
+* The input register's 256 flops move between x = 112 and 139 um, beside the
+  input staging's write pins, with the inverter that each drives. The
+  buffers and the macro's hold cell on each of those paths are removed.
+* The output stage's cells go between x = 90 and 138 um, next to the
+  ungated ``core_clk`` leaves of the spine, each bit's two flops, multiplexers
+  and inverter together in rows from the north edge down.
 * The mask of ``mig_out_valid`` and its output buffer go between the new
   pins and the staging macros. The masks of ``mig_in_ready`` and
-  ``mig_in_credit`` stay beside their registers.
-* Each cell starts at the mean of the pins that it joins, within its part,
-  and is then legalized with every other Rev A cell locked.
+  ``mig_in_credit`` stay beside their registers in the east.
+* The other cells start at the mean of the pins that they join, within their
+  part, and every cell is then legalized with the rest of Rev A locked.
 * The stage's flops join the nearest ungated ``core_clk`` leaves. Thirteen
   lie in the north spine between x = 93 and 134 um and drive 5 to 9 sinks each
-  in Rev A. A leaf takes at most 45 new sinks.
+  in Rev A. A leaf takes at most 40 new sinks.
 * The stage's flops join core chain 8 after the chain's flop nearest to the
   stage, in location order.
 * The old buffers and hold cells between the ``mig_in`` pins and the input
@@ -1290,18 +1296,22 @@ counted without taps. We count against that figure.
    * - output stage, as synthesized (515 flops, 512 multiplexer cells,
        259 inverters, 13 others)
      - 1,299 added
-   * - input hold cells at the 258 new input pins
-     - up to 260 added
-   * - repeaters on the 250 um wires from the pins to the input register
-       and from the port register to the stage, and timing repair
-     - up to 1,500 added
-   * - mask of ``mig_out_valid`` and its buffer
-     - 2 moved
+   * - input hold cells at the 258 new input pins, with the input register's
+       clock later than the mean
+     - up to 1,300 added
+   * - repeaters on the wires from the port register to the stage, and
+       timing repair
+     - up to 500 added
+   * - input register with its inverters, and the mask of ``mig_out_valid``
+       with its buffer
+     - 514 moved
    * - total
-     - up to 3,061, or 82% of the allowance
+     - up to 3,613, or 97% of the allowance
 
-The best ECO trial so far added 3,505 cells and moved 2, 2.83% of the block
-(record asb_top_revb-01), with 1,256 repeaters and 463 hold cells.
+The ECO trial that decided this layout added 2,943 cells (1,299 of the
+stage, 1,195 hold cells, 449 repeaters) and moved 509, 2.79% of the block
+(record asb_top_revb-01). Input hold is the part that can grow, and the
+disturbance check holds the bar.
 
 No other Rev A cell is to move. Resized and removed cells are counted and
 reported, and the bar applies to added and moved cells.

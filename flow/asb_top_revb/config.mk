@@ -25,8 +25,11 @@ export ECO_PINS_EAST = 136.8
 export ECO_PIN_GROUP_GAP = 4
 
 # Places, in um (west south east north): the output stage beside the clock
-# leaves of the north spine, under its pins
+# leaves of the north spine, under its pins, and the input register beside
+# the input staging's write pins, as near its frozen clock leaves in the east
+# as the macro allows
 export ECO_OUTPUT_STAGE_AREA = 90 228 138 277
+export ECO_INPUT_REGISTER_AREA = 112 228 139 277
 
 # New flops per clock leaf, and the core chain that takes the output stage
 export ECO_LEAF_NEW_SINKS = 40

@@ -296,6 +296,7 @@ proc port_chain {gate} {
   return $chain
 }
 set movers [port_chain [$gate_pin getInst]]
+set port_movers $movers
 set net [[$block findBTerm mig_out_ready] getNet]
 move_loads $net $stage in_ready
 bind_input $stage out_ready $net
@@ -477,10 +478,55 @@ if {[llength $bypassed] > 0} {
 puts $report "buffers removed behind the port register: [llength $bypassed]"
 
 # First places
-# The output stage's cells and the mask of mig_out_valid start at the mean
-# of the pins that they join, ports and unmoved cells first and then the cells
-# placed so far, inside their part of the north spine. Detailed placement then
-# makes them legal.
+# The input register (u_mig.u_in_held) moves from the east end to the input
+# staging's write pins, so that records cross the staging macros neither on
+# their way in nor on their way to the staging. Its cells, the output stage's
+# cells and the mask of mig_out_valid start at the mean of the pins that they
+# join, ports and unmoved cells first and then the cells placed so far, inside
+# their part of the north spine. Detailed placement then makes them legal.
+
+# The register's path to the staging's write pins had an inverter, buffers
+# and a hold cell of the macro's in Rev A, near the old place. The buffers and
+# hold cells go, and the inverter moves with its flop.
+proc write_chain {flop} {
+  global block
+  set net [[$flop findITerm QN] getNet]
+  set moving {}
+  while {1} {
+    set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "SI"} continue; set pin }]
+    if {[llength $loads] != 1 || ![buffer_like [[lindex $loads 0] getInst]]} {
+      return $moving
+    }
+    set inst [[lindex $loads 0] getInst]
+    set out [[output_pin $inst] getNet]
+    if {[inverts $inst]} {
+      lappend moving $inst
+      set net $out
+      continue
+    }
+    foreach pin [$out getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    foreach port [$out getBTerms] {
+      utl::error FLW 971 "[$inst getName] drives a port"
+    }
+    lappend ::removed_names [$inst getName]
+    lappend ::touched_nets [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+}
+set write_removed [llength $removed_names]
+set input_register [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_mig.u_in_held.q\\\[*}]
+foreach name $input_register {
+  set inst [$block findInst $name]
+  lappend movers $inst {*}[write_chain $inst]
+}
+puts $report "buffers and hold cells removed between the input register and the staging: [expr {[llength $removed_names] - $write_removed}]"
+set region(moved) [lmap value $::env(ECO_INPUT_REGISTER_AREA) { expr {round($value * $dbu)} }]
 set region(u_mig_out_stage) [lmap value $::env(ECO_OUTPUT_STAGE_AREA) { expr {round($value * $dbu)} }]
 set region(port) [lmap value $::env(ECO_PORT_CHAIN_AREA) { expr {round($value * $dbu)} }]
 set placing {}
@@ -488,7 +534,7 @@ foreach inst $new_cells {
   dict set placing [$inst getName] u_mig_out_stage
 }
 foreach inst $movers {
-  dict set placing [$inst getName] port
+  dict set placing [$inst getName] [expr {[lsearch -exact $port_movers $inst] >= 0 ? "port" : "moved"}]
 }
 set placed {}
 
