@@ -3,9 +3,9 @@ asb_top_revb 01: first trials of the Rev B ECO
 
 These runs took the ECO stage (``flow/asb_top_revb/eco.tcl``) from Rev A's
 signed-off top (run asb_top-11, the final database of make-signoff-02) to
-global routing and its repair, with 8 router threads, and stopped there
-(``ECO_STOP_AT_GLOBAL_ROUTE``). None of them was routed in detail or signed
-off. Slacks are the router's own, on extracted wires before the edits and on
+global routing and its repair, with 6 or 8 router threads, most of them
+stopping there (``ECO_STOP_AT_GLOBAL_ROUTE``). Trials 6 and 7 went on into
+detailed routing. Slacks are the router's own, on extracted wires before the edits and on
 global routes after them, at the slow corner for setup and the fast corner
 for hold. The counts are those of the project's disturbance check on a DEF of
 the saved database.
@@ -85,13 +85,21 @@ cannot be routed. Only detailed routing can tell.
 Findings
 --------
 
-Moving the input register beside the new pins removes the crossing of the
-staging macros that the review asked for (B1), but its clock leaves are
-frozen in the east. The register's clock then comes late, and input hold at
-the 257 pins costs about seven hold cells a pin, which is more than the whole
-allowance leaves. With the register left in the east, the input path from the
-pins is about 250 um long, which gives hold its delay and leaves setup about
-460 ps, and the cost is the crossing that B1 warned of.
+The crossing of the staging macros that the review warned of (B1) is real.
+With the input register in the east, three buses of 256 wires cross the
+macros, where only M6 runs east to west, and detailed routing did not
+converge (trial 6). Moving the register to the input staging's write pins
+leaves one bus, from the port register to the output stage, and routing then
+converged (trial 7).
+
+The register keeps its clock gate and leaves in the east, so its clock comes
+later once it moves: at the fast corner its flops' clock arrived 317 to 351 ps
+against 268 to 276 ps in Rev A, with the mean of the top's registers at about
+250 ps. Input hold at its 257 pins then takes hold cells. Placed anywhere
+between x = 84 and 139 um with its pins right above it (trial 4), that cost
+1,937 cells and broke the bar. Kept at the macro's face, as near its leaves as
+it can be, with the input pins 50 to 110 um further west (trial 7), it cost
+1,195.
 
 The next step is the stage's select tree. Its hold cells serve a few short
 paths from ``mig_out_ready`` and were put on the shared nets, so the hold

@@ -31,3 +31,5 @@ asb_top_revb-01b,asb_top_revb,eco global route,-153.8,,,,,,8b0295d-trial,trial 2
 asb_top_revb-01c,asb_top_revb,eco global route,-61.8,,1.4,,,,8b0295d-trial,trial 3: input chains removed; stage laid by bit; Rev A write chain of the input register left in place
 asb_top_revb-01d,asb_top_revb,eco global route,15.6,,10.1,,,,8b0295d-trial,trial 4: write chain removed; 4434 added and 517 moved cells (4.00%); 1937 hold cells
 asb_top_revb-01e,asb_top_revb,eco global route,-48.8,,4.5,,,,8b0295d-trial,trial 5: input register stays east; 3505 added and 2 moved cells (2.83%); misses in the stage's select tree
+asb_top_revb-01f,asb_top_revb,eco detailed route,-4.2,,10.7,,55707,,b97aef8-trial,trial 6: stage beside the leaves; input register east; 3259 added and 2 moved (2.63%); detailed routing stalled over the staging macros; stopped
+asb_top_revb-01g,asb_top_revb,eco global route,-22.5,,2.8,,,,e8e0430,trial 7: input register moved to the input staging's write pins; 2943 added and 509 moved (2.79%); 1195 hold cells
