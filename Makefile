@@ -31,6 +31,7 @@ help:
 	@echo "make ci        checks of every landing"
 	@echo "make layout    both levels to GDS, the slice's views first"
 	@echo "make signoff   layout, then sign-off of both levels and the project's own checks"
+	@echo "make layout-revb  Rev B by ECO on Rev A's final top"
 	@echo "make checks    the project's own checks of the finished levels"
 	@echo "make power-breakdown  power of both levels by group of cells, and the gated flops"
 	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
@@ -73,12 +74,24 @@ layout:
 # Sign-off of both levels and the project's own checks, from a clean checkout
 # Every level is judged and every check runs, and the target fails at the end
 # if any of them failed.
-signoff: layout
+signoff: layout layout-revb
 	status=0; \
 	$(SIGNOFF) run signoff/asb_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks power-breakdown excerpts || status=1; \
+	$(SIGNOFF) run signoff/asb_top_revb.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts || status=1; \
 	exit $$status
+
+# Rev B: the patched copy, its synthesis for the equivalence check, the ECO on
+# Rev A's final top, its DEF and picture, and the [frozen] table of its
+# sign-off written again from both layouts
+.PHONY: layout-revb
+layout-revb:
+	$(MAKE) --no-print-directory revb-src
+	$(MAKE) --no-print-directory synth-asb_top_revb
+	$(MAKE) --no-print-directory layout-asb_top_revb
+	$(MAKE) --no-print-directory def-asb_top_revb image-asb_top_revb LAYOUT_STAGE=6_final
+	$(MAKE) --no-print-directory revb-frozen
 
 # The project's own checks of the finished levels
 # Flat checks read the parasitics that sign-off extracted from each level, so

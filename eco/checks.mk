@@ -10,9 +10,30 @@ REVB_CASES := tests/cases
 
 .PHONY: revb-checks revb-checks-fail
 
-# Every check runs, and the target fails at the end if any of them failed
+# Every check runs, and the target fails at the end if any of them failed.
+# Beside the ECO's own checks, Rev B takes the checks of make checks on its
+# netlist and layout: scan shift, Vt share, four-state outputs, and flat skew
+# and timing at its own budgets, on the parasitics of its sign-off run.
+REVB_NETLIST ?= $(REVB_RESULTS)/6_final.v
+REVB_FLAT = FLAT_TOP=asb_top \
+  FLAT_NETLISTS="$(REVB_NETLIST) $(SLICE_RESULTS)/6_final.v" \
+  FLAT_SPEF=build/signoff/asb_top_revb/parasitics/CORNER.spef \
+  FLAT_BLOCK_SPEFS="asb_slice build/signoff/asb_slice/parasitics/CORNER.spef" \
+  FLAT_MACROS="fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64" \
+  FLAT_SDC=constraints/asb_top_revb.sdc
+
 revb-checks:
 	status=0; \
+	python3 scripts/scan_shift.py --top asb_top --netlist $(REVB_NETLIST) \
+	  --netlist $(SLICE_RESULTS)/6_final.v --model macros/fakeram7_64x256.sv \
+	  --model macros/fakeram7_128x64.sv --model macros/fakeregfile_128x64.sv \
+	  --clock core_clk --clock fab_clk --hold core_rst_n=1 --hold fab_rst_n=1 \
+	  --out $(REVB_CHECKS)/scan_shift || status=1; \
+	python3 scripts/vt_share.py $(REVB_DEF) --out $(REVB_CHECKS)/vt_share.txt || status=1; \
+	tools/xcheck.sh --netlist $(REVB_CHECKS)/xcheck $(REVB_NETLIST) $(SLICE_RESULTS)/6_final.v \
+	  $(wildcard macros/*.sv) || status=1; \
+	$(REVB_FLAT) scripts/flat_check.sh skew_flat $(REVB_CHECKS)/skew_flat || status=1; \
+	$(REVB_FLAT) scripts/flat_check.sh flat_timing $(REVB_CHECKS)/flat_timing || status=1; \
 	python3 scripts/eco_disturbance.py --rev-a $(REVA_DEF) --rev-b $(REVB_DEF) \
 	  --slice-def $(REVB_SLICE_DEF) --slice-count $(REVB_SLICE_COUNT) \
 	  --out $(REVB_CHECKS)/eco_disturbance.txt || status=1; \
