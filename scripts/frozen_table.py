@@ -41,8 +41,9 @@ def main():
         out.write("[frozen]\n")
         out.write(f'start = "{args.rev_a}"\n')
         out.write('keep = ["clock_tree", "placement", "outline"]\n')
-        out.write('reason = "the stage\'s flops are new sinks of frozen leaves, fill is laid again after the ECO, '
-                  'and the buffers of the old migration pins were removed or moved with their pins"\n')
+        out.write('reason = "the output stage\'s flops are new sinks of frozen leaves, fill is laid again after '
+                  'the ECO, the input register moved to the input staging, and the buffers of the old migration '
+                  'pins were removed"\n')
         out.write("except = [\n")
         for name in patterns:
             escaped = name.replace("\\", "\\\\")
