@@ -25,7 +25,7 @@ include tools/xcheck.mk
 include model/Makefile.inc
 include eco/eco.mk
 
-.PHONY: help ci ci-function ci-layout layout signoff checks power-breakdown bumps excerpts pictures
+.PHONY: help ci ci-function ci-layout layout signoff checks power-breakdown bumps excerpts pictures views
 
 help:
 	@echo "make ci        checks of every landing"
@@ -36,6 +36,7 @@ help:
 	@echo "make power-breakdown  power of both levels by group of cells, and the gated flops"
 	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
 	@echo "make revb-src  the Rev B sources with the ECO patches, in build/revb/src"
+	@echo "make views     hand-off views of Rev A and Rev B, in build/views/reva and revb"
 
 # Checks of every landing
 ci: ci-function ci-layout
@@ -47,6 +48,7 @@ ci-function:
 	$(SIGNOFF) run signoff/asb_top_revb.toml --only lock,design,bench
 	$(MAKE) --no-print-directory revb-checks-fail
 	$(MAKE) --no-print-directory xcheck-rtl
+	$(MAKE) --no-print-directory views-fail
 
 # The slice is placed and held to its targets at global placement; the top is
 # synthesized against views of the placed slice for its early check.
@@ -156,3 +158,133 @@ pictures:
 
 # Checks of the Rev B ECO
 include eco/checks.mk
+
+# Hand-off views of both revisions, in build/views/REV
+# Each revision's views depend on its layout's files, so Rev B's stop at the
+# first file that its ECO has not written yet. Parasitics come from the
+# sign-off runs' extraction. Where a level has no sign-off run, its slow corner
+# takes the layout flow's own extraction, and the other corners stop.
+# The views' scripts stand outside the layouts' inputs, so that a change to
+# them does not redo a layout.
+VIEWS := build/views
+VIEWS_REVS := reva revb
+SIGNOFF_OUT ?= build/signoff
+VIEWS_RESULTS_reva ?= $(TOP_RESULTS)
+VIEWS_RESULTS_revb ?= $(REVB_RESULTS)
+VIEWS_SDC_reva ?= constraints/asb_top.sdc
+VIEWS_SDC_revb ?= constraints/asb_top_revb.sdc
+VIEWS_SIGNOFF_reva ?= $(SIGNOFF_OUT)/asb_top
+VIEWS_SIGNOFF_revb ?= $(SIGNOFF_OUT)/asb_top_revb
+VIEWS_SIGNOFF_SLICE ?= $(SIGNOFF_OUT)/asb_slice
+VIEWS_PIN_ORDER_revb ?= eco/asb_top_revb_pins.tsv
+VIEWS_ECO_revb ?= flow/asb_top_revb/eco.tcl
+VIEWS_CORNERS := slow typical fast
+VIEWS_RC_slow := SS
+VIEWS_RC_typical := TT
+VIEWS_RC_fast := FF
+VIEWS_MODES := func shift
+
+include tools/views.mk
+
+# views_spef(sign-off folder, flow results, corner)
+views_spef = $(or $(wildcard $(1)/parasitics/$(3).spef),$(if $(filter SS,$(3)),$(2)/6_final.spef,$(1)/parasitics/$(3).spef))
+
+define views_sources
+views_copies_$(1) := asb_top.gds asb_slice.gds asb_top.v asb_slice.v \
+  $(foreach rc,SS TT FF,asb_top_$(rc).spef asb_slice_$(rc).spef) $(if $(VIEWS_ECO_$(1)),asb_top_eco.tcl)
+views_src_$(1)_asb_top.gds := $(VIEWS_RESULTS_$(1))/6_final.gds
+views_src_$(1)_asb_slice.gds := $(SLICE_RESULTS)/6_final.gds
+views_src_$(1)_asb_top.v := $(VIEWS_RESULTS_$(1))/6_final.v
+views_src_$(1)_asb_slice.v := $(SLICE_RESULTS)/6_final.v
+$(foreach rc,SS TT FF,
+views_src_$(1)_asb_top_$(rc).spef := $(call views_spef,$(VIEWS_SIGNOFF_$(1)),$(VIEWS_RESULTS_$(1)),$(rc))
+views_src_$(1)_asb_slice_$(rc).spef := $(call views_spef,$(VIEWS_SIGNOFF_SLICE),$(SLICE_RESULTS),$(rc)))
+views_src_$(1)_asb_top_eco.tcl := $(VIEWS_ECO_$(1))
+views_made_$(1) := asb_top.lef $(foreach corner,$(VIEWS_CORNERS),asb_top_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),asb_top_$(mode).sdc) pins.tsv
+views_db_$(1) := $(VIEWS_RESULTS_$(1))/6_final.odb
+endef
+
+define views_rules
+.PHONY: views-$(1)
+views-$(1): $(VIEWS)/$(1)/MANIFEST.txt
+
+$(foreach file,$(views_copies_$(1)),
+$(VIEWS)/$(1)/$(file): $(views_src_$(1)_$(file))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+
+# Abstract
+$(VIEWS)/$(1)/asb_top.lef: $(views_db_$(1)) $(SLICE_VIEWS)/asb_slice.lef flow/views/views.tcl scripts/lef_pin_access.py
+	$$(views_session) VIEWS_STEP=lef VIEWS_DB=$(abspath $(views_db_$(1))) \
+	  VIEWS_FILE=$(abspath $(VIEWS)/work/$(1)/asb_top_abstract.lef) VIEWS_LOG=$(abspath $(VIEWS)/logs/$(1)/lef.log)
+	python3 scripts/lef_pin_access.py $(VIEWS)/work/$(1)/asb_top_abstract.lef --out $$@
+
+# Constraints of each mode, written flat
+$(foreach mode,$(VIEWS_MODES),
+$(VIEWS)/$(1)/asb_top_$(mode).sdc: $(views_db_$(1)) $(VIEWS)/$(1)/asb_top_SS.spef $(SLICE_VIEWS)/asb_slice_slow.lib \
+  $(SLICE_VIEWS)/asb_slice.lef $(VIEWS_SDC_$(1)) constraints/asb_top.sdc flow/views/views.tcl
+	$$(views_session) VIEWS_STEP=sdc VIEWS_CORNER=slow VIEWS_MODE=$(mode) VIEWS_DB=$(abspath $(views_db_$(1))) \
+	  VIEWS_SPEF=$(abspath $(VIEWS)/$(1)/asb_top_SS.spef) VIEWS_SDC=$(abspath $(VIEWS_SDC_$(1))) \
+	  VIEWS_FILE=$(abspath $$@) VIEWS_LOG=$(abspath $(VIEWS)/logs/$(1)/sdc_$(mode).log)
+)
+
+# Timing models, from the constraints of func without the outside drivers
+$(VIEWS)/work/$(1)/no_drivers/$(notdir $(VIEWS_SDC_$(1))): $(wildcard constraints/*.sdc)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	for sdc in $$^; do grep -v '^set_driving_cell' $$$$sdc > $$(@D)/$$$$(basename $$$$sdc); done
+	! grep -n 'set_driving_cell' $$(@D)/*.sdc
+
+$(foreach corner,$(VIEWS_CORNERS),
+$(VIEWS)/$(1)/asb_top_$(corner).lib: $(views_db_$(1)) $(VIEWS)/$(1)/asb_top_$(VIEWS_RC_$(corner)).spef \
+  $(SLICE_VIEWS)/asb_slice_$(corner).lib $(SLICE_VIEWS)/asb_slice.lef \
+  $(VIEWS)/work/$(1)/no_drivers/$(notdir $(VIEWS_SDC_$(1))) flow/views/views.tcl
+	$$(views_session) VIEWS_STEP=lib VIEWS_CORNER=$(corner) VIEWS_MODE=func VIEWS_DB=$(abspath $(views_db_$(1))) \
+	  VIEWS_SPEF=$(abspath $(VIEWS)/$(1)/asb_top_$(VIEWS_RC_$(corner)).spef) \
+	  VIEWS_SDC=$(abspath $(VIEWS)/work/$(1)/no_drivers/$(notdir $(VIEWS_SDC_$(1)))) \
+	  VIEWS_FILE=$(abspath $$@) VIEWS_LOG=$(abspath $(VIEWS)/logs/$(1)/lib_$(corner).log)
+)
+
+# Pin order
+$(VIEWS)/$(1)/pins.tsv: $(VIEWS_RESULTS_$(1))/6_final.def $(VIEWS_PIN_ORDER_$(1)) scripts/pin_table.py
+	python3 scripts/pin_table.py $(VIEWS_RESULTS_$(1))/6_final.def \
+	  $(if $(VIEWS_PIN_ORDER_$(1)),--order $(VIEWS_PIN_ORDER_$(1))) --out $$@
+
+# What each file is and where it came from
+$(VIEWS)/$(1)/MANIFEST.txt: $(addprefix $(VIEWS)/$(1)/,$(views_copies_$(1)) $(views_made_$(1))) scripts/views_manifest.py
+	python3 scripts/views_manifest.py $(VIEWS)/$(1) --revision $(1) \
+	  $(foreach file,$(views_copies_$(1)),$(file)=$(views_src_$(1)_$(file))) \
+	  asb_top.lef@$(views_db_$(1)) \
+	  $(foreach corner,$(VIEWS_CORNERS),asb_top_$(corner).lib@$(views_db_$(1))+$(VIEWS)/$(1)/asb_top_$(VIEWS_RC_$(corner)).spef) \
+	  $(foreach mode,$(VIEWS_MODES),asb_top_$(mode).sdc@$(VIEWS_SDC_$(1))+$(views_db_$(1))+$(VIEWS)/$(1)/asb_top_SS.spef) \
+	  pins.tsv@$(VIEWS_RESULTS_$(1))/6_final.def
+endef
+$(foreach rev,$(VIEWS_REVS),$(eval $(call views_sources,$(rev))))
+$(foreach rev,$(VIEWS_REVS),$(eval $(call views_rules,$(rev))))
+
+views: views-reva views-revb
+
+# The views' scripts must fail on their bad cases, for the planted reason
+.PHONY: views-fail
+views-fail:
+	rm -rf $(VIEWS)/cases && mkdir -p $(VIEWS)/cases/manifest
+	! python3 scripts/pin_table.py tests/cases/pin_table_no_pins.def --out $(VIEWS)/cases/pins.tsv \
+	  > $(VIEWS)/cases/pin_table.txt
+	grep -q "^PIN TABLE FAIL: .*no PINS section" $(VIEWS)/cases/pin_table.txt
+	! python3 scripts/pin_table.py $(REVB_CASES)/pin_order_bad.def --order $(REVB_CASES)/pin_order_bad.tsv \
+	  --out $(VIEWS)/cases/pins.tsv > $(VIEWS)/cases/pin_order.txt
+	grep -q "mig_in_data.1. stands where mig_in_data.0. is written" $(VIEWS)/cases/pin_order.txt
+	test ! -e $(VIEWS)/cases/pins.tsv
+	! python3 scripts/lef_pin_access.py tests/cases/lef_pin_inside.lef --out $(VIEWS)/cases/open.lef \
+	  > $(VIEWS)/cases/lef_pin_access.txt
+	grep -q "^LEF PIN ACCESS FAIL: .*pin inner does not reach the outline" $(VIEWS)/cases/lef_pin_access.txt
+	cp Makefile $(VIEWS)/cases/manifest/asb_top.v
+	echo "left over" > $(VIEWS)/cases/manifest/notes.txt
+	! python3 scripts/views_manifest.py $(VIEWS)/cases/manifest --revision reva asb_top.v=Makefile \
+	  > $(VIEWS)/cases/manifest.txt
+	grep -q "^VIEWS MANIFEST FAIL: files that the manifest does not list: notes.txt" $(VIEWS)/cases/manifest.txt
+	rm $(VIEWS)/cases/manifest/notes.txt
+	! python3 scripts/views_manifest.py $(VIEWS)/cases/manifest --revision reva asb_top.v=README.md \
+	  > $(VIEWS)/cases/manifest_copy.txt
+	grep -q "^VIEWS MANIFEST FAIL: .*asb_top.v is not a copy of README.md" $(VIEWS)/cases/manifest_copy.txt
