@@ -1239,12 +1239,12 @@ control logic.
 
    * - from west to east
      - pins
-   * - output group
-     - ``mig_out_data[0]`` to ``mig_out_data[255]``, then ``mig_out_valid``,
-       ``mig_out_ready``, ``mig_out_credit``
    * - input group
-     - ``mig_in_valid``, ``mig_in_ready``, ``mig_in_credit``, then
-       ``mig_in_data[0]`` to ``mig_in_data[255]``
+     - ``mig_in_data[0]`` to ``mig_in_data[255]``, then ``mig_in_valid``,
+       ``mig_in_ready``, ``mig_in_credit``
+   * - output group
+     - ``mig_out_valid``, ``mig_out_ready``, ``mig_out_credit``, then
+       ``mig_out_data[0]`` to ``mig_out_data[255]``
 
 The pins stand on every fourth M5 track (0.192 um apart), skipping the tracks
 within 0.1 um of an M5 power strap. The straps come in pairs every 5.4 um, so
