@@ -62,8 +62,7 @@ Pins
 
 Each interface has a fixed edge, stretch and layer. Within its stretch the
 pin placer sets the order of the Rev A pins, and that order, as placed, is
-handed over with each revision together with its GDS, LEF, Liberty, netlist,
-SPEF and SDC.
+handed over with each revision (section Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +97,6 @@ SPEF and SDC.
      - ``scan_in``, ``scan_out``
      - anywhere
      - M5
-
-The Rev B migration pins run from west to east in this order, with the data
-in ascending bit order: ``mig_in_valid``, ``mig_in_ready``,
-``mig_in_credit``, ``mig_in_data``, then ``mig_out_valid``,
-``mig_out_ready``, ``mig_out_credit``, ``mig_out_data``.
 
 Rev B
 =====
@@ -202,3 +196,116 @@ The block routes signals on M1 to M7 and uses M8 and M9 for power over the
 whole die. It keeps every third M7 track free for the chip's tile network.
 The M7 tracks lie at x = 0.016 + 0.064i um from the west edge of the die, and
 the free ones are those with i = 3k + 2, at x = 0.144 + 0.192k um.
+
+Hand-off views
+==============
+
+Each revision is handed over as one set of files, which ``make views``
+writes to ``build/views/reva`` and ``build/views/revb`` (``make views-reva``
+and ``make views-revb`` make one set). A ``README.txt`` in each set says what
+every file is, and ``MANIFEST.txt`` gives its source and SHA-256. The slice
+is the same in both revisions, and so are its files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``asb_top.gds``
+     - layout of the top, with the four slices merged in
+     - the revision's layout (for Rev B, the ECO), copied
+   * - ``asb_slice.gds``
+     - layout of the slice
+     - the slice's layout, copied
+   * - ``asb_top.lef``
+     - abstract of the top: the real shapes within 1 um of the die's edge,
+       every used layer closed inside that strip, and each signal pin clear
+       on its own layer
+     - the router, from the final database
+   * - ``asb_top_slow.lib``, ``asb_top_typical.lib``, ``asb_top_fast.lib``
+     - timing model of the top at one corner, in mode ``func``
+     - the router, one session a corner, from the final database with that
+       corner's SPEF and the slice's model of the same corner
+   * - ``asb_top.v``, ``asb_slice.v``
+     - final netlists, with the slices as instances of ``asb_slice``
+     - the layouts, copied
+   * - ``asb_top_SS.spef``, ``asb_top_TT.spef``, ``asb_top_FF.spef``
+     - parasitics of the top's own nets
+     - sign-off's extraction of the top
+   * - ``asb_slice_SS.spef``, ``asb_slice_TT.spef``, ``asb_slice_FF.spef``
+     - parasitics of the slice, read once for each of ``u_slice0`` to
+       ``u_slice3``
+     - sign-off's extraction of the slice
+   * - ``asb_top_func.sdc``, ``asb_top_shift.sdc``
+     - constraints of each mode, written flat
+     - the router, from the project's constraints with the mode set as
+       sign-off sets it, on the slow corner's parasitics
+   * - ``pins.tsv``
+     - edge, layer, position and name of every signal pin
+     - a script of ours, from the final DEF
+   * - ``asb_top_eco.tcl`` (Rev B only)
+     - the ECO script that makes Rev B from Rev A's routed top
+     - copied
+
+The timing models are written from the constraints of ``func`` without the
+outside driver (``BUFx2_ASAP7_75t_L`` on every input), because a model counts
+the driver of the clock port into every arc. The chip's own drivers then
+count once. Each corner is written in a session of its own, since with
+several corners loaded the fast model takes the slow clock-to-output and
+hides hold at the chip. The clock's source latency is zero in the models, and
+the insertion delay from ``core_clk`` to the registers is given as their clock
+tree paths. Note that a model keeps no exception given with ``-to`` or
+``-through``. It therefore has no bound on the scan outputs, and it holds
+``core_rst_n`` into the fabric domain to a core period rather than a fabric
+period.
+
+The SDC files serve timing of the block from its netlists and SPEF. Every
+port delay is a plain number in ps, and every load in fF. A delay counts
+from the clock pin of one register of the block (``-reference_pin``), the one
+whose clock arrives nearest the mean over its clock's registers at the slow
+corner. For example, the force inputs take 376.4 ps in Rev A (40% of 941 ps)
+and 489.3 ps in Rev B (52%). The shares of both revisions are those of the
+table in section Ports and budgets.
+
+Sign-off extracts ASAP7 with one set of rules, so the SS, TT and FF files of a
+level hold the same values. A level that has no sign-off run yet gets the
+layout flow's own extraction as its SS file, and its README says so. Its TT
+and FF files are then missing, and the build stops there rather than hand
+over an incomplete set. In the same way Rev B's set stops at the first file
+of its ECO's layout that does not exist yet.
+
+The sources are make variables, so that another layout can be given:
+``VIEWS_RESULTS_reva`` and ``VIEWS_RESULTS_revb`` (the top's results),
+``VIEWS_SDC_reva`` and ``VIEWS_SDC_revb`` (the constraints), ``SIGNOFF_OUT``
+(the sign-off runs, by default ``build/signoff``) and ``SLICE_VIEWS`` (the
+slice's own abstract and models).
+
+Pin order
+---------
+
+``pins.tsv`` lists the signal pins edge by edge, from south to north on the
+west and east edges and from west to east on the north and south edges. The
+position is that of the pin's centre along its edge, in um from the die's
+south-west corner. Only the migration pins differ between the revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - migration pins
+     - order
+   * - Rev A
+     - east edge, along the north spine, on M4 and M6
+     - as the pin placer set it within the stretch
+   * - Rev B
+     - west half of the north edge, on M5
+     - from west to east, the input group ``mig_in_data[0]`` to
+       ``mig_in_data[255]``, ``mig_in_valid``, ``mig_in_ready``,
+       ``mig_in_credit``, then the output group ``mig_out_valid``,
+       ``mig_out_ready``, ``mig_out_credit``, ``mig_out_data[0]`` to
+       ``mig_out_data[255]``
+
+Rev B's table is held to this order as it is written, so a migration pin on
+another edge, layer or place stops ``make views-revb``. The ASB design plan
+(section Migration pins) gives the reasons for the order.

@@ -86,7 +86,8 @@ block, under the 3% bar) and misses setup by 48.8 ps in the stage's select
 tree (record asb_top_revb-01). It is not yet part of `make signoff`. Rev B's
 detailed routing, sign-off, flat, scan, Vt and four-state checks, the
 equivalence of its netlist, its own bench runs (ready cases, credits at zero,
-resets), the hand-off views of both revisions and the release are not done. The figures of
+resets), its hand-off views, which wait for its layout, and the release are
+not done. The figures of
 the memories (power, IR drop and the paths through them) rest on their
 typical views and are estimates. The top's DRC runs on the sign-off command's
 sample of 196 of 980 windows. Global routing of the top still ends about
@@ -117,6 +118,9 @@ project's own checks (`make checks`: scan shift, Vt share, four-state runs,
 flat skew and flat timing over both levels, placed cells by origin and hold
 cells by path), the power breakdown (`make power-breakdown`) and the report
 excerpts;
+`make views` writes the hand-off views of both revisions to `build/views`
+(ASB integration notes, section Hand-off views), and `make views-fail` runs
+their scripts on bad cases, as CI does;
 `make bumps` writes the feed points of the assumed bump map for the top's IR
 analysis; `make model` checks the two protocol models (outside CI; it needs
 the Debian package `rumur`).
