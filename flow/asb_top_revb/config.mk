@@ -31,6 +31,9 @@ export ECO_PIN_GROUP_GAP = 4
 export ECO_OUTPUT_STAGE_AREA = 90 228 138 277
 export ECO_INPUT_REGISTER_AREA = 112 228 139 277
 
+# Share of each row of the output stage that its bits take
+export ECO_STAGE_ROW_USE = 0.6
+
 # New flops per clock leaf, and the core chain that takes the output stage
 export ECO_LEAF_NEW_SINKS = 40
 export ECO_OUTPUT_STAGE_CHAIN = 8

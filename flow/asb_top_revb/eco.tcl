@@ -602,7 +602,9 @@ dict for {name part} $placing {
 # The output stage's bits
 # Each bit's two flops, their multiplexers and the inverter behind the main
 # flop stand together, in rows from the north edge down, bit after bit in the
-# order of the pins, and turning at the end of each row.
+# order of the pins, and turning at the end of each row. The bits leave part
+# of each row free for the input register's hold cells and the repairs, which
+# left detailed routing short of room where the stage was packed solid.
 proc bit_cells {bit} {
   global block
   set cells {}
@@ -633,7 +635,9 @@ set y [expr {$north - $row_height}]
 set eastwards 1
 for {set bit 0} {$bit < 256} {incr bit} {
   set cells [bit_cells $bit]
-  set width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
+  set cells_width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
+  set width [expr {round($cells_width / $::env(ECO_STAGE_ROW_USE))}]
+  set gap [expr {$width - $cells_width}]
   if {($eastwards && $x + $width > $east) || (!$eastwards && $x - $width < $west)} {
     set y [expr {$y - $row_height}]
     set eastwards [expr {!$eastwards}]
@@ -649,6 +653,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
       set x [expr {$x + $cell_width}]
     }
   }
+  set x [expr {$eastwards ? $x + $gap : $x - $gap}]
 }
 puts $report [format "output stage bits in rows down to y = %.2f um" [expr {double($y) / $dbu}]]
 foreach inst $movers {
