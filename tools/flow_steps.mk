@@ -127,7 +127,8 @@ do-stage-synth:
 
 # An ECO on a routed database: the level's ECO_TCL edits a copy of the final
 # database of ECO_START and saves 6_1_fill, from which the flow's last steps
-# write the final database, netlist, parasitics and GDS.
+# write the final database, netlist, parasitics and GDS. Those steps take the
+# final SDC from the routed stage's.
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
@@ -135,3 +136,4 @@ do-eco:
 	cp $(ECO_START)/6_final.sdc $(RESULTS_DIR)/6_0_reva.sdc
 	$(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_0_eco.log 2>&1 \
 	  || { tail -40 $(LOG_DIR)/6_0_eco.log; exit 1; }
+	cp $(RESULTS_DIR)/6_1_fill.sdc $(RESULTS_DIR)/5_route.sdc
