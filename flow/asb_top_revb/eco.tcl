@@ -688,10 +688,19 @@ foreach stage {u_mig_out_stage} {
   bind_input $stage rst_n $reset
   puts $report "$stage: rst_n from [$reset getName]"
 }
-foreach flop $new_flops {
+# The moved flops of the input register leave the scan enable net of their
+# old place, which also feeds clock gates and is kept from repair, for the
+# nearest one beside their new place.
+set moved_flops [lmap inst $movers { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]
+foreach flop [concat $new_flops $moved_flops] {
   lassign [$flop getLocation] x y
   set net [nearest_net $scan_enable_nets $x $y]
-  [$flop findITerm SE] connect $net
+  set pin [$flop findITerm SE]
+  if {[$pin getNet] ne "NULL"} {
+    lappend touched_nets [[$pin getNet] getName]
+    $pin disconnect
+  }
+  $pin connect $net
   lappend touched_nets [$net getName]
 }
 
