@@ -8,8 +8,8 @@ from def_reader import DefError, read_def
 from eco_disturbance import compare
 
 HEADER = """# Rev B against Rev A's final top: the clock tree, every placed cell and the
-# outline. The ECO's output stage adds flops to the tree's leaves, fill is laid
-# again, and the cells below were moved or removed by the ECO.
+# outline. The ECO's output stage adds flops to the tree's leaves, and the
+# cells below were moved or removed by the ECO.
 # Written by scripts/frozen_table.py from both final DEFs (make revb-frozen).
 """
 
@@ -35,22 +35,21 @@ def main():
         print(f"FROZEN TABLE FAIL: a cell of {args.stage} was in Rev A")
         return 1
 
-    patterns = [f"{args.stage}.*", "FILLER_*"] + named
+    patterns = [f"{args.stage}.*"] + named
     with open(args.out, "w") as out:
         out.write(HEADER)
         out.write("[frozen]\n")
         out.write(f'start = "{args.rev_a}"\n')
         out.write('keep = ["clock_tree", "placement", "outline"]\n')
-        out.write('reason = "the output stage\'s flops are new sinks of frozen leaves, fill is laid again after '
-                  'the ECO, the input register moved to the input staging, and the buffers of the old migration '
-                  'pins were removed"\n')
+        out.write('reason = "the output stage\'s flops are new sinks of frozen leaves, the input register moved '
+                  'to the input staging, and the buffers of the old migration pins were removed"\n')
         out.write("except = [\n")
         for name in patterns:
             escaped = name.replace("\\", "\\\\")
             out.write(f'  "{escaped}",\n')
         out.write("]\n")
     print(f"FROZEN TABLE: {len(logic['moved'])} moved and {len(logic['removed'])} removed cells excepted, "
-          f"with the stage and the fill, in {args.out}")
+          f"with the stage's flops, in {args.out}")
     return 0
 
 
