@@ -871,6 +871,10 @@ repair_timing -setup -skip_cell_moves -skip_last_gasp -setup_margin 0
 repair_timing -hold -skip_cell_moves -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
+
+# Input pins that meet logic with no buffer, since the ECO took their old
+# buffers out, get one beside the pin, as in Rev A's flow.
+source $::env(ASB_ROOT)/flow/common/port_buffers.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_grt_setup.rpt
