@@ -34,8 +34,14 @@ export ECO_INPUT_REGISTER_AREA = 112 228 139 277
 # Share of each row of the output stage that its bits take
 export ECO_STAGE_ROW_USE = 0.6
 
-# New flops per clock leaf, and the core chain that takes the output stage
-export ECO_LEAF_NEW_SINKS = 40
+# Clock leaves of the output stage: the ungated leaves of the north spine west
+# of the staging macros and just east of them, whose arrival at the fast
+# corner lies within 20 ps of the mean. A BUFx8 leaf keeps its slew under
+# 60 ps at the typical corner with about 26 more flops close by.
+export ECO_LEAF_AREAS = 85 228 140 278 205 228 236 278
+export ECO_LEAF_NEW_SINKS = 26
+
+# The core chain that takes the output stage
 export ECO_OUTPUT_STAGE_CHAIN = 8
 
 # The mask of mig_out_valid, which the port reset forces low, with its

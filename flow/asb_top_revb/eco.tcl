@@ -599,12 +599,54 @@ dict for {name part} $placing {
   }
 }
 
+# Clock leaves
+# A leaf is a net of the ungated core_clk tree that drives registers. The
+# output stage takes the leaves of the north spine within ECO_LEAF_AREAS,
+# whose arrival lies near the mean of the top's registers, and each leaf takes
+# at most ECO_LEAF_NEW_SINKS new flops, so that its frozen buffer keeps the
+# clock's slew.
+proc clock_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend leaves {*}[clock_leaves [[output_pin $inst] getNet]]
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+              && ![string match ICG* [[$inst getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks > 0 && [$net getFirstOutput] ne "NULL"} {
+    lappend leaves [list $net $sinks]
+  }
+  return $leaves
+}
+set stage_leaves {}
+set areas [lmap value $::env(ECO_LEAF_AREAS) { expr {round($value * $dbu)} }]
+foreach leaf [clock_leaves [[$block findBTerm core_clk] getNet]] {
+  set net [lindex $leaf 0]
+  lassign [driver_point $net] lx ly
+  foreach {west south east north} $areas {
+    if {$lx >= $west && $lx <= $east && $ly >= $south && $ly <= $north} {
+      lappend stage_leaves [list $lx $ly $net]
+    }
+  }
+}
+set stage_leaves [lsort -integer -index 0 $stage_leaves]
+set bits_per_leaf [expr {$::env(ECO_LEAF_NEW_SINKS) / 2}]
+if {[llength $stage_leaves] * $bits_per_leaf < 256} {
+  utl::error FLW 972 "[llength $stage_leaves] leaves in ECO_LEAF_AREAS take only [expr {[llength $stage_leaves] * $bits_per_leaf}] of 256 bits"
+}
+
 # The output stage's bits
 # Each bit's two flops, their multiplexers and the inverter behind the main
-# flop stand together, in rows from the north edge down, bit after bit in the
-# order of the pins, and turning at the end of each row. The bits leave part
-# of each row free for the input register's hold cells and the repairs, which
-# left detailed routing short of room where the stage was packed solid.
+# flop stand together, and the bits of one leaf stand around its buffer in two
+# columns of rows, so that the leaf's new wires stay short. The bits go to the
+# leaves from west to east in the order of their pins.
 proc bit_cells {bit} {
   global block
   set cells {}
@@ -628,34 +670,25 @@ proc bit_cells {bit} {
   }
   return $cells
 }
-lassign $region(u_mig_out_stage) west south east north
 set row_height [[[lindex $new_cells 0] getMaster] getHeight]
-set x $west
-set y [expr {$north - $row_height}]
-set eastwards 1
+set flop_leaf {}
 for {set bit 0} {$bit < 256} {incr bit} {
+  lassign [lindex $stage_leaves [expr {$bit / $bits_per_leaf}]] lx ly leaf_net
+  set slot [expr {$bit % $bits_per_leaf}]
   set cells [bit_cells $bit]
   set cells_width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
-  set width [expr {round($cells_width / $::env(ECO_STAGE_ROW_USE))}]
-  set gap [expr {$width - $cells_width}]
-  if {($eastwards && $x + $width > $east) || (!$eastwards && $x - $width < $west)} {
-    set y [expr {$y - $row_height}]
-    set eastwards [expr {!$eastwards}]
-    set x [expr {$eastwards ? $west : $east}]
-  }
+  set rows [expr {($bits_per_leaf + 1) / 2}]
+  set y [expr {$ly + ($slot / 2 - $rows / 2) * $row_height}]
+  set x [expr {$slot % 2 ? $lx + $row_height : $lx - $row_height - round($cells_width / $::env(ECO_STAGE_ROW_USE))}]
   foreach inst $cells {
-    set cell_width [[$inst getMaster] getWidth]
-    if {!$eastwards} {
-      set x [expr {$x - $cell_width}]
-    }
     $inst setLocation $x $y
-    if {$eastwards} {
-      set x [expr {$x + $cell_width}]
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set flop_leaf [$inst getName] $leaf_net
     }
   }
-  set x [expr {$eastwards ? $x + $gap : $x - $gap}]
 }
-puts $report [format "output stage bits in rows down to y = %.2f um" [expr {double($y) / $dbu}]]
+puts $report "output stage bits around [expr {(255 / $bits_per_leaf) + 1}] leaves, $bits_per_leaf bits a leaf"
 foreach inst $movers {
   foreach pin [$inst getITerms] {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
@@ -704,46 +737,14 @@ foreach flop [concat $new_flops $moved_flops] {
   lappend touched_nets [$net getName]
 }
 
-# Clock leaves
-# Each new flop joins the nearest leaf of the ungated core_clk tree that still
-# has room. A leaf is a net of clock buffers that drives registers.
-proc clock_leaves {net} {
-  set leaves {}
-  set sinks 0
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend leaves {*}[clock_leaves [[output_pin $inst] getNet]]
-    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-              && ![string match ICG* [[$inst getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$sinks > 0 && [$net getFirstOutput] ne "NULL"} {
-    lappend leaves [list $net $sinks]
-  }
-  return $leaves
-}
 set leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
-set leaf_room $::env(ECO_LEAF_NEW_SINKS)
 set added_sinks {}
 foreach flop $new_flops {
-  lassign [$flop getLocation] x y
-  set best ""
-  foreach leaf $leaves {
-    set net [lindex $leaf 0]
-    if {[dict exists $added_sinks [$net getName]] && [dict get $added_sinks [$net getName]] >= $leaf_room} {
-      continue
-    }
-    lassign [driver_point $net] nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+  if {[dict exists $flop_leaf [$flop getName]]} {
+    set best [dict get $flop_leaf [$flop getName]]
+  } else {
+    lassign [$flop getLocation] x y
+    set best [nearest_net [lmap leaf $stage_leaves { lindex $leaf 2 }] $x $y]
   }
   [$flop findITerm CLK] connect $best
   dict incr added_sinks [$best getName]
