@@ -347,10 +347,13 @@ again after its first trials.
        Rev A. At 80 new sinks a leaf, nothing in the plan bounded their slew,
        insertion delay or the skew against the flat limit.
      - medium
-     - One stage only (515 flops), at most 45 new sinks a leaf, the stage
-       placed next to the leaves, and the clock network and the flat skew
-       checked after the ECO.
-     - clock network check, flat skew at Rev B
+     - One stage only (515 flops), 13 bits (26 flops) a leaf on the 20
+       ungated leaves near the mean arrival, each bit placed around its
+       leaf's buffer. Placed in rows instead, with up to 40 flops a leaf,
+       sign-off read 162 ps of clock slew at TT against 60 ps; around the
+       leaves none is over 60 ps.
+     - sign-off clocks of trial 7, the router's timing of trial 9 (record
+       asb_top_revb-01); the clock network check
    * - B3
      - The estimate left out one inverter per bit, since the kit's flops have
        only an inverted output, and counted one hold cell a pin where Rev A

@@ -1315,3 +1315,29 @@ disturbance check holds the bar.
 
 No other Rev A cell is to move. Resized and removed cells are counted and
 reported, and the bar applies to added and moved cells.
+
+Open
+----
+
+Rev B is not closed. The ECO trials (record asb_top_revb-01) settled the
+output stage: placed around the clock leaves that take it, 13 bits a leaf,
+its flops meet the 60 ps clock slew at the typical corner, timing closes
+after the routed repair and detailed routing ends clean. The input register
+is not settled. In the east it sends three buses of 256 wires over the
+staging macros, where only M6 runs east to west, and routing stalls. Moved
+west it stays on its gated leaves in the east, 80 to 150 um away, and its
+clock then misses the port skew (80 ps late against 47 ps) and the clock slew
+(291 ps against 60 ps), and its inputs take about 1,200 hold cells.
+
+The next step is a register of its own for the input, at the input staging's
+write pins and on the ungated leaves there, in place of ``u_mig.u_in_held``.
+It loads on the same enable that opens the old register's clock gate (the
+port's take or the unit's reset), through a hold multiplexer, and holds its
+value inverted so that each bit is one flop and one inverting cell. The old
+register's 256 flops go, and its gate and leaves stay in place as the frozen
+tree requires, with no sinks. Its clock then lies near the mean, so its inputs
+need few hold cells, and the added cells come to about 2,900 with the stage,
+against 3,715. The leaves of the north spine near the mean must then take the
+stage's 515 flops and the register's 256, about 30 a leaf, so the stage moves
+to the leaves east of the macros and the register takes those west of them.
+

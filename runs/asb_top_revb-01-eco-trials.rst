@@ -114,5 +114,115 @@ gate of ``g_port[2].u_voq.u_port_entry`` (a force input at 52%) and the scan
 enable net of one gate of ``u_mig.g_map``, which the stage's flops had
 loaded. The nets on clock gates' pins must be kept from repair as well.
 
-Not run: detailed routing, the routed repair, fill, sign-off, and the
-project's clock, pin-order, scan, flat and Vt checks on any trial.
+Trial 7 routed
+--------------
+
+Trial 7 went on through detailed routing (143 violations left after its first
+call of 33 rounds, at x = 115 to 120 um and y = 265 to 270 um where the stage's
+packed rows, the moved register and its hold cells met), the routed repair,
+fill and the flow's last steps. On its final layout the project's checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - disturbance
+     - 3,003 added, 509 moved, 2.84% of 123,848 (bar 3%)
+   * - clock network
+     - 1,084 clock cells and 1,086 nets as in Rev A, 515 new flops on them
+   * - pin order
+     - 518 pins on M5 at the north edge in the written order
+   * - scan shift
+     - pass, every chain with the new flops
+   * - Vt share
+     - SLVT 6.3%, flops and clock tree LVT
+   * - four-state outputs
+     - no control output unknown after reset
+
+A sign-off run of that layout (``asb_top_revb_trial``, a copy of the Rev B
+configuration pointing at the trial's folder) passed slack (45 of 45 items,
+both modes, three corners), equiv, structure, crossings, placement, grid,
+power and routing, and failed two checks:
+
+* electrical: 15 pins over the slew limit, all scan enables of the moved
+  input register (``u_mig.u_in_held.q[86]`` SE 456 ps at SS against 320 ps).
+  They stayed on their old scan enable net in the east, which also feeds
+  clock gates and is kept from repair. The ECO now moves them to the nearest
+  scan enable net that feeds no gate.
+* electrical: ``mig_in_valid`` and ``mig_out_ready`` met logic with no buffer,
+  since the ECO had removed their old buffers. The ECO now buffers such pins
+  beside the pin, as Rev A's flow does.
+* frozen: ``FILLER_*`` in the exceptions matched nothing, since fill is not
+  judged. It is no longer listed.
+
+The clock check of that run failed as well. The moved input register's flops
+hang on leaves that stayed in the east, 80 to 150 um away: their clock arrived
+80 ps after the mean of the port registers (``port_skew``, 0.080 ns at SS
+against 0.047) and with up to 291 ps of slew at TT (limit 60 ps), and all 515
+of the stage's flops also had more than 60 ps (162 ps at most), since each
+leaf took up to 40 of them spread over the stage's rows.
+
+Trials 8 and 9
+--------------
+
+Trial 8 added the fixes above and laid the stage's bits at 60% of each row,
+which left 54 violations after the first detailed routing where trial 7 left
+143. Its final layout passed sign-off's frozen, slack (45 of 45) and routing
+checks, and the port buffer and scan enable faults were gone. The moved
+register's clock pins still broke the slew limit (361 ps at SS against
+320 ps). Its repair added 1,571 buffers for setup after the hold repair had
+moved cells to make room, and the disturbance check failed (4,887 added and
+moved, over the bar).
+
+Trial 9 placed the stage's bits around the leaves that clock them, 13 bits
+(26 flops) a leaf on the 20 ungated leaves of the north spine near the mean
+arrival. Detailed routing reached 0 violations. On its final layout, timed in
+the router with its own extraction at TT, no clock pin of the stage is over
+60 ps of slew, and only the 256 flops of the moved input register are (B2 is
+answered by placing around the leaves). Its repairs again added too much
+(4,526 added and moved).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - input register
+     - stage
+     - added / moved
+     - detailed route
+     - what sign-off or our checks showed
+   * - 6
+     - east, in place
+     - rows, x = 90 to 138 um
+     - 3,259 / 2
+     - stalled over the macros
+     - (not routed)
+   * - 7
+     - moved west
+     - packed rows
+     - 3,003 / 509 (2.84%)
+     - 143, then clean enough for sign-off's routing check
+     - slack, equiv, routing, crossings, power pass; clock slew and port skew
+       of the moved register, stage clock slew, scan enable slew and two port
+       buffers fail
+   * - 8
+     - moved west
+     - rows at 60%
+     - 4,378 / 509 (3.95%)
+     - 18 after the first call
+     - frozen, slack, routing pass; the moved register's clock slew fails
+   * - 9
+     - moved west
+     - around its leaves
+     - 4,017 / 509 (3.65%)
+     - 0
+     - stage clock slew under 60 ps; the moved register's over
+
+The input register is now the open point. Left in the east it makes three
+buses cross the staging macros, and routing does not close. Moved west, its
+frozen leaves are too far away. What the next step takes is in the plan,
+section Rev B, Open.
+
+Not run on any trial: flat timing and skew at Rev B, which read the
+parasitics of a whole Rev B sign-off run.

@@ -33,3 +33,6 @@ asb_top_revb-01d,asb_top_revb,eco global route,15.6,,10.1,,,,8b0295d-trial,trial
 asb_top_revb-01e,asb_top_revb,eco global route,-48.8,,4.5,,,,8b0295d-trial,trial 5: input register stays east; 3505 added and 2 moved cells (2.83%); misses in the stage's select tree
 asb_top_revb-01f,asb_top_revb,eco detailed route,-4.2,,10.7,,55707,,b97aef8-trial,trial 6: stage beside the leaves; input register east; 3259 added and 2 moved (2.63%); detailed routing stalled over the staging macros; stopped
 asb_top_revb-01g,asb_top_revb,eco global route,-22.5,,2.8,,,,e8e0430,trial 7: input register moved to the input staging's write pins; 2943 added and 509 moved (2.79%); 1195 hold cells
+asb_top_revb-01h,asb_top_revb,eco final,,,,,,,e8e0430,trial 7 signed off as asb_top_revb_trial: slack routing equiv pass; clocks (port skew 80 ps and slew of the moved input register and the stage) and electrical fail; 3003 added and 509 moved (2.84%)
+asb_top_revb-01i,asb_top_revb,eco final,,,,,,,42f07aa,trial 8: scan enables and port buffers fixed; frozen slack routing pass; moved register clock slew 361 ps; 4378 added and 509 moved (3.95%)
+asb_top_revb-01j,asb_top_revb,eco final,,,,,0,,0911cc2,trial 9: stage around its leaves; stage clock slew under 60 ps at TT; moved register over; 4017 added and 509 moved (3.65%)
