@@ -152,6 +152,8 @@ pictures:
 	  IMAGE_FILE=$(abspath doc/images/asb_slice_routed.png)
 	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=6_final IMAGE_RESOLUTION=0.5 \
 	  IMAGE_FILE=$(abspath doc/images/asb_top_routed.png)
+	$(MAKE) --no-print-directory image-asb_top_revb LAYOUT_STAGE=6_final IMAGE_RESOLUTION=0.5 \
+	  IMAGE_FILE=$(abspath doc/images/asb_top_revb_routed.png)
 	python3 scripts/congestion_map.py build/asb_top/reports/asap7/asb_top/base/congestion.rpt \
 	  $(TOP_RESULTS)/6_final.def --sizes asb_slice=74.304x185.49 fakeram7_64x256=33.25x46.8 \
 	  --out doc/images/asb_top_congestion.png
