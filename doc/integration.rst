@@ -109,14 +109,20 @@ added or moved.
 * The force and export ports are registered next to their pins in Rev A. The
   pin-to-register paths then have 424 ps (force) and 442 ps (export) in Rev B
   over a short wire, and close by sizing and buffering.
-* Each direction of the moved migration bus gets one two-entry valid/ready
-  buffer near the new pins, about 1,030 flops in all. The north spine keeps
-  room for them in its west half, with clock leaves nearby. Plain retiming
-  flops would not do, because a valid/ready port loses or repeats transfers
-  when its ready is delayed by a cycle.
-* The stages lengthen the credit loop of each direction by two cycles, which
-  64 credits absorb without any loss of rate. The credit rules do not
-  change.
+* ``mig_out`` gets one two-entry valid/ready buffer near the new pins, so
+  that ``mig_out_ready`` reaches only its registers. A plain retiming flop
+  would not do, because a valid/ready port loses or repeats transfers when
+  its ready is delayed by a cycle. The output adds one cycle of latency, and
+  MIG_OUT_COUNT can lead the pins by the two records that the buffer holds.
+* ``mig_in`` keeps the migration unit's own registered port. Its timing at
+  Rev B and where its register stands are described in the ASB design plan,
+  section Rev B.
+* The output credits keep their rules: a record has spent its credit when
+  it enters the buffer, and 64 credits cover the extra cycle without loss of
+  rate.
+
+Rev B is not signed off yet. The ASB design plan (section Rev B, Open) says
+what remains.
 
 Migration credits
 =================
