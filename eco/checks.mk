@@ -15,12 +15,8 @@ REVB_CASES := tests/cases
 # netlist and layout: scan shift, Vt share, four-state outputs, and flat skew
 # and timing at its own budgets, on the parasitics of its sign-off run.
 REVB_NETLIST ?= $(REVB_RESULTS)/6_final.v
-REVB_FLAT = FLAT_TOP=asb_top \
-  FLAT_NETLISTS="$(REVB_NETLIST) $(SLICE_RESULTS)/6_final.v" \
-  FLAT_SPEF=build/signoff/asb_top_revb/parasitics/CORNER.spef \
-  FLAT_BLOCK_SPEFS="asb_slice build/signoff/asb_slice/parasitics/CORNER.spef" \
-  FLAT_MACROS="fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64" \
-  FLAT_SDC=constraints/asb_top_revb.sdc
+REVB_FLAT = $(FLAT_DESIGN) FLAT_NETLISTS="$(REVB_NETLIST) $(SLICE_RESULTS)/6_final.v" \
+  FLAT_SPEF=build/signoff/asb_top_revb/parasitics/CORNER.spef FLAT_SDC=constraints/asb_top_revb.sdc
 
 revb-checks:
 	status=0; \
