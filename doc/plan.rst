@@ -1329,15 +1329,15 @@ west it stays on its gated leaves in the east, 80 to 150 um away, and its
 clock then misses the port skew (80 ps late against 47 ps) and the clock slew
 (291 ps against 60 ps), and its inputs take about 1,200 hold cells.
 
-The next step is a register of its own for the input, at the input staging's
-write pins and on the ungated leaves there, in place of ``u_mig.u_in_held``.
-It loads on the same enable that opens the old register's clock gate (the
-port's take or the unit's reset), through a hold multiplexer, and holds its
-value inverted so that each bit is one flop and one inverting cell. The old
-register's 256 flops go, and its gate and leaves stay in place as the frozen
-tree requires, with no sinks. Its clock then lies near the mean, so its inputs
-need few hold cells, and the added cells come to about 2,900 with the stage,
-against 3,715. The leaves of the north spine near the mean must then take the
-stage's 515 flops and the register's 256, about 30 a leaf, so the stage moves
-to the leaves east of the macros and the register takes those west of them.
-
+A register of its own for the input, at the input staging's write pins and
+on the ungated leaves there, would put its clock near the mean. The leaves
+cannot take it as well as the stage. With 26 new flops a leaf, trial 9's
+stage reached 59.3 ps of clock slew at TT against the 60 ps limit, so the 25
+ungated leaves of the north spine near the mean take about 650 new flops,
+and the stage (515) with such a register (256) needs 771. Leaving out the
+record's reserved bits, zero on output and ignored on input, and the slot
+field, ignored on input, brings that to about 718, still over. The remaining
+ways are a stage and register that share the leaves' room with fewer bits,
+or a route for the input bus that does not cross the staging macros. Until
+one of them is shown, Rev B's sign-off stays open with its figures in the
+pending list.

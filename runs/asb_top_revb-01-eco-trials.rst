@@ -219,6 +219,19 @@ answered by placing around the leaves). Its repairs again added too much
      - 0
      - stage clock slew under 60 ps; the moved register's over
 
+A whole sign-off of trial 9's layout (run asb_top_revb-02, the layout that
+the committed ECO script makes) failed only clocks and record (no row yet in
+runs/signoff.csv). Setup slack was +7.2 ps and hold slack +13.3 ps, frozen,
+equiv, rtl, routing, DRC, LVS, IR drop, the bench, coverage and mutants
+passed, and the levels check found the slice's own run PASS on the same GDS
+and RTL. The clock check failed on the moved input register alone: its clock
+arrived 74 ps (SS) to 86 ps (FF) after the mean of the port registers (limit
+47 ps), with 248 ps of slew at TT (limit 60 ps). Our checks on it: scan shift,
+Vt share (7.9% SLVT), four-state outputs, flat timing of both modes and
+corners, pin order and the clock network pass; flat skew fails (109.8 ps at
+SS, limit 100 ps) from the same register, and the disturbance check fails
+(3.65%).
+
 The input register is now the open point. Left in the east it makes three
 buses cross the staging macros, and routing does not close. Moved west, its
 frozen leaves are too far away. What the next step takes is in the plan,

@@ -36,3 +36,4 @@ asb_top_revb-01g,asb_top_revb,eco global route,-22.5,,2.8,,,,e8e0430,trial 7: in
 asb_top_revb-01h,asb_top_revb,eco final,,,,,,,e8e0430,trial 7 signed off as asb_top_revb_trial: slack routing equiv pass; clocks (port skew 80 ps and slew of the moved input register and the stage) and electrical fail; 3003 added and 509 moved (2.84%)
 asb_top_revb-01i,asb_top_revb,eco final,,,,,,,42f07aa,trial 8: scan enables and port buffers fixed; frozen slack routing pass; moved register clock slew 361 ps; 4378 added and 509 moved (3.95%)
 asb_top_revb-01j,asb_top_revb,eco final,,,,,0,,0911cc2,trial 9: stage around its leaves; stage clock slew under 60 ps at TT; moved register over; 4017 added and 509 moved (3.65%)
+asb_top_revb-02,asb_top_revb,signoff,7.2,0,13.3,,0,6459.8,837d1a9,trial 9 layout in build: sign-off fails clocks (port skew 74-86 ps and clock slew 248 ps of the moved input register) and record; 29 checks pass; 4017 added and 509 moved (3.65%); flat timing met; flat skew 109.8 ps SS

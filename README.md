@@ -74,20 +74,20 @@ migration inputs is fixed at its cause, the reference of the top's port
 budgets (plan, Reference of the top's port budgets), and the top's global
 route fell from 16,225 to 1,230 tracks over capacity (record asb_top-10).
 
-Open: Rev B is not signed off. Its plan, review (B1 to B4), RTL patch
-(`eco/rtl.patch`: one two-entry stage on `mig_out`), pin order
-(`eco/asb_top_revb_pins.tsv`), sign-off configuration and the three checks
-against Rev A (`make revb-checks`) are in place, and the bench passes all 12
-runs on the patched RTL (`signoff/asb_top_revb.toml`, bench only; workload 545
-cycles and 3,000 flits per 1,000 cycles). The ECO stage
-(`flow/asb_top_revb/eco.tcl`, `make layout-asb_top_revb`) has only been taken
-to global routing: its best trial adds 3,505 cells and moves 2 (2.83% of the
-block, under the 3% bar) and misses setup by 48.8 ps in the stage's select
-tree (record asb_top_revb-01). It is not yet part of `make signoff`. Rev B's
-detailed routing, sign-off, flat, scan, Vt and four-state checks, the
-equivalence of its netlist, its own bench runs (ready cases, credits at zero,
-resets), its hand-off views, which wait for its layout, and the release are
-not done. The figures of
+Open: Rev B is not signed off. Its ECO (`flow/asb_top_revb/eco.tcl`, run by
+`make layout-revb` on Rev A's final top) gives a routed top in which the
+sign-off command passes every check but `clocks`, and the two rows in
+`signoff/pending` hold its figures: the input register that the ECO moves to
+the input staging's write pins stays on its frozen clock leaves 80 to 150 um
+east, so its clock arrives 74 to 86 ps after the mean of the port registers
+(limit 47 ps) and with 248 ps of slew at TT (limit 60 ps). Left in the east,
+the three buses of the migration path cross the staging macros and detailed
+routing does not close (record asb_top_revb-01; plan, section Rev B, Open).
+The trial that is committed adds 4,017 cells and moves 509, 3.65% of the
+block, over the 3% bar, where an earlier trial of the same layout reached
+2.84%; the disturbance check fails on it. The hand-off views of Rev B are
+written from that layout by `make views`, and the release waits for Rev B.
+The figures of
 the memories (power, IR drop and the paths through them) rest on their
 typical views and are estimates. The top's DRC runs on the sign-off command's
 sample of 196 of 980 windows. Global routing of the top still ends about
