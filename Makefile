@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?= -j 8
 SLICE_RUN ?= of the slice
 TOP_RUN ?= of the top
+REVB_RUN ?= of Rev B's top
 SLICE_RESULTS := build/asb_slice/results/asap7/asb_slice/base
 TOP_RESULTS := build/asb_top/results/asap7/asb_top/base
 CHECKS := build/checks
@@ -141,6 +142,8 @@ excerpts:
 	  --out runs/excerpts/asb_slice.txt
 	python3 scripts/signoff_excerpt.py build/signoff/asb_top/report.json --run "$(TOP_RUN)" \
 	  --out runs/excerpts/asb_top.txt
+	python3 scripts/signoff_excerpt.py build/signoff/asb_top_revb/report.json --run "$(REVB_RUN)" \
+	  --out runs/excerpts/asb_top_revb.txt
 
 # Feed points of the assumed bump map, for the top's IR analysis
 bumps:
