@@ -101,10 +101,11 @@ equiv-$(1):
 endef
 
 # ECO levels
-# eco_rules(level, module, parameters) gives the rules of a level that an ECO
-# makes from another level's final database: stage-LEVEL synthesizes the added
-# module alone, synth-LEVEL the whole patched level for the equivalence
-# check, eco-LEVEL runs the ECO and the flow's last steps, and
+# eco_rules(level, modules) gives the rules of a level that an ECO makes from
+# another level's final database: stage-LEVEL synthesizes each added module
+# alone (MODULE/NAME=VALUE/..., from ASB_STAGE_RTL_LEVEL/MODULE.sv with
+# constraints/MODULE.sdc), synth-LEVEL the whole patched level for the
+# equivalence check, eco-LEVEL runs the ECO and the flow's last steps, and
 # layout-LEVEL does both only when the content of their inputs changed
 # (ECO_INPUTS_LEVEL, the start database among them).
 define eco_rules
@@ -114,8 +115,11 @@ synth-$(1):
 	$$(call flow_make,$(1)) do-gatesyn
 
 stage-$(1):
-	$$(call flow_make,$(1)) do-stage-synth STAGE_TOP=$(2) STAGE_PARAMETERS="$(3)" \
-	  STAGE_FILE=$$(ASB_STAGE_FILE_$(1)) STAGE_SDC=$$(ASB_STAGE_SDC_$(1))
+	$$(foreach stage,$(2),$$(call flow_make,$(1)) do-stage-synth \
+	  STAGE_TOP=$$(firstword $$(subst /, ,$$(stage))) \
+	  STAGE_PARAMETERS="$$(wordlist 2,9,$$(subst /, ,$$(stage)))" \
+	  STAGE_FILE=$$(ASB_STAGE_RTL_$(1))/$$(firstword $$(subst /, ,$$(stage))).sv \
+	  STAGE_SDC=$$(abspath constraints/$$(firstword $$(subst /, ,$$(stage))).sdc) &&) true
 
 eco-$(1): stage-$(1)
 	$$(call flow_make,$(1)) do-eco ECO_TCL=$(abspath flow/$(1)/eco.tcl)

@@ -122,8 +122,8 @@ STAGE_DIR ?= $(WORK_HOME)/stage
 .PHONY: do-stage-synth
 do-stage-synth:
 	mkdir -p $(STAGE_DIR) $(LOG_DIR)
-	STAGE_OUT=$(STAGE_DIR) gatesyn --run-record $(STAGE_DIR)/synth_run.json $(TOOLS_DIR)/stage_synth.tcl \
-	  > $(LOG_DIR)/stage_synth.log 2>&1 || { tail -40 $(LOG_DIR)/stage_synth.log; exit 1; }
+	STAGE_OUT=$(STAGE_DIR) gatesyn --run-record $(STAGE_DIR)/$(STAGE_TOP).run.json $(TOOLS_DIR)/stage_synth.tcl \
+	  > $(LOG_DIR)/stage_synth_$(STAGE_TOP).log 2>&1 || { tail -40 $(LOG_DIR)/stage_synth_$(STAGE_TOP).log; exit 1; }
 
 # An ECO on a routed database: the level's ECO_TCL edits a copy of the final
 # database of ECO_START and saves 6_1_fill, from which the flow's last steps

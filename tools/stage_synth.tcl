@@ -31,7 +31,7 @@ link_design
 read_sdc $::env(STAGE_SDC)
 synthesize -effort high
 
-report_cell_usage > $::env(STAGE_OUT)/synth_stat.txt
-report_checks -path_count 5 > $::env(STAGE_OUT)/synth_checks.txt
-write_register_record $::env(STAGE_OUT)/synth_registers.tsv
+report_cell_usage > $::env(STAGE_OUT)/$top.stat.txt
+report_checks -path_count 5 > $::env(STAGE_OUT)/$top.checks.txt
+write_register_record $::env(STAGE_OUT)/$top.registers.tsv
 write_netlist $::env(STAGE_OUT)/$top.v
