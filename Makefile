@@ -17,9 +17,8 @@ $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
 # Rev B: the ECO on Rev A's final top, with the output stage of the moved
 # migration bus synthesized alone
 REVB_RESULTS := build/asb_top_revb/results/asap7/asb_top/base
-$(eval $(call eco_rules,asb_top_revb,asb_mig_stage,WIDTH=256))
-ASB_STAGE_FILE_asb_top_revb = $(abspath build/revb/src/rtl/asb_mig_stage.sv)
-ASB_STAGE_SDC_asb_top_revb = $(abspath constraints/asb_mig_stage.sdc)
+$(eval $(call eco_rules,asb_top_revb,asb_mig_stage/WIDTH=256 asb_mig_in_register/WIDTH=256))
+ASB_STAGE_RTL_asb_top_revb = $(abspath build/revb/src/rtl)
 ECO_INPUTS_asb_top_revb = $(wildcard flow/asb_top_revb/* constraints/*.sdc eco/*) \
   $(wildcard build/revb/src/rtl/*.sv) $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 include tools/xcheck.mk

@@ -1,3 +1,66 @@
+diff -ruN a/rtl/asb_mig.sv b/rtl/asb_mig.sv
+--- a/rtl/asb_mig.sv
++++ b/rtl/asb_mig.sv
+@@ -80,16 +80,17 @@
+ 
+   assign in_take = mig_in_valid && mig_in_ready;
+ 
+-  asb_top_register #(
+-    .WIDTH    (REC_BITS),
+-    .HAS_RESET(1'b0)
++  // Rev B: the register stands at the input staging's write pins, on the
++  // free-running clock leaves there
++  asb_mig_in_register #(
++    .WIDTH(REC_BITS)
+   ) u_in_held (
+-    .clk    (clk),
+-    .rst_n  (east_rst_n),
+-    .scan_en(scan_en),
+-    .load   (in_take),
+-    .d      (mig_in_data),
+-    .q      (in_held)
++    .clk     (clk),
++    .rst_n   (east_rst_n),
++    .in_valid(mig_in_valid),
++    .in_ready(mig_in_ready),
++    .in_data (mig_in_data),
++    .held    (in_held)
+   );
+ 
+   // the port register is written first, so a sender within its credits never waits
+diff -ruN a/rtl/asb_mig_in_register.sv b/rtl/asb_mig_in_register.sv
+--- a/rtl/asb_mig_in_register.sv
++++ b/rtl/asb_mig_in_register.sv
+@@ -0,0 +1,29 @@
++// Record register at the migration input, on the free-running clock
++//
++// It takes a record whenever one is transferred, and throughout reset, as the
++// clock-gated register of Rev A does. No clock gate may be added
++// under a frozen tree, so the register is written through a hold multiplexer.
++// The kit's flops give an inverted output only, so the record is held inverted
++// and each bit costs one flop and one inverting cell.
++module asb_mig_in_register #(
++  parameter int WIDTH = 1
++) (
++  input  logic             clk,
++  input  logic             rst_n,
++  input  logic             in_valid,
++  input  logic             in_ready,
++  input  logic [WIDTH-1:0] in_data,
++  output logic [WIDTH-1:0] held
++);
++
++  logic             load;
++  logic [WIDTH-1:0] held_n;
++
++  assign load = (in_valid && in_ready) || !rst_n;
++  assign held = ~held_n;
++
++  always_ff @(posedge clk) begin
++    held_n <= ~(load ? in_data : held);
++  end
++
++endmodule
 diff -ruN a/rtl/asb_mig_stage.sv b/rtl/asb_mig_stage.sv
 --- a/rtl/asb_mig_stage.sv
 +++ b/rtl/asb_mig_stage.sv
