@@ -1,7 +1,7 @@
 diff -ruN a/rtl/asb_mig.sv b/rtl/asb_mig.sv
 --- a/rtl/asb_mig.sv
 +++ b/rtl/asb_mig.sv
-@@ -80,16 +80,17 @@
+@@ -80,16 +80,16 @@
  
    assign in_take = mig_in_valid && mig_in_ready;
  
@@ -20,7 +20,6 @@ diff -ruN a/rtl/asb_mig.sv b/rtl/asb_mig.sv
 -    .d      (mig_in_data),
 -    .q      (in_held)
 +    .clk     (clk),
-+    .rst_n   (east_rst_n),
 +    .in_valid(mig_in_valid),
 +    .in_ready(mig_in_ready),
 +    .in_data (mig_in_data),
@@ -31,11 +30,10 @@ diff -ruN a/rtl/asb_mig.sv b/rtl/asb_mig.sv
 diff -ruN a/rtl/asb_mig_in_register.sv b/rtl/asb_mig_in_register.sv
 --- a/rtl/asb_mig_in_register.sv
 +++ b/rtl/asb_mig_in_register.sv
-@@ -0,0 +1,29 @@
+@@ -0,0 +1,27 @@
 +// Record register at the migration input, on the free-running clock
 +//
-+// It takes a record whenever one is transferred, and throughout reset, as the
-+// clock-gated register of Rev A does. No clock gate may be added
++// It takes a record whenever one is transferred. No clock gate may be added
 +// under a frozen tree, so the register is written through a hold multiplexer.
 +// The kit's flops give an inverted output only, so the record is held inverted
 +// and each bit costs one flop and one inverting cell.
@@ -43,7 +41,6 @@ diff -ruN a/rtl/asb_mig_in_register.sv b/rtl/asb_mig_in_register.sv
 +  parameter int WIDTH = 1
 +) (
 +  input  logic             clk,
-+  input  logic             rst_n,
 +  input  logic             in_valid,
 +  input  logic             in_ready,
 +  input  logic [WIDTH-1:0] in_data,
@@ -53,7 +50,7 @@ diff -ruN a/rtl/asb_mig_in_register.sv b/rtl/asb_mig_in_register.sv
 +  logic             load;
 +  logic [WIDTH-1:0] held_n;
 +
-+  assign load = (in_valid && in_ready) || !rst_n;
++  assign load = in_valid && in_ready;
 +  assign held = ~held_n;
 +
 +  always_ff @(posedge clk) begin
