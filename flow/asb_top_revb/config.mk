@@ -13,10 +13,12 @@ export SDC_FILE = $(ASB_ROOT)/constraints/asb_top_revb.sdc
 export TREE_SDC_FILE = $(SDC_FILE)
 
 # The ECO
-# It starts from Rev A's final database. The output stage is synthesized
-# alone, and its cells join the top under the stage's name.
+# It starts from Rev A's final database. The output stage and the new input
+# register are synthesized alone, and their cells join the top under their
+# instances' names.
 export ECO_START = $(ASB_ROOT)/build/asb_top/results/asap7/asb_top/base
-export ECO_STAGE_NETLIST = $(ASB_ROOT)/build/asb_top_revb/stage/asb_mig_stage.v
+export ECO_STAGE_DIR = $(ASB_ROOT)/build/asb_top_revb/stage
+export ECO_STAGES = u_mig_out_stage asb_mig_stage.v u_mig.u_in_held asb_mig_in_register.v
 export ECO_PIN_ORDER = $(ASB_ROOT)/eco/asb_top_revb_pins.tsv
 
 # Pins: the output group ends 4 um west of the input staging macro, above the
@@ -26,20 +28,25 @@ export ECO_PIN_GROUP_GAP = 4
 
 # Places, in um (west south east north): the output stage beside the clock
 # leaves of the north spine, under its pins, and the input register beside
-# the input staging's write pins, as near its frozen clock leaves in the east
-# as the macro allows
+# the input staging's write pins
 export ECO_OUTPUT_STAGE_AREA = 90 228 138 277
 export ECO_INPUT_REGISTER_AREA = 112 228 139 277
 
-# Share of each row of the output stage that its bits take
+# Share of each row of a bit's cells around its leaf
 export ECO_STAGE_ROW_USE = 0.6
 
-# Clock leaves of the output stage: the ungated leaves of the north spine west
-# of the staging macros and just east of them, whose arrival at the fast
-# corner lies within 20 ps of the mean. A BUFx8 leaf keeps its slew under
-# 60 ps at the typical corner with about 26 more flops close by.
-export ECO_LEAF_AREAS = 85 228 140 278 205 228 236 278
-export ECO_LEAF_NEW_SINKS = 26
+# Clock leaves of the new flops: the ungated leaves of the north spine west
+# of the staging macros and east of them, whose arrival at the typical corner
+# lies within 40 ps of the mean. At the typical corner a BUFx4 leaf gave 45 to
+# 52 ps of slew with 31 to 34 registers close by (limit 60 ps) and a BUFx8
+# leaf 35 ps with 35, so a leaf takes registers up to these counts. The input
+# register takes the leaves beside the staging macro's west face.
+export ECO_LEAF_AREAS = 85 228 140 278 205 228 265 278
+export ECO_LEAF_MAX_SINKS = BUFx4 35 BUFx8 66
+export ECO_INPUT_LEAF_AREA = 115 228 140 278
+
+# Delay cell on each input and write pin of the input register, for hold
+export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
 # The core chain that takes the output stage
 export ECO_OUTPUT_STAGE_CHAIN = 8

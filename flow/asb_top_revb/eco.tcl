@@ -137,18 +137,22 @@ proc read_stage_netlist {file} {
   return $cells
 }
 
-set stage_cells [read_stage_netlist $::env(ECO_STAGE_NETLIST)]
-utl::info FLW 962 "[llength $stage_cells] cells in the stage netlist"
+set removed_names {}
 
 # Stage cells
-# The output stage comes in from its own netlist, every net under the stage's
-# name. Its port nets are then joined to the top's nets, and its clock pins
-# to the tree's leaves.
+# The output stage and the new input register come in from their own
+# netlists, every net under the instance's name. Their port nets are then
+# joined to the top's nets, and their clock pins to the tree's leaves.
 set new_flops {}
 set new_cells {}
 set touched_nets {}
 set bound_nets {}
-foreach stage {u_mig_out_stage} {
+set stage_nets {}
+set stage_of {}
+foreach {stage netlist} $::env(ECO_STAGES) {
+  set stage_cells [read_stage_netlist $::env(ECO_STAGE_DIR)/$netlist]
+  utl::info FLW 962 "[llength $stage_cells] cells in $netlist"
+  set count 0
   foreach cell $stage_cells {
     lassign $cell master_name name pins
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
@@ -159,7 +163,12 @@ foreach stage {u_mig_out_stage} {
       utl::error FLW 963 "no master $master_name for $stage.$name"
     }
     set inst [odb::dbInst_create $block $master [odb_name "$stage.$name"]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 973 "a cell $stage.$name stands in Rev A's database"
+    }
     lappend new_cells $inst
+    dict set stage_of [$inst getName] $stage
+    incr count
     if {[string match SDFH* $master_name]} {
       lappend new_flops $inst
     }
@@ -167,15 +176,20 @@ foreach stage {u_mig_out_stage} {
       if {$pin eq "CLK"} {
         continue
       }
-      set net [$block findNet [odb_name "$stage.$net_name"]]
+      set full_name [odb_name "$stage.$net_name"]
+      set net [$block findNet $full_name]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [odb_name "$stage.$net_name"]]
+        set net [odb::dbNet_create $block $full_name]
+        dict set stage_nets $full_name 1
+      } elseif {![dict exists $stage_nets $full_name]} {
+        utl::error FLW 974 "a net $stage.$net_name stands in Rev A's database"
       }
       [$inst findITerm $pin] connect $net
     }
   }
+  puts $report "$stage: $count cells added from $netlist"
 }
-puts $report "cells added from the stage netlist: [llength $new_cells], of them flops: [llength $new_flops]"
+puts $report "cells added from the stage netlists: [llength $new_cells], of them flops: [llength $new_flops]"
 
 proc stage_port {stage port} {
   set net [[ord::get_db_block] findNet [odb_name "$stage.$port"]]
@@ -296,10 +310,55 @@ proc port_chain {gate} {
   return $chain
 }
 set movers [port_chain [$gate_pin getInst]]
-set port_movers $movers
 set net [[$block findBTerm mig_out_ready] getNet]
 move_loads $net $stage in_ready
 bind_input $stage out_ready $net
+
+# cells from a net through buffers and inverters to an input pin of target
+proc path_to {net target depth} {
+  foreach pin [$net getITerms] {
+    if {[$pin getInst] eq $target && [$pin isInputSignal]} {
+      return [list $pin]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![buffer_like $inst]} {
+      continue
+    }
+    set rest [path_to [[output_pin $inst] getNet] $target [expr {$depth - 1}]]
+    if {[llength $rest]} {
+      return [concat [list $inst] $rest]
+    }
+  }
+  return {}
+}
+
+# Migration port reset
+# The masks that force mig_in_ready and mig_in_credit low in a reset move
+# with their output buffers beside the new pins, as the mask of
+# mig_out_valid does. Their registers and the port reset's synchronizer stay
+# on their frozen leaves in the east, and repair buffers the wires to the
+# masks.
+proc port_gate {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![buffer_like $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach port {mig_in_ready mig_in_credit} {
+  lappend movers {*}[port_chain [port_gate $port]]
+}
+set movers [lsort -unique $movers]
+set port_movers $movers
+set moved_flops {}
 
 # Pins
 # The migration pins move to the north edge in the written order, on every
@@ -446,7 +505,6 @@ proc input_chain {port} {
   }
   return [llength $chain]
 }
-set removed_names {}
 set chain_removed 0
 set ports mig_in_valid
 for {set bit 0} {$bit < 256} {incr bit} {
@@ -477,64 +535,196 @@ if {[llength $bypassed] > 0} {
 }
 puts $report "buffers removed behind the port register: [llength $bypassed]"
 
-# First places
-# The input register (u_mig.u_in_held) moves from the east end to the input
-# staging's write pins, so that records cross the staging macros neither on
-# their way in nor on their way to the staging. Its cells, the output stage's
-# cells and the mask of mig_out_valid start at the mean of the pins that they
-# join, ports and unmoved cells first and then the cells placed so far, inside
-# their part of the north spine. Detailed placement then makes them legal.
+# Input register
+# Rev A's register (u_mig.u_in_held.q) hangs on the gated leaves of its clock
+# gate at the east end, 80 to 150 um from the input staging's write pins, so
+# moved to those pins its clock came late and slow. Its flops go, with the
+# inverters, buffers and hold cells between them and the write pins. The new
+# register (asb_mig_in_register) is written through a hold multiplexer and
+# stands at the write pins on the ungated leaves there. It takes the old
+# register's place in its scan chain. The clock gate and its leaves stay, as
+# the frozen tree wants, and clock nothing.
+set staging [$block findInst u_mig.u_in_staging.u_macro]
+if {$staging eq "NULL"} {
+  utl::error FLW 975 "no input staging macro u_mig.u_in_staging.u_macro"
+}
 
-# The register's path to the staging's write pins had an inverter, buffers
-# and a hold cell of the macro's in Rev A, near the old place. The buffers and
-# hold cells go, and the inverter moves with its flop.
-proc write_chain {flop} {
-  global block
-  set net [[$flop findITerm QN] getNet]
-  set moving {}
-  while {1} {
-    set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "SI"} continue; set pin }]
-    if {[llength $loads] != 1 || ![buffer_like [[lindex $loads 0] getInst]]} {
-      return $moving
-    }
-    set inst [[lindex $loads 0] getInst]
-    set out [[output_pin $inst] getNet]
-    if {[inverts $inst]} {
-      lappend moving $inst
-      set net $out
-      continue
-    }
-    foreach pin [$out getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin disconnect
-        $pin connect $net
-      }
-    }
-    foreach port [$out getBTerms] {
-      utl::error FLW 971 "[$inst getName] drives a port"
-    }
-    lappend ::removed_names [$inst getName]
-    lappend ::touched_nets [$net getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
+set old_register {}
+foreach inst [$block getInsts] {
+  if {[string match {u_mig.u_in_held.q\\\[*} [$inst getName]]} {
+    dict set old_register [$inst getName] $inst
   }
 }
-set write_removed [llength $removed_names]
-set input_register [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_mig.u_in_held.q\\\[*}]
-foreach name $input_register {
-  set inst [$block findInst $name]
-  lappend movers $inst {*}[write_chain $inst]
+if {[dict size $old_register] != 256} {
+  utl::error FLW 976 "[dict size $old_register] flops of u_mig.u_in_held.q found, not 256"
 }
-puts $report "buffers and hold cells removed between the input register and the staging: [expr {[llength $removed_names] - $write_removed}]"
-set region(moved) [lmap value $::env(ECO_INPUT_REGISTER_AREA) { expr {round($value * $dbu)} }]
+set write_pins {}
+set old_leaves {}
+set chain_exits {}
+set write_path_removed 0
+dict for {name flop} $old_register {
+  set output [[$flop findITerm QN] getNet]
+  set path [path_to $output $staging 8]
+  if {[llength $path] < 2} {
+    utl::error FLW 977 "$name reaches no write pin of the input staging"
+  }
+  set macro_pin [lindex $path end]
+  set cells [lrange $path 0 end-1]
+  if {![regexp {^wd_in\[(\d+)\]$} [[$macro_pin getMTerm] getName] -> bit]} {
+    utl::error FLW 978 "$name reaches [[$macro_pin getMTerm] getName] of the staging"
+  }
+  dict set write_pins $bit $macro_pin
+  foreach inst [lrange $cells 1 end] {
+    set previous [[$inst findITerm A] getNet]
+    if {[llength [lmap pin [$previous getITerms] { if {![$pin isInputSignal]} continue; set pin }]] != 1} {
+      utl::error FLW 979 "[$previous getName] on the write path of $name has other loads"
+    }
+  }
+  set written [[output_pin [lindex $cells end]] getNet]
+  if {[llength [lmap pin [$written getITerms] { if {![$pin isInputSignal]} continue; set pin }]] != 1
+      || [llength [$written getBTerms]] > 0} {
+    utl::error FLW 980 "[$written getName] at the write pin of $name has other loads"
+  }
+
+  # The flop's place in its chain goes to whatever follows it there: scan
+  # inputs, scan buffers or a scan_out port.
+  set scan_in [[$flop findITerm SI] getNet]
+  if {$scan_in eq "NULL"} {
+    utl::error FLW 981 "$name has no scan input"
+  }
+  set first [lindex $cells 0]
+  foreach pin [$output getITerms] {
+    if {[$pin getInst] eq $flop || [$pin getInst] eq $first || ![$pin isInputSignal]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $scan_in
+    if {![dict exists $old_register [[$pin getInst] getName]]} {
+      lappend chain_exits [list iterm $pin]
+    }
+  }
+  foreach port [$output getBTerms] {
+    $port disconnect
+    $port connect $scan_in
+    lappend chain_exits [list bterm $port]
+  }
+  lappend touched_nets [$scan_in getName]
+
+  # the flop and its write path
+  $macro_pin disconnect
+  foreach inst $cells {
+    set out [[output_pin $inst] getNet]
+    lappend removed_names [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr write_path_removed
+  }
+  set clock [[$flop findITerm CLK] getNet]
+  dict set old_leaves [$clock getName] $clock
+  set data [[$flop findITerm D] getNet]
+  lappend removed_names $name
+  odb::dbInst_destroy $flop
+  odb::dbNet_destroy $output
+  lappend touched_nets [$data getName]
+}
+puts $report "input register: 256 flops of Rev A removed with $write_path_removed cells of their write paths"
+puts $report "input register: the old chain position ends at [llength $chain_exits] pins"
+if {[llength $chain_exits] == 0} {
+  utl::error FLW 982 "the old input register leaves no place in a scan chain"
+}
+
+# Cells that only led to the old register, such as an inverting chain
+# behind a mig_in pin, go too.
+proc sweep_dead {net} {
+  global removed_names
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0
+      || [llength [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]] > 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![buffer_like [$driver getInst]]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  lappend removed_names [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return [expr {1 + [sweep_dead $input]}]
+}
+set swept 0
+for {set bit 0} {$bit < 256} {incr bit} {
+  set net [[$block findBTerm "mig_in_data\[$bit\]"] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [buffer_like [$pin getInst]]} {
+      incr swept [sweep_dead [[output_pin [$pin getInst]] getNet]]
+    }
+  }
+}
+puts $report "input register: $swept cells left without loads removed"
+
+# the new register's ports
+set stage u_mig.u_in_held
+for {set bit 0} {$bit < 256} {incr bit} {
+  bind_input $stage "in_data\[$bit\]" [[$block findBTerm "mig_in_data\[$bit\]"] getNet]
+  set held [stage_port $stage "held\[$bit\]"]
+  [dict get $write_pins $bit] connect $held
+  lappend touched_nets [$held getName]
+}
+bind_input $stage in_valid [[$block findBTerm mig_in_valid] getNet]
+set ready_nets [true_nets u_mig.mig_in_ready\$_DFF_P_ QN]
+bind_input $stage in_ready [nearest_net $ready_nets [[$staging getBBox] xMin] [[$staging getBBox] yMin]]
+
+# Hold delay
+# The register's leaves clock it 20 to 40 ps after the mean, and the staging
+# macro wants about 50 ps of hold on its write pins. One delay cell on each
+# record input and one on each write pin cover most of both, where the hold
+# repair strings two or three of its smallest cells.
+set hold_master [$db findMaster $::env(ECO_HOLD_CELL)]
+proc add_delay {net pins name} {
+  global block hold_master touched_nets
+  set inst [odb::dbInst_create $block $hold_master $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $out
+  }
+  lappend touched_nets [$net getName] [$out getName]
+  return $inst
+}
+set hold_in {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  set port_net [[$block findBTerm "mig_in_data\[$bit\]"] getNet]
+  set loads [lmap pin [$port_net getITerms] {
+    if {![$pin isInputSignal] || ![string match u_mig.u_in_held.* [[$pin getInst] getName]]} continue
+    set pin
+  }]
+  set inst [add_delay $port_net $loads eco_hold_in_$bit]
+  dict set hold_in $bit $inst
+  set write [add_delay [stage_port $stage "held\[$bit\]"] [list [dict get $write_pins $bit]] eco_hold_write_$bit]
+  foreach inst [list $inst $write] {
+    lappend new_cells $inst
+    dict set stage_of [$inst getName] $stage
+  }
+}
+puts $report "input register: [expr {2 * [dict size $hold_in]}] $::env(ECO_HOLD_CELL) on its inputs and write pins"
+
+# First places
+# The new cells and the mask of mig_out_valid start at the mean of the pins
+# that they join, ports and unmoved cells first and then the cells placed so
+# far, inside their part of the north spine. The bits of both stages then go
+# round their clock leaves, and detailed placement makes every cell legal.
+set region(u_mig.u_in_held) [lmap value $::env(ECO_INPUT_REGISTER_AREA) { expr {round($value * $dbu)} }]
 set region(u_mig_out_stage) [lmap value $::env(ECO_OUTPUT_STAGE_AREA) { expr {round($value * $dbu)} }]
 set region(port) [lmap value $::env(ECO_PORT_CHAIN_AREA) { expr {round($value * $dbu)} }]
 set placing {}
 foreach inst $new_cells {
-  dict set placing [$inst getName] u_mig_out_stage
+  dict set placing [$inst getName] [dict get $stage_of [$inst getName]]
 }
 foreach inst $movers {
-  dict set placing [$inst getName] [expr {[lsearch -exact $port_movers $inst] >= 0 ? "port" : "moved"}]
+  dict set placing [$inst getName] port
 }
 set placed {}
 
@@ -600,11 +790,11 @@ dict for {name part} $placing {
 }
 
 # Clock leaves
-# A leaf is a net of the ungated core_clk tree that drives registers. The
-# output stage takes the leaves of the north spine within ECO_LEAF_AREAS,
-# whose arrival lies near the mean of the top's registers, and each leaf takes
-# at most ECO_LEAF_NEW_SINKS new flops, so that its frozen buffer keeps the
-# clock's slew.
+# A leaf is a net of the ungated core_clk tree that drives registers. The new
+# flops take the leaves of the north spine within ECO_LEAF_AREAS, whose
+# arrival lies near the mean of the top's registers. A leaf's frozen buffer
+# keeps the clock's slew under the limit with at most ECO_LEAF_MAX_SINKS
+# registers (by its master), which sets how many new flops each leaf takes.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -625,44 +815,159 @@ proc clock_leaves {net} {
   }
   return $leaves
 }
-set stage_leaves {}
+set max_sinks $::env(ECO_LEAF_MAX_SINKS)
+set leaf_room {}
+set leaf_point {}
 set areas [lmap value $::env(ECO_LEAF_AREAS) { expr {round($value * $dbu)} }]
 foreach leaf [clock_leaves [[$block findBTerm core_clk] getNet]] {
-  set net [lindex $leaf 0]
+  lassign $leaf net sinks
   lassign [driver_point $net] lx ly
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  regexp {^[A-Z]+x\d+} [$master getName] drive
   foreach {west south east north} $areas {
-    if {$lx >= $west && $lx <= $east && $ly >= $south && $ly <= $north} {
-      lappend stage_leaves [list $lx $ly $net]
+    if {$lx >= $west && $lx <= $east && $ly >= $south && $ly <= $north
+        && [dict exists $max_sinks $drive]} {
+      set lx [expr {$lx + [$master getWidth] / 2}]
+      dict set leaf_room [$net getName] [expr {[dict get $max_sinks $drive] - $sinks}]
+      dict set leaf_point [$net getName] [list $lx $ly]
+      dict set leaf_arrival [$net getName] [get_property [get_pins "[[[$net getFirstOutput] getInst] getName]/Y"] arrival_max_rise]
+      puts $report [format "clock leaf %s: %s at (%.1f, %.1f) um, %d sinks, room for %d" [$net getName] \
+        [$master getName] [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $sinks \
+        [dict get $leaf_room [$net getName]]]
     }
   }
 }
-set stage_leaves [lsort -integer -index 0 $stage_leaves]
-set bits_per_leaf [expr {$::env(ECO_LEAF_NEW_SINKS) / 2}]
-if {[llength $stage_leaves] * $bits_per_leaf < 256} {
-  utl::error FLW 972 "[llength $stage_leaves] leaves in ECO_LEAF_AREAS take only [expr {[llength $stage_leaves] * $bits_per_leaf}] of 256 bits"
+
+proc leaves_within {area} {
+  global leaf_point dbu
+  lassign [lmap value $area { expr {round($value * $dbu)} }] west south east north
+  set found {}
+  dict for {name point} $leaf_point {
+    lassign $point lx ly
+    if {$lx >= $west && $lx <= $east && $ly >= $south && $ly <= $north} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# The bits of one leaf stand around its buffer in two columns of rows, each
+# bit's cells side by side, so that the leaf's new wires stay short.
+set row_height [[[lindex $new_cells 0] getMaster] getHeight]
+set flop_leaf {}
+proc place_bits {leaf bits} {
+  global leaf_point row_height flop_leaf
+  lassign [dict get $leaf_point $leaf] lx ly
+  set rows [expr {([llength $bits] + 1) / 2}]
+  set slot 0
+  foreach cells $bits {
+    set cells_width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
+    set y [expr {$ly + ($slot / 2 - $rows / 2) * $row_height}]
+    set x [expr {$slot % 2 ? $lx + $row_height : $lx - $row_height - round($cells_width / $::env(ECO_STAGE_ROW_USE))}]
+    foreach inst $cells {
+      $inst setLocation $x $y
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set flop_leaf [$inst getName] $leaf
+      }
+    }
+    incr slot
+  }
+}
+
+proc find_flop {name} {
+  set flop [[ord::get_db_block] findInst $name]
+  if {$flop eq "NULL"} {
+    utl::error FLW 970 "no flop $name"
+  }
+  return $flop
+}
+
+# a flop with the cell that drives its D pin
+proc flop_cells {flop} {
+  set cells [list $flop]
+  set driver [[[$flop findITerm D] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend cells [$driver getInst]
+  }
+  return $cells
+}
+
+proc nearest_leaf {x y} {
+  global leaf_point leaf_room
+  set best ""
+  dict for {leaf point} $leaf_point {
+    lassign $point lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {[dict get $leaf_room $leaf] >= 1 && ($best eq "" || $distance < $best_distance)} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 984 "no leaf has room left near ($x, $y)"
+  }
+  dict incr leaf_room $best -1
+  return $best
+}
+
+# The output stage's control flops and the moved synchronizer drive or take
+# ports, so they take the leaves nearest them first.
+foreach flop [concat $new_flops $moved_flops] {
+  set name [$flop getName]
+  if {([string match u_mig_out_stage.* $name] && ![regexp {out_data|spare_data_n} $name])
+      || [lsearch -exact $moved_flops $flop] >= 0} {
+    lassign [$flop getLocation] x y
+    dict set flop_leaf $name [nearest_leaf $x $y]
+  }
+}
+
+# The input register's bits
+# Each bit takes the leaf with room nearest to its write pin, from the
+# leaves within ECO_INPUT_LEAF_AREA, beside the staging macro's west face.
+set input_leaves [leaves_within $::env(ECO_INPUT_LEAF_AREA)]
+set leaf_bits {}
+set by_pin {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  set box [[dict get $write_pins $bit] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend by_pin [list $py $bit $px]
+}
+foreach entry [lsort -integer -index 0 $by_pin] {
+  lassign $entry py bit px
+  set best ""
+  foreach leaf $input_leaves {
+    if {[dict get $leaf_room $leaf] < 1} {
+      continue
+    }
+    lassign [dict get $leaf_point $leaf] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 972 "the leaves within ECO_INPUT_LEAF_AREA have no room for bit $bit of the input register"
+  }
+  dict incr leaf_room $best -1
+  set flop [find_flop "u_mig.u_in_held.held_n\\\[$bit\\\]\$_DFF_P_"]
+  dict lappend leaf_bits $best [concat [list [dict get $hold_in $bit]] [flop_cells $flop]]
+}
+dict for {leaf bits} $leaf_bits {
+  place_bits $leaf $bits
+  puts $report "input register: [llength $bits] bits round $leaf"
 }
 
 # The output stage's bits
 # Each bit's two flops, their multiplexers and the inverter behind the main
-# flop stand together, and the bits of one leaf stand around its buffer in two
-# columns of rows, so that the leaf's new wires stay short. The bits go to the
-# leaves from west to east in the order of their pins.
-proc bit_cells {bit} {
-  global block
-  set cells {}
-  foreach flop_name [list "u_mig_out_stage.out_data\\\[$bit\\\]\$_DFF_P_" \
-                          "u_mig_out_stage.spare_data_n\\\[$bit\\\]\$_DFF_P_"] {
-    set flop [$block findInst $flop_name]
-    if {$flop eq "NULL"} {
-      utl::error FLW 970 "no flop $flop_name"
-    }
-    lappend cells $flop
-    set driver [[[$flop findITerm D] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend cells [$driver getInst]
-    }
-  }
-  foreach pin [[[[lindex $cells 0] findITerm QN] getNet] getITerms] {
+# flop stand together. The bits go to the leaves from west to east in the
+# order of their pins, each leaf taking as many as its room allows.
+proc stage_bit_cells {bit} {
+  set main [find_flop "u_mig_out_stage.out_data\\\[$bit\\\]\$_DFF_P_"]
+  set cells [concat [flop_cells $main] [flop_cells [find_flop "u_mig_out_stage.spare_data_n\\\[$bit\\\]\$_DFF_P_"]]]
+  foreach pin [[[$main findITerm QN] getNet] getITerms] {
     set inst [$pin getInst]
     if {[$pin isInputSignal] && [inverts $inst] && [string match u_mig_out_stage.* [$inst getName]]} {
       lappend cells $inst
@@ -670,25 +975,27 @@ proc bit_cells {bit} {
   }
   return $cells
 }
-set row_height [[[lindex $new_cells 0] getMaster] getHeight]
-set flop_leaf {}
-for {set bit 0} {$bit < 256} {incr bit} {
-  lassign [lindex $stage_leaves [expr {$bit / $bits_per_leaf}]] lx ly leaf_net
-  set slot [expr {$bit % $bits_per_leaf}]
-  set cells [bit_cells $bit]
-  set cells_width [tcl::mathop::+ {*}[lmap inst $cells { [$inst getMaster] getWidth }]]
-  set rows [expr {($bits_per_leaf + 1) / 2}]
-  set y [expr {$ly + ($slot / 2 - $rows / 2) * $row_height}]
-  set x [expr {$slot % 2 ? $lx + $row_height : $lx - $row_height - round($cells_width / $::env(ECO_STAGE_ROW_USE))}]
-  foreach inst $cells {
-    $inst setLocation $x $y
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      dict set flop_leaf [$inst getName] $leaf_net
-    }
+set stage_leaves {}
+dict for {leaf point} $leaf_point {
+  lappend stage_leaves [list [lindex $point 0] $leaf]
+}
+set stage_leaves [lmap entry [lsort -integer -index 0 $stage_leaves] { lindex $entry 1 }]
+set leaf_bits {}
+set bit 0
+foreach leaf $stage_leaves {
+  while {$bit < 256 && [dict get $leaf_room $leaf] >= 2} {
+    dict incr leaf_room $leaf -2
+    dict lappend leaf_bits $leaf [stage_bit_cells $bit]
+    incr bit
   }
 }
-puts $report "output stage bits around [expr {(255 / $bits_per_leaf) + 1}] leaves, $bits_per_leaf bits a leaf"
+if {$bit < 256} {
+  utl::error FLW 983 "the leaves within ECO_LEAF_AREAS have room for $bit of the output stage's 256 bits"
+}
+dict for {leaf bits} $leaf_bits {
+  place_bits $leaf $bits
+  puts $report "output stage: [llength $bits] bits round $leaf"
+}
 foreach inst $movers {
   foreach pin [$inst getITerms] {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
@@ -721,11 +1028,7 @@ foreach stage {u_mig_out_stage} {
   bind_input $stage rst_n $reset
   puts $report "$stage: rst_n from [$reset getName]"
 }
-# The moved flops of the input register leave the scan enable net of their
-# old place, which also feeds clock gates and is kept from repair, for the
-# nearest one beside their new place.
-set moved_flops [lmap inst $movers { if {![string match SDFH* [[$inst getMaster] getName]]} continue; set inst }]
-foreach flop [concat $new_flops $moved_flops] {
+foreach flop $new_flops {
   lassign [$flop getLocation] x y
   set net [nearest_net $scan_enable_nets $x $y]
   set pin [$flop findITerm SE]
@@ -737,21 +1040,28 @@ foreach flop [concat $new_flops $moved_flops] {
   lappend touched_nets [$net getName]
 }
 
-set leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
 set added_sinks {}
-foreach flop $new_flops {
-  if {[dict exists $flop_leaf [$flop getName]]} {
-    set best [dict get $flop_leaf [$flop getName]]
-  } else {
-    lassign [$flop getLocation] x y
-    set best [nearest_net [lmap leaf $stage_leaves { lindex $leaf 2 }] $x $y]
+foreach flop [concat $new_flops $moved_flops] {
+  if {![dict exists $flop_leaf [$flop getName]]} {
+    utl::error FLW 985 "no leaf was chosen for [$flop getName]"
   }
-  [$flop findITerm CLK] connect $best
-  dict incr added_sinks [$best getName]
-  lappend touched_nets [$best getName]
+  set best [dict get $flop_leaf [$flop getName]]
+  set clock_pin [$flop findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    dict set old_leaves [[$clock_pin getNet] getName] [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+  $clock_pin connect [$block findNet $best]
+  dict incr added_sinks $best
+  lappend touched_nets $best
 }
 dict for {leaf count} $added_sinks {
   puts $report "clock leaf $leaf: $count new sinks"
+}
+
+# The old register's leaves now drive nothing, and their wires go.
+dict for {name net} $old_leaves {
+  lappend touched_nets $name
 }
 
 # Scan chains
@@ -785,10 +1095,39 @@ proc chain_flops {index} {
   }
 }
 
+# Within a stage the chain takes the flops leaf by leaf, from the latest
+# clock to the earliest, so that no shift path runs into a later clock.
 set band_height [expr {12 * 0.27 * $dbu}]
+proc chain_order {flops} {
+  global flop_leaf leaf_arrival band_height
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [dict get $flop_leaf [$flop getName]] $flop
+  }
+  set leaves [lsort -real -decreasing -index 1 [lmap leaf [dict keys $groups] { list $leaf [dict get $leaf_arrival $leaf] }]]
+  set order {}
+  foreach entry $leaves {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 0]] $band_height 0]
+  }
+  return $order
+}
+# The flops go into a chain in front of the scan input or port that takes
+# the chain at the entry.
+proc splice_chain {entry flops} {
+  global block touched_nets
+  set previous [$entry getNet]
+  $entry disconnect
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    lappend touched_nets [$previous getName]
+    set previous [output_net $block $flop]
+  }
+  $entry connect $previous
+  lappend touched_nets [$previous getName]
+}
 foreach {stage chain} [list u_mig_out_stage $::env(ECO_OUTPUT_STAGE_CHAIN)] {
   set flops [lsearch -all -inline -glob [lmap flop $new_flops { $flop getName }] "$stage.*"]
-  set flops [serpentine [lmap name $flops { $block findInst $name }] $band_height 0]
+  set flops [chain_order [lmap name $flops { $block findInst $name }]]
   set chain_order [chain_flops $chain]
   lassign [flop_centre [lindex $flops 0]] x y
   set best -1
@@ -802,19 +1141,17 @@ foreach {stage chain} [list u_mig_out_stage $::env(ECO_OUTPUT_STAGE_CHAIN)] {
   }
   set after [lindex $chain_order $best]
   set before [lindex $chain_order [expr {$best + 1}]]
-  set entry_pin [$before findITerm SI]
-  set entry_net [$entry_pin getNet]
-  $entry_pin disconnect
-  set previous $entry_net
-  foreach flop $flops {
-    [$flop findITerm SI] connect $previous
-    lappend touched_nets [$previous getName]
-    set previous [output_net $block $flop]
-  }
-  $entry_pin connect $previous
-  lappend touched_nets [$previous getName]
+  splice_chain [$before findITerm SI] $flops
   puts $report "$stage: [llength $flops] flops join chain $chain ([llength $chain_order] flops) between [$after getName] and [$before getName]"
 }
+
+# The new input register takes the old one's place in its chain, at the
+# first pin that followed the old flops there.
+set flops [lmap flop $new_flops { if {![string match u_mig.u_in_held.* [$flop getName]]} continue; set flop }]
+set flops [chain_order $flops]
+lassign [lindex $chain_exits 0] kind exit
+splice_chain $exit $flops
+puts $report "u_mig.u_in_held: [llength $flops] flops take the old register's place in its chain, before [expr {$kind eq "iterm" ? "[[$exit getInst] getName]/[[$exit getMTerm] getName]" : [$exit getName]}]"
 
 # Legal places
 # Rev A's cells are locked, so that only new cells move into free sites.
@@ -865,17 +1202,94 @@ global_route -end_incremental
 
 # Repair on global routes
 # Only new cells and buffers are placed; no cell moves and the tree stays.
+# The estimate on global routes reads about 10% more wire capacitance than
+# extraction, so here the repairs keep to the nets of the ECO. Rev A's other
+# nets wait for the repair on extracted wires after detailed routing, which
+# takes only what sign-off would see.
+set eco_nets {}
+foreach name $touched_nets {
+  dict set eco_nets $name 1
+}
+foreach inst [concat $new_cells $movers] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL"} {
+      dict set eco_nets [[$pin getNet] getName] 1
+    }
+  }
+}
+# The migration controls run from registers in the east to the new pins, and
+# the logic in front of them is repaired too.
+proc fanin_nets {net depth} {
+  global eco_nets
+  if {$net eq "NULL" || $depth == 0 || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return
+  }
+  dict set eco_nets [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} {
+    return
+  }
+  foreach pin [[$driver getInst] getITerms] {
+    if {[$pin isInputSignal]} {
+      fanin_nets [$pin getNet] [expr {$depth - 1}]
+    }
+  }
+}
+foreach port {mig_in_ready mig_in_credit mig_out_valid} {
+  fanin_nets [[$block findBTerm $port] getNet] 24
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts $report "nets kept from the repairs on global routes: [llength $held_nets]"
 estimate_parasitics -global_routing
+
+# The budgets again, from the mean arrival over the registers as they now
+# stand. Read at the start, before any wire was estimated, the mean came
+# out early and input hold looked 20 ps worse than it is.
+source $::env(SDC_FILE)
+source $::env(PORT_BUDGET_TCL)
+
+# The migration controls now run 150 um and more from their registers in the
+# east to the north pins. Without a slew limit at the ports repair_design
+# leaves those wires unbuffered.
+set_max_transition 120 [get_ports {mig_in_ready mig_in_credit mig_out_valid}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_cell_moves -skip_last_gasp -setup_margin 0
 repair_timing -hold -skip_cell_moves -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Input pins that meet logic with no buffer, since the ECO took their old
 # buffers out, get one beside the pin, as in Rev A's flow.
 source $::env(ASB_ROOT)/flow/common/port_buffers.tcl
+
+# The migration controls, whose masks moved, get a buffer beside the pin
+# where the repairs left the mask to drive it.
+global_route -start_incremental
+set output_buffers 0
+foreach name {mig_in_ready mig_in_credit mig_out_valid} {
+  set net [[$block findBTerm $name] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    lassign [port_point [$block findBTerm $name]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]] \
+      -buffer_name port_out_buffer -net_name port_out_net
+    incr output_buffers
+  }
+}
+detailed_placement
+global_route -end_incremental
+puts $report "migration controls buffered beside their pins: $output_buffers"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_grt_setup.rpt
@@ -895,6 +1309,47 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_ite
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
   -repair_args {-skip_cell_moves -skip_last_gasp} -hold_args {-skip_cell_moves}
+
+# Paths that detailed routing lengthened
+# Detailed routing moves some of Rev A's wires beside the new cells, and a
+# few force-return inputs, now at 52% of the period, then miss. The routed
+# repair leaves Rev A's locked cells alone, so here each cell of logic on a
+# missing path takes the SLVT cell of the same size, which keeps every place
+# and wire. Flops and the clock tree stay as they are.
+extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES)
+set swapped {}
+for {set round 0} {$round < 6} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || [dict exists $swapped [get_full_name $cell]]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base flavour]
+          || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+          || [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+        continue
+      }
+      set faster [get_lib_cells -quiet */${base}SL]
+      if {$faster eq ""} {
+        continue
+      }
+      replace_cell $cell [lindex $faster 0]
+      dict set swapped [get_full_name $cell] $master
+      incr count
+    }
+  }
+  utl::info FLW 989 "round $round: [llength $paths] endpoints under 0 ps, $count cells to SLVT"
+  if {$count == 0} {
+    break
+  }
+}
+puts $report "cells of missing paths swapped to SLVT after routing: [dict size $swapped]"
+report_worst_slack -max
+report_worst_slack -min
 
 # Fill, supplies and the saved stage
 foreach inst $locked {
