@@ -51,7 +51,17 @@ revb-checks-fail:
 	  --rev-b $(REVB_CASES)/clock_network_b.def --out $(REVB_CHECKS)/cases/clock_network.txt
 	grep -q "clkbuf_leaf_0_core_clk: master BUFx4_ASAP7_75t_L to BUFx8" $(REVB_CHECKS)/cases/clock_network.txt
 	grep -q "^CLOCK NETWORK FAIL: Rev B differs from Rev A.s clock network in 1 place$$" $(REVB_CHECKS)/cases/clock_network.txt
+	! python3 scripts/clock_network_compare.py --rev-a $(REVB_CASES)/clock_network_a.def \
+	  --rev-b $(REVB_CASES)/clock_network_c.def --out $(REVB_CHECKS)/cases/clock_network_moved.txt
+	grep -q "a Rev A cell, joined clock net clknet_leaf_0_core_clk" $(REVB_CHECKS)/cases/clock_network_moved.txt
+	grep -q "^CLOCK NETWORK FAIL: Rev B differs from Rev A.s clock network in 2 places$$" \
+	  $(REVB_CHECKS)/cases/clock_network_moved.txt
 	! python3 scripts/pin_order_check.py $(REVB_CASES)/pin_order_bad.def --order $(REVB_CASES)/pin_order_bad.tsv \
 	  --out $(REVB_CHECKS)/cases/pin_order.txt
 	grep -q "^PIN ORDER FAIL: 0 of 6 pins off their edge or layer, 2 out of order" $(REVB_CHECKS)/cases/pin_order.txt
+	mkdir -p $(REVB_CHECKS)/cases
+	! python3 scripts/frozen_table.py --rev-a $(REVB_CASES)/clock_network_a.def \
+	  --rev-b $(REVB_CASES)/frozen_table_b.def --out $(REVB_CHECKS)/cases/frozen.toml \
+	  > $(REVB_CHECKS)/cases/frozen_table.txt
+	grep -q "^FROZEN TABLE FAIL: 1 added flops match no pattern" $(REVB_CHECKS)/cases/frozen_table.txt
 	@echo "revb-checks-fail: every check failed on its bad case"

@@ -111,12 +111,18 @@ def compare(before, after):
         misses.append(f"clock net {name} is new in Rev B")
 
     added = {}
+    removed = {}
     old_components = before.design.components
     new_components = after.design.components
     for name in sorted(before.nets.keys() & after.nets.keys()):
         old, new = before.nets[name], after.nets[name]
         for instance, pin in sorted(old - new):
-            misses.append(f"{instance} {pin} left clock net {name}")
+            # A flop that the ECO removed takes its clock pin with it.
+            if (instance != "PIN" and instance not in new_components and FLOP.match(old_components[instance].master)
+                    and pin == FLOP_CLOCK_PIN):
+                removed[name] = removed.get(name, 0) + 1
+            else:
+                misses.append(f"{instance} {pin} left clock net {name}")
         for instance, pin in sorted(new - old):
             if instance in old_components:
                 misses.append(f"{instance} {pin}, a Rev A cell, joined clock net {name}")
@@ -124,7 +130,7 @@ def compare(before, after):
                 misses.append(f"{instance} {pin} joined clock net {name} and is no new flop's clock pin")
             else:
                 added[name] = added.get(name, 0) + 1
-    return misses, added
+    return misses, added, removed
 
 
 def check(args):
@@ -134,7 +140,7 @@ def check(args):
     except (OSError, DefError) as error:
         return [f"CLOCK NETWORK FAIL: {error}"]
 
-    misses, added = compare(before, after)
+    misses, added, removed = compare(before, after)
     compared = len(before.cells.keys() & after.cells.keys())
     nets = len(before.nets.keys() & after.nets.keys())
     lines = [before.summary("Rev A"), after.summary("Rev B"), "",
@@ -145,6 +151,11 @@ def check(args):
              f"  nets with new sinks   {len(added):,}"]
     for name, count in sorted(added.items(), key=lambda item: -item[1])[:5]:
         lines.append(f"    {name}: {len(before.nets[name]) - 1} loads at Rev A, {count} added")
+    lines.append(f"  sinks removed         {sum(removed.values()):,} flops that Rev B no longer has, "
+                 f"from {len(removed):,} nets")
+    for name, count in sorted(removed.items())[:LISTED]:
+        left = len(after.nets[name]) - 1
+        lines.append(f"    {name}: {count} removed, {left} {'load' if left == 1 else 'loads'} left")
     lines.append(f"  misses                {len(misses):,}")
     lines += [f"    {miss}" for miss in misses[:LISTED]]
     if len(misses) > LISTED:
@@ -156,7 +167,7 @@ def check(args):
                      f"{'place' if len(misses) == 1 else 'places'}")
     else:
         lines.append(f"CLOCK NETWORK PASS: {compared:,} clock cells and {nets:,} nets as in Rev A, "
-                     f"{sum(added.values()):,} new flops on them")
+                     f"{sum(added.values()):,} new flops on them, {sum(removed.values()):,} removed flops off them")
     return lines
 
 
