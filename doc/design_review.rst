@@ -317,8 +317,9 @@ plan. The reviewer worked the inner ready falling while a record is taken,
 backpressure on ``mig_out_ready``, credits at zero across a stage, each reset
 in mid-transfer and hold at the new pins, and recomputed the budgets, the pin
 groups and the cell estimate. The handshake cases worked. The four faults
-below were found, and the plan was changed before the script was run and
-again after its first trials.
+B1 to B4 were found, and the plan was changed before the script was run and
+again after its first trials. B5 and B6 came from the ECO trials and sign-off
+runs that followed.
 
 .. list-table::
    :header-rows: 1
@@ -336,22 +337,22 @@ again after its first trials.
        a third crossing from ``u_mig.u_port``. Only M6 runs east to west over
        the macros (731 tracks), and the crossings would need about 1,020.
      - medium
-     - No input stage, and the input register moves from the east end to the
-       input staging's write pins, so that only the output stage's wires
-       cross. With the register left in the east the detailed router stalled
-       at over 20,000 violations over the macros; moved, it costs about 1,200
-       input hold cells, since its frozen leaves clock it later.
+     - No input stage, and the input register stands at the input staging's
+       write pins, so that only the output stage's wires cross. With the
+       register left in the east the detailed router stalled at over 20,000
+       violations over the macros. How the register gets a clock there is B5.
      - ECO trials asb_top_revb-01, detailed routing
    * - B2
      - The added flops hang on frozen leaves that drive 5 to 9 sinks each in
        Rev A. At 80 new sinks a leaf, nothing in the plan bounded their slew,
        insertion delay or the skew against the flat limit.
      - medium
-     - One stage only (515 flops), 13 bits (26 flops) a leaf on the 20
-       ungated leaves near the mean arrival, each bit placed around its
-       leaf's buffer. Placed in rows instead, with up to 40 flops a leaf,
-       sign-off read 162 ps of clock slew at TT against 60 ps; around the
-       leaves none is over 60 ps.
+     - One stage only (515 flops), each bit placed around its leaf's buffer
+       on the 25 ungated leaves near the mean arrival, with at most 35
+       registers on a BUFx4 leaf and 66 on a BUFx8 leaf. Placed in rows
+       instead, with up to 40 flops a leaf, sign-off read 162 ps of clock
+       slew at TT against 60 ps; around the leaves, with the input register
+       of B5 on the same leaves, 57.1 ps.
      - sign-off clocks of trial 7, the router's timing of trial 9 (record
        asb_top_revb-01); the clock network check
    * - B3
@@ -368,7 +369,34 @@ again after its first trials.
        ``mig_out_valid`` would run from the stage east to its gate and back,
        about 535 um, against the 489 ps inside part.
      - medium
-     - The gate of ``mig_out_valid`` moves beside the new pins with its
-       buffer. The other two stay beside their registers in the east, which
-       is one crossing, as for any output of the migration unit.
+     - The gates of all three move beside the new pins with their output
+       buffers. Their registers and the port reset's synchronizer stay on
+       their frozen leaves in the east, and repair buffers the wires.
      - sign-off timing of Rev B
+   * - B5
+     - Moved to the write pins, Rev A's input register stays on the gated
+       leaves of its own clock gate at the east end, 80 to 150 um away. Its
+       clock then arrives 74 to 86 ps after the mean of the port registers
+       (limit 47 ps) with 248 ps of slew at TT (limit 60 ps), and its inputs
+       take about 1,200 hold cells. No clock gate may be added in the west.
+     - high
+     - Rev B rebuilds the register on the free-running clock
+       (``asb_mig_in_register``, a patch of the migration unit): a hold
+       multiplexer takes a record on every transfer, and the record is held
+       inverted so that a bit costs one flop and one cell. Its flops join the ungated leaves beside the
+       staging's west face, Rev A's flops and write paths are removed, and
+       the old gate and its leaves stay in place with nothing to clock.
+     - sign-off clocks and slack of Rev B, the Rev B bench, equivalence
+   * - B6
+     - The ECO's repairs on global routes read a mean clock arrival taken
+       before any wire was estimated, which made input hold look 20 ps worse,
+       and then repaired every net of Rev A on an estimate 10% heavier than
+       extraction. Trials 8 and 9 added 581 to 931 setup buffers and about
+       1,200 hold cells, and missed the 3% bar.
+     - medium
+     - The budgets are read again once the wires are estimated, the repairs
+       on global routes keep to the nets of the ECO and the logic in front
+       of the migration controls, and one delay cell a bit goes on the input
+       register's inputs and write pins. Rev A's own paths that detailed
+       routing lengthens take SLVT cells of the same size after routing.
+     - disturbance check, sign-off slack

@@ -114,15 +114,16 @@ added or moved.
   would not do, because a valid/ready port loses or repeats transfers when
   its ready is delayed by a cycle. The output adds one cycle of latency, and
   MIG_OUT_COUNT can lead the pins by the two records that the buffer holds.
-* ``mig_in`` keeps the migration unit's own registered port. Its timing at
-  Rev B and where its register stands are described in the ASB design plan,
-  section Rev B.
+* ``mig_in`` keeps a registered port with a registered ready. Its register
+  is rebuilt at the input staging on the free-running clock, and takes a
+  record on the same cycles as Rev A's, so the port behaves as before. The
+  ASB design plan, section Rev B, says why.
 * The output credits keep their rules: a record has spent its credit when
   it enters the buffer, and 64 credits cover the extra cycle without loss of
   rate.
 
-Rev B is not signed off yet. The ASB design plan (section Rev B, Open) says
-what remains.
+Rev B's sign-off figures are in the README. The ASB design plan (section
+Rev B, Results) names the run records of the ECO.
 
 Migration credits
 =================

@@ -1173,15 +1173,55 @@ would miss. Rev B therefore puts a stage on ``mig_out``, next to its pins, so
 that ``mig_out_ready`` reaches only the stage's registers.
 
 The input needs no stage. Its port register (``u_mig.u_in_held``) and
-registered ready already make ``mig_in`` a registered port. The ECO moves the
-register from the east end to the input staging's write pins, which face
-west, so that a record crosses the staging macros neither on its way in nor on
-its way to the staging (review B1). Only M6 runs east to west over the macros,
-and with the register left in the east the detailed router stalled at over
-20,000 violations over the macros (record asb_top_revb-01). The register keeps
-its clock gate and leaves in the east, so its clock comes later than before,
-and its 256 inputs take hold cells. It stands at the macro's west face, as
-near its leaves as the macro allows.
+registered ready already make ``mig_in`` a registered port. The register
+must stand at the input staging's write pins, which face west, so that a
+record crosses the staging macros neither on its way in nor on its way to the
+staging (review B1). Only M6 runs east to west over the macros, and with the
+register left in the east the detailed router stalled at over 20,000
+violations over the macros (record asb_top_revb-01). Rev A's register hangs on
+the gated leaves of its own clock gate at the east end, so in the west it
+needs other leaves, and Rev B rebuilds it there (see `Input register`_).
+
+The masks that force ``mig_in_ready`` and ``mig_in_credit`` low in a reset
+move with their output buffers beside the new pins too, as the mask of
+``mig_out_valid`` does. Their registers and the synchronizer of the migration
+port reset (``u_migration_port_reset``) stay on their frozen leaves in the
+east, 130 and 260 um from the masks, and repair buffers those wires. Moving
+the synchronizer as well would shorten the reset's path, but its flops would
+have to leave their leaves, a change to the frozen tree.
+
+Input register
+--------------
+
+Rev B replaces the clock-gated register with one on the free-running clock
+(``asb_mig_in_register``), written through a hold multiplexer, since no clock
+gate may be added. It takes a record whenever one is transferred. Rev A's
+gate also opened throughout the east reset, which clears the register's valid,
+so the record held then was never used. The kit's flops give an inverted output only, so the record
+is held inverted and the flop's output drives the write pin itself. A bit
+costs one flop and one inverting cell (``OAI22``), 516 cells with the load
+logic.
+
+Rev A's 256 flops are removed with the inverter, buffers and hold cell on
+each of their write paths, and the new flops take their place in the scan
+chain. The clock gate and its ten leaves stay, as the frozen tree wants, and
+now clock nothing.
+
+The new flops join the ungated leaves of the north spine beside the
+staging's west face, which the output stage shares. A leaf's frozen buffer
+keeps the clock slew under 60 ps at the typical corner only up to a number of
+registers. Trial 9 measured 45 to 52 ps on BUFx4 leaves with 31 to 34
+registers close by and 35 ps on a BUFx8 leaf with 35, so the ECO gives a
+BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. That leaves room for
+about 790 new flops on the 25 leaves near the mean, where the output stage
+and the input register need 771. The register's bits take the leaves with
+room nearest their write pins, and the output stage then fills the leaves
+from west to east in the order of its pins.
+
+Those leaves clock the register 20 to 40 ps after the mean arrival, so its
+inputs need hold delay, and the staging macro wants 50 ps of hold on its
+write pins. The ECO puts one ``HB4xp67`` on each record input and one on each
+write pin, where the hold repair strung two or three of its smallest cells.
 
 Output stage
 ------------
@@ -1261,25 +1301,27 @@ The north spine west of the staging macros holds the input half of the
 migration unit between x = 80 and 140 um at about 24% of its area, and is
 nearly empty west of x = 80 um.
 
-* The input register's 256 flops move between x = 112 and 139 um, beside the
-  input staging's write pins, with the inverter that each drives. The
-  buffers and the macro's hold cell on each of those paths are removed.
-* The output stage's cells go between x = 90 and 138 um, next to the
-  ungated ``core_clk`` leaves of the spine, each bit's two flops, multiplexers
-  and inverter together in rows from the north edge down.
-* The mask of ``mig_out_valid`` and its output buffer go between the new
-  pins and the staging macros. The masks of ``mig_in_ready`` and
-  ``mig_in_credit`` stay beside their registers in the east.
+* The input register's bits stand round their leaves between x = 115 and
+  140 um, beside the input staging's write pins, each flop with its
+  multiplexer and the delay cell on its input. The delay cell on each write
+  pin goes between the flop and the pin.
+* The output stage's bits stand round the leaves that clock them, each bit's
+  two flops, multiplexers and inverter together, about 70 bits on the leaves
+  west of the staging macros and the rest on those just east of them.
+* The masks of ``mig_out_valid``, ``mig_in_ready`` and ``mig_in_credit``
+  and their output buffers go between the new pins and the staging macros.
 * The other cells start at the mean of the pins that they join, within their
   part, and every cell is then legalized with the rest of Rev A locked.
-* The stage's flops join the nearest ungated ``core_clk`` leaves. Thirteen
-  lie in the north spine between x = 93 and 134 um and drive 5 to 9 sinks each
-  in Rev A. A leaf takes at most 40 new sinks.
 * The stage's flops join core chain 8 after the chain's flop nearest to the
-  stage, in location order.
+  stage, and the input register's flops take the place of Rev A's in their
+  chain. Within each the chain runs leaf by leaf, from the latest clock to the
+  earliest, so that no shift path runs into a later clock.
 * The old buffers and hold cells between the ``mig_in`` pins and the input
   register, and between the port register and the old ``mig_out`` pins, are
-  removed. Repair buffers the new wires and pads input hold where needed.
+  removed. Repair buffers the new wires and pads hold where needed. On global
+  routes it keeps to the nets of the ECO, since that estimate reads about 10%
+  more wire capacitance than extraction. The repair on extracted wires after
+  detailed routing may take any net.
 
 Disturbance estimate
 --------------------
@@ -1296,48 +1338,32 @@ counted without taps. We count against that figure.
    * - output stage, as synthesized (515 flops, 512 multiplexer cells,
        259 inverters, 13 others)
      - 1,299 added
-   * - input hold cells at the 258 new input pins, with the input register's
-       clock later than the mean
-     - up to 1,300 added
-   * - repeaters on the wires from the port register to the stage, and
-       timing repair
-     - up to 500 added
-   * - input register with its inverters, and the mask of ``mig_out_valid``
-       with its buffer
-     - 514 moved
+   * - input register, as synthesized (256 flops, 256 multiplexer cells,
+       4 others)
+     - 516 added
+   * - delay cells on the register's inputs and write pins
+     - 512 added
+   * - repeaters and timing repair, hold cells included
+     - up to 1,000 added
+   * - masks of the three migration controls with their output buffers
+     - 10 moved
    * - total
-     - up to 3,613, or 97% of the allowance
+     - up to 3,337, or 90% of the allowance
 
-The ECO trial that decided this layout added 2,943 cells (1,299 of the
-stage, 1,195 hold cells, 449 repeaters) and moved 509, 2.79% of the block
-(record asb_top_revb-01). Input hold is the part that can grow, and the
-disturbance check holds the bar.
+Rev A's input register is removed, with its write paths and the buffers
+behind its input pins (about 1,600 cells). Removed cells are counted apart.
 
 No other Rev A cell is to move. Resized and removed cells are counted and
 reported, and the bar applies to added and moved cells.
 
-Open
-----
+Results
+-------
 
-Rev B is not closed. The ECO trials (record asb_top_revb-01) settled the
-output stage: placed around the clock leaves that take it, 13 bits a leaf,
-its flops meet the 60 ps clock slew at the typical corner, timing closes
-after the routed repair and detailed routing ends clean. The input register
-is not settled. In the east it sends three buses of 256 wires over the
-staging macros, where only M6 runs east to west, and routing stalls. Moved
-west it stays on its gated leaves in the east, 80 to 150 um away, and its
-clock then misses the port skew (80 ps late against 47 ps) and the clock slew
-(291 ps against 60 ps), and its inputs take about 1,200 hold cells.
-
-A register of its own for the input, at the input staging's write pins and
-on the ungated leaves there, would put its clock near the mean. The leaves
-cannot take it as well as the stage. With 26 new flops a leaf, trial 9's
-stage reached 59.3 ps of clock slew at TT against the 60 ps limit, so the 25
-ungated leaves of the north spine near the mean take about 650 new flops,
-and the stage (515) with such a register (256) needs 771. Leaving out the
-record's reserved bits, zero on output and ignored on input, and the slot
-field, ignored on input, brings that to about 718, still over. The remaining
-ways are a stage and register that share the leaves' room with fewer bits,
-or a route for the input bus that does not cross the staging macros. Until
-one of them is shown, Rev B's sign-off stays open with its figures in the
-pending list.
+The ECO trials are recorded in asb_top_revb-01 (the output stage, and why the
+input register cannot stay in the east or on its own gated leaves) and
+asb_top_revb-03 (the rebuilt input register and the repairs). The committed
+ECO adds 3,083 cells and moves 3, 2.49% of the block's 123,848 placed cells,
+and removes 1,861 (Rev A's input register, its write paths and the old pin
+buffers). Its clock network is Rev A's cell for cell, with 771 new flops on
+25 leaves and 256 removed flops off the old register's ten gated leaves.
+Sign-off's figures for it are in the README and in runs/signoff.csv.

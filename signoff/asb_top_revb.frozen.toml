@@ -1,13 +1,14 @@
 # Rev B against Rev A's final top: the clock tree, every placed cell and the
-# outline. The ECO's output stage adds flops to the tree's leaves, and the
-# cells below were moved or removed by the ECO.
+# outline. The ECO's output stage and input register add flops to the tree's
+# leaves, and the cells below were moved or removed by the ECO.
 # Written by scripts/frozen_table.py from both final DEFs (make revb-frozen).
 [frozen]
 start = "build/asb_top/results/asap7/asb_top/base/6_final.def"
 keep = ["clock_tree", "placement", "outline"]
-reason = "the output stage's flops are new sinks of frozen leaves, the input register moved to the input staging, and the buffers of the old migration pins were removed"
+reason = "the flops of the output stage and of the new input register are new sinks of frozen leaves; Rev A's input register and the buffers of the old migration pins were removed, so its clock gate and leaves, which stay in place, now clock no register; the masks of the migration controls moved beside the new pins"
 except = [
   "u_mig_out_stage.*",
+  "u_mig.u_in_held.held_n*",
   "_26129_",
   "_26130_",
   "_26131_",
@@ -47,6 +48,7 @@ except = [
   "_26165_",
   "_26166_",
   "_26167_",
+  "_26168_",
   "_26169_",
   "_26170_",
   "_26171_",
@@ -91,8 +93,10 @@ except = [
   "_26210_",
   "_26211_",
   "_26212_",
+  "_26213_",
   "_26214_",
   "_26215_",
+  "_26216_",
   "_26217_",
   "_26218_",
   "_26219_",
@@ -106,6 +110,7 @@ except = [
   "_26227_",
   "_26228_",
   "_26229_",
+  "_26230_",
   "_26231_",
   "_26232_",
   "_26233_",
@@ -218,6 +223,7 @@ except = [
   "_26340_",
   "_26341_",
   "_26342_",
+  "_26343_",
   "_26344_",
   "_26345_",
   "_26346_",
@@ -580,6 +586,7 @@ except = [
   "hold48589",
   "hold48590",
   "hold48591",
+  "hold48592",
   "hold48595",
   "hold48598",
   "hold48599",
@@ -757,6 +764,7 @@ except = [
   "hold49344",
   "hold49345",
   "hold49346",
+  "hold49364",
   "hold49368",
   "hold49369",
   "hold49370",
@@ -834,6 +842,7 @@ except = [
   "hold49513",
   "hold49514",
   "hold49515",
+  "hold49516",
   "hold49517",
   "hold49518",
   "hold49519",
@@ -1575,6 +1584,7 @@ except = [
   "rebuffer44651",
   "rebuffer44652",
   "rebuffer44653",
+  "rebuffer44654",
   "rebuffer44655",
   "rebuffer44656",
   "rebuffer44657",
@@ -1589,6 +1599,12 @@ except = [
   "rebuffer44666",
   "rebuffer44667",
   "rebuffer44668",
+  "rebuffer44971",
+  "rebuffer44972",
+  "rebuffer44973",
+  "rebuffer44975",
+  "rebuffer44976",
+  "rebuffer44977",
   "rebuffer45516",
   "rebuffer45517",
   "rebuffer45518",
@@ -1598,6 +1614,8 @@ except = [
   "rebuffer45522",
   "rebuffer45523",
   "remap45505",
+  "remap46189",
+  "remap46190",
   "u_mig.u_in_held.q\\[0\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[100\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[101\\]$_DFF_P_",
@@ -1855,4 +1873,16 @@ except = [
   "u_mig.u_in_held.q\\[99\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[9\\]$_DFF_P_",
   "wire47920",
+  "clkbuf_0__12148_",
+  "clkbuf_leaf_0__12148_",
+  "clkbuf_leaf_1__12148_",
+  "clkbuf_leaf_2__12148_",
+  "clkbuf_leaf_3__12148_",
+  "clkbuf_leaf_4__12148_",
+  "clkbuf_leaf_5__12148_",
+  "clkbuf_leaf_6__12148_",
+  "clkbuf_leaf_7__12148_",
+  "clkbuf_leaf_8__12148_",
+  "clkbuf_leaf_9__12148_",
+  "u_mig.u_in_held.u_gate.u_icg",
 ]

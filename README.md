@@ -74,26 +74,15 @@ migration inputs is fixed at its cause, the reference of the top's port
 budgets (plan, Reference of the top's port budgets), and the top's global
 route fell from 16,225 to 1,230 tracks over capacity (record asb_top-10).
 
-Open: Rev B is not signed off. Its ECO (`flow/asb_top_revb/eco.tcl`, run by
-`make layout-revb` on Rev A's final top) gives a routed top in which the
-sign-off command passes 29 checks and fails `clocks` (run asb_top_revb-02, on
-the layout of commit 837d1a9: setup +7.2 ps, hold +13.3 ps, DRC and LVS clean,
-the slice's own run standing for both revisions in `levels`), and the rows in
-`signoff/pending` hold its figures: the input register that the ECO moves to
-the input staging's write pins stays on its frozen clock leaves 80 to 150 um
-east, so its clock arrives 74 to 86 ps after the mean of the port registers
-(limit 47 ps) and with 248 ps of slew at TT (limit 60 ps). Left in the east,
-the three buses of the migration path cross the staging macros and detailed
-routing does not close (record asb_top_revb-01; plan, section Rev B, Open).
-The trial that is committed adds 4,017 cells and moves 509, 3.65% of the
-block, over the 3% bar, where an earlier trial of the same layout reached
-2.84%; the disturbance check fails on it, and so does flat skew (109.8 ps at
-SS, limit 100 ps), while flat timing, scan shift through every chain, Vt
-share, the four-state run, the pin order and the clock network compared with
-Rev A pass. The bench passes its 17 runs on the patched RTL, with the ready,
-credit and reset cases of the output stage. The hand-off views of both
-revisions are written by `make views` (integration notes, Hand-off views),
-and the release waits for Rev B.
+Open: Rev B's whole sign-off and release 1.0. Rev B's ECO
+(`flow/asb_top_revb/eco.tcl`, run by `make layout-revb` on Rev A's final top)
+now rebuilds the migration input register on the ungated leaves beside the
+input staging (plan, section Rev B, Input register; record asb_top_revb-03).
+On its layout, sign-off's slack, clocks, electrical, frozen, routing and
+equiv checks pass (a partial run, not a sign-off: port skew 25 ps, clock
+slew 57.1 ps at TT), the disturbance check gives 2.49% (3,083 added and 3
+moved), and the clock network matches Rev A's cell for cell. The figures of
+the whole run come with the release record.
 The figures of
 the memories (power, IR drop and the paths through them) rest on their
 typical views and are estimates. The top's DRC runs on the sign-off command's
