@@ -30,7 +30,7 @@ include eco/eco.mk
 help:
 	@echo "make ci        checks of every landing"
 	@echo "make layout    both levels to GDS, the slice's views first"
-	@echo "make signoff   layout, then sign-off of both levels and the project's own checks"
+	@echo "make signoff   layout and Rev B, then sign-off of both levels and Rev B, the own checks and the views"
 	@echo "make layout-revb  Rev B by ECO on Rev A's final top"
 	@echo "make checks    the project's own checks of the finished levels"
 	@echo "make power-breakdown  power of both levels by group of cells, and the gated flops"
@@ -73,7 +73,8 @@ layout:
 	$(MAKE) --no-print-directory layout-asb_top
 	$(MAKE) --no-print-directory image-asb_top LAYOUT_STAGE=6_final
 
-# Sign-off of both levels and the project's own checks, from a clean checkout
+# Sign-off of both levels and Rev B, the project's own checks and the hand-off
+# views, from a clean checkout
 # Every level is judged and every check runs, and the target fails at the end
 # if any of them failed.
 signoff: layout layout-revb
@@ -81,7 +82,7 @@ signoff: layout layout-revb
 	$(SIGNOFF) run signoff/asb_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/asb_top_revb.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts || status=1; \
+	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts views || status=1; \
 	exit $$status
 
 # Rev B: the patched copy, its synthesis for the equivalence check, the ECO on

@@ -109,11 +109,13 @@ slice and gates it at global placement (constraints, macros, supplies),
 proves that netlist equal to the RTL, holds it to the floorplan targets, and
 runs the early sign-off of both levels. `make layout` takes the slice to GDS
 and its views and then the top to GDS, redoing a level only when the content
-of its inputs changed; `make signoff` adds the sign-off of both levels, the
-project's own checks (`make checks`: scan shift, Vt share, four-state runs,
-flat skew and flat timing over both levels, placed cells by origin and hold
-cells by path), the power breakdown (`make power-breakdown`) and the report
-excerpts;
+of its inputs changed; `make signoff` also takes Rev B through its ECO and
+adds the sign-off of both levels and of Rev B, the project's own checks
+(`make checks`: scan shift, Vt share, four-state runs, flat skew and flat
+timing over both levels, placed cells by origin and hold cells by path; `make
+revb-checks`: the same on Rev B with the disturbance, clock network and pin
+order checks), the power breakdown (`make power-breakdown`), the report
+excerpts and the hand-off views;
 `make views` writes the hand-off views of both revisions to `build/views`
 (ASB integration notes, section Hand-off views), and `make views-fail` runs
 their scripts on bad cases, as CI does;
