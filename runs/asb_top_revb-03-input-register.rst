@@ -101,9 +101,13 @@ Trials
    * - 21
      - the register loads on transfers only, without the reset term that
        Rev A's gate had (the register's valid is cleared in reset)
-     - see below
-     - see below
-     - the committed ECO
+     - +1.7 / +10.2 (sign-off)
+     - 3,083 / 3 (2.49%), routed
+     - the committed ECO. Sign-off's slack, electrical, frozen, routing and
+       equiv passed. Clocks passed every item (port skew 24.5 ps against
+       47 ps, clock slew 58.3 ps at TT against 60 ps, on
+       ``u_mig.u_in_held.held_n[0]``) and failed only on the two pending rows
+       of run asb_top_revb-02, which no longer hold
 
 The force input ``frc2_data[17]`` missed in trial 18 because detailed
 routing moved one of Rev A's wires on it, beside the new cells, from 21.0 to
@@ -122,3 +126,15 @@ repairs' own views of the buffers they added were optimistic for the long
 wires of the migration controls. Every figure above marked as a fresh
 session comes from a new session that loads the saved database, estimates
 the wires and then reads the constraints, which is the order sign-off keeps.
+
+The committed ECO
+-----------------
+
+The worst setup path of trial 21 is still ``frc2_data[17]`` into its port
+register, at +1.7 ps, and the worst clock slew is on the input register's
+leaves, at 58.3 ps. Both are within their limits with little to spare. The
+project's checks on its layout: the clock network is Rev A's cell for cell
+(771 new flops on the leaves, 256 removed flops off the old register's ten
+gated leaves), and the pin order matches the written order. DRC, LVS, IR
+drop, the bench, coverage, mutants and gate-level simulation were not run on
+these trials; the release run of ``make signoff`` runs them.

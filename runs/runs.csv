@@ -37,3 +37,10 @@ asb_top_revb-01h,asb_top_revb,eco final,,,,,,,e8e0430,trial 7 signed off as asb_
 asb_top_revb-01i,asb_top_revb,eco final,,,,,,,42f07aa,trial 8: scan enables and port buffers fixed; frozen slack routing pass; moved register clock slew 361 ps; 4378 added and 509 moved (3.95%)
 asb_top_revb-01j,asb_top_revb,eco final,,,,,0,,0911cc2,trial 9: stage around its leaves; stage clock slew under 60 ps at TT; moved register over; 4017 added and 509 moved (3.65%)
 asb_top_revb-02,asb_top_revb,signoff,7.2,0,13.3,,0,6459.8,837d1a9,trial 9 layout in build: sign-off fails clocks (port skew 74-86 ps and clock slew 248 ps of the moved input register) and record; 29 checks pass; 4017 added and 509 moved (3.65%); flat timing met; flat skew 109.8 ps SS
+asb_top_revb-03a,asb_top_revb,eco global route,-11.5,,13.6,,,,7370bd5-dirty,trial 10: input register rebuilt on the ungated leaves at the staging's west face; 3890 added and 2 moved (3.14%); 1056 hold cells behind the register's multiplexers
+asb_top_revb-03b,asb_top_revb,eco global route,-17.0,,3.8,,,,7370bd5-dirty,trial 11: a delay cell on each register input and write pin; repairs on global routes keep to the ECO's nets; 3062 added (2.47%); stage control flops on far leaves 66 ps late
+asb_top_revb-03c,asb_top_revb,eco global route,-17.0,,3.8,,,,7370bd5-dirty,trial 12: control flops take the nearest leaves first; chains leaf by leaf; BUFx8 leaves take 66; 3046 added (2.46%)
+asb_top_revb-03d,asb_top_revb,eco global route,-31.8,,5.2,,,,7370bd5-dirty,trial 13: budgets read again after the wire estimate (mean was 230 ps at SS instead of 398); 108 hold cells; 2899 added (2.34%); mig_in_ready -46 ps in a fresh session
+asb_top_revb-03e,asb_top_revb,eco final,-30.8,-47.6,10.2,,0,,7370bd5-dirty,trial 18: port reset synchronizer and masks moved; 2924 added and 10 moved (2.37%); partial sign-off: clocks (port skew 25 ps; slew 57.1 ps) electrical routing pass; slack misses on frc2_data[17]; frozen counts 14 idle clock cells
+asb_top_revb-03f,asb_top_revb,eco final,,,,,0,,7370bd5-dirty,trial 19: synchronizer stays; masks move; SLVT swaps after routing (10 cells); partial sign-off: slack (45 of 45) frozen routing pass; electrical fails on 2 unbuffered migration outputs; 2914 added and 2 moved (2.35%)
+asb_top_revb-03g,asb_top_revb,eco final,1.7,0,10.2,,0,,36d47bc,trial 21 (committed ECO): pin buffers on the migration controls; register loads on transfers only; partial sign-off: slack electrical frozen routing equiv pass; clocks pass (port skew 24.5 ps; slew 58.3 ps) but for the stale pending rows; 3083 added and 3 moved (2.49%)

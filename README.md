@@ -79,8 +79,8 @@ Open: Rev B's whole sign-off and release 1.0. Rev B's ECO
 now rebuilds the migration input register on the ungated leaves beside the
 input staging (plan, section Rev B, Input register; record asb_top_revb-03).
 On its layout, sign-off's slack, clocks, electrical, frozen, routing and
-equiv checks pass (a partial run, not a sign-off: port skew 25 ps, clock
-slew 57.1 ps at TT), the disturbance check gives 2.49% (3,083 added and 3
+equiv checks pass (a partial run, not a sign-off: setup +1.7 ps, hold
++10.2 ps, port skew 24.5 ps, clock slew 58.3 ps at TT), the disturbance check gives 2.49% (3,083 added and 3
 moved), and the clock network matches Rev A's cell for cell. The figures of
 the whole run come with the release record.
 The figures of
