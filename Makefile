@@ -77,11 +77,15 @@ layout:
 # views, from a clean checkout
 # Every level is judged and every check runs, and the target fails at the end
 # if any of them failed.
+# The top and Rev B each read the slice's finished run (levels, power), and
+# are judged side by side once it stands.
 signoff: layout layout-revb
 	status=0; \
 	$(SIGNOFF) run signoff/asb_slice.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) > build/signoff_asb_top.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/asb_top_revb.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff_asb_top.log; \
 	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts views || status=1; \
 	exit $$status
 

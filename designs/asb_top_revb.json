@@ -15,6 +15,7 @@
     "build/revb/src/rtl/asb_ahb_slave.sv",
     "build/revb/src/rtl/asb_regs.sv",
     "build/revb/src/rtl/asb_mig_stage.sv",
+    "build/revb/src/rtl/asb_mig_in_register.sv",
     "build/revb/src/rtl/asb_mig.sv",
     "build/revb/src/rtl/asb_sram_sp128x64.sv",
     "build/revb/src/rtl/asb_rf_128x64.sv",

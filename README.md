@@ -128,8 +128,10 @@ top from its final DEF under `build/asb_top_revb` (or `REVB_DEF`) and writes its
 reports to `build/checks/revb`. It counts the cells added and moved against
 3% of the block's placed standard cells, compares the clock network with
 Rev A's cell for cell, and holds the migration pins to
-`eco/asb_top_revb_pins.tsv`. `make revb-checks-fail` runs each of the three
-on its bad case in `tests/cases` and expects it to fail.
+`eco/asb_top_revb_pins.tsv`. `make revb-checks-fail` runs each of the three,
+and the writer of the [frozen] table, on bad cases in `tests/cases` (the
+clock network on two: a resized leaf buffer and a kept flop moved to another
+leaf) and expects each to fail.
 
 The project needs the machine's sign-off command `signoff`,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Yosys, and
