@@ -130,11 +130,56 @@ the wires and then reads the constraints, which is the order sign-off keeps.
 The committed ECO
 -----------------
 
-The worst setup path of trial 21 is still ``frc2_data[17]`` into its port
-register, at +1.7 ps, and the worst clock slew is on the input register's
-leaves, at 58.3 ps. Both are within their limits with little to spare. The
-project's checks on its layout: the clock network is Rev A's cell for cell
-(771 new flops on the leaves, 256 removed flops off the old register's ten
-gated leaves), and the pin order matches the written order. DRC, LVS, IR
-drop, the bench, coverage, mutants and gate-level simulation were not run on
-these trials; the release run of ``make signoff`` runs them.
+A whole sign-off of trial 21's layout (run asb_top_revb-04, made by the ECO
+of commit 36d47bc, which commit 2c5acf8 rebuilds unchanged) gave SIGNOFF PASS
+with 30 checks, and its figures are recorded in runs/signoff.csv. DRC and LVS
+are clean, the bench, coverage (100% of lines, 99.75% of branches), mutants
+(30 of 30, and 16 of 20 control), gate-level simulation, equivalence with the
+patched RTL and the RTL check pass, and levels finds the slice's own run
+standing. Against run asb_top_revb-02:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - asb_top_revb-02 (trial 9)
+     - asb_top_revb-04 (trial 21)
+   * - verdict
+     - clocks and record fail
+     - SIGNOFF PASS
+   * - setup slack, func, SS (WNS, TNS)
+     - +7.2 ps, 0
+     - +1.7 ps, 0
+   * - hold slack, func, FF
+     - +13.3 ps
+     - +10.2 ps
+   * - port skew (limit 47 ps)
+     - 85.6 ps
+     - 24.5 ps
+   * - clock slew at TT (limit 60 ps)
+     - 248.5 ps
+     - 58.3 ps
+   * - cells added, moved (bar 3,715)
+     - 4,017, 509 (3.65%)
+     - 3,083, 3 (2.49%)
+   * - cells removed
+     - 1,338
+     - 1,861
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The worst setup path is still ``frc2_data[17]`` into its port register, at
++1.7 ps, and the worst clock slew is on the input register's leaves, at
+58.3 ps. Both are within their limits with little to spare. The project's
+checks on the layout (make revb-checks): the clock network is Rev A's cell for
+cell (771 new flops on the leaves, 256 removed flops off the old register's
+ten gated leaves), the pin order matches the written order, and scan shift,
+the Vt share (6.7% SLVT), the four-state run, flat skew and flat timing pass.
+
+.. image:: ../doc/images/asb_top_revb_routed.png
+   :alt: Rev B's routed top
+
+Rev B's routed top (``make pictures``): the output stage round its leaves on
+both sides of the staging macros and the input register at the input
+staging's west face, under the new pins at the west half of the north edge.

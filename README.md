@@ -9,11 +9,11 @@ the neighbouring tiles. It is built in ASAP7 for 1.0625 GHz (941 ps) as four
 `asb_slice` partitions of 128 slots (`u_slice0` to `u_slice3`) under
 `asb_top`.
 
-![routed slice](doc/images/asb_slice_routed.png) ![routed top](doc/images/asb_top_routed.png)
+<img src="doc/images/asb_top_revb_routed.png" width="420" alt="routed top of Rev B">
 
-The routed slice (left) and the routed top with its four slices, the two
-staging macros in the north spine and the M7 wires that cross the slices
-between the spines (right). `make pictures` draws both from the layouts.
+The routed top of Rev B with its four slices, the two staging macros in the
+north spine and the migration pins at the west half of the north edge.
+`make pictures` draws it, the slice and Rev A's top (`doc/images`).
 
 The design is specified in `doc/plan.rst` (units, pipeline, floorplan,
 clocking, and the derived sizes and margins), `doc/interface.rst` (ports and
@@ -22,80 +22,104 @@ has the notes for the chip team and `doc/design_review.rst` the review table.
 `model/` holds the two protocol models, `runs/` the run table and records, and
 `tools/README.rst` lists the tools and the steps that each one runs.
 
+## Release 1.0
+
+Release 1.0 is commit 2c5acf8. It holds both revisions: Rev A, the base
+design, and Rev B, an ECO on Rev A's routed top that takes the tighter force
+and export budgets and moves the migration bus to the north edge (plan,
+section Rev B). Its release run, `make signoff` on a fresh clone of it with
+`signoff run --release` on each configuration, was running when this README
+was written, and its record comes with its result.
+
 ## Status
 
-Both levels are signed off by one `make signoff` from a clean checkout of
-commit f86d96e (record make-signoff-02): SIGNOFF PASS for the slice in run
-asb_slice-12 and for the top in run asb_top-11, in both modes at the slow,
-typical and fast corners, with the die-area goals of the locked limits, and
-every project check passes on the same layouts. The figures below come from
-that run, except where a row names another, and are recorded in
-`runs/signoff.csv`; `runs/excerpts/` holds short
-excerpts of both sign-off reports. The RTL is frozen at commit e53c1e8 (plan,
-section RTL freeze), with one assertion corrected since.
+Closed:
 
-| target | limit | measured | source |
-|---|---|---|---|
-| update of 512 atoms | at most 600 cycles | 545 | bench run `workload` |
-| force rate, one class per port | at least 3,000 flits per 1,000 cycles | 3,000 | bench run `workload` |
-| force rate, one class on all ports | none | 2,526 | bench run `workload` |
-| slice setup slack, func, SS / TT / FF | at least 0 | +22.2 / +154.7 / +208.6 ps | slice sign-off, asb_slice-12 |
-| slice hold slack, func, SS / TT / FF | at least 0 | +28.9 / +16.5 / +9.4 ps | slice sign-off, asb_slice-12 |
-| slice IR drop | at most 0.5% | 0.475% | slice sign-off, asb_slice-12 |
-| slice DRC, router violations, LVS | none | 0, 0, clean | slice sign-off, asb_slice-12 |
-| slice die area | at most 13,783 um2 | 13,783 um2 (74.304 x 185.49 um) | slice sign-off, asb_slice-12 |
-| slice utilization | 52% (plus or minus 2) | 51.8% | slice sign-off, asb_slice-12 |
-| slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,480 placed | slice sign-off, asb_slice-12 |
-| slice power (workload) | none | 68.1 mW (estimate) | slice sign-off, asb_slice-12 |
-| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | sign-off mutants |
-| top setup slack, func, SS / TT / FF | at least 0 | +73.6 / +200.6 / +236.4 ps | top sign-off, asb_top-11 |
-| top hold slack, func, SS / TT / FF | at least 0 | +30.4 / +21.2 / +13.3 ps | top sign-off, asb_top-11 |
-| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.27 mV) | top sign-off, asb_top-11 |
-| top DRC, router violations, LVS | none | 0, 0, clean | top sign-off, asb_top-11 |
-| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | top sign-off, asb_top-11 |
-| top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | top sign-off, asb_top-11 |
-| power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | top sign-off, asb_top-11; plan, Power by group of cells |
-| core-domain skew over both levels | at most 100 ps | 56.8 ps (SS), 34.8 ps (FF) | own flat skew script |
-| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | own flat timing script |
-| SLVT share | at most 28% per level | slice 4.8%, top 6.4%, every flop and clock cell LVT | own Vt script |
-| scan chains | every chain shifts | 2 in each slice, 11 at the top | own scan shift script |
-| control outputs after reset | none unknown | none, RTL and final netlists | own four-state check |
-| channels between slices | at most 12 um | 9.94 to 10.37 um | floorplan check, asb_top-08 (floorplan unchanged since) |
-| M7 tracks | every third kept free | 1,814 of 5,442 left out and blocked, none used | floorplan check, asb_top-08 (floorplan unchanged since) |
-| integrator lanes | 1 to 2 | 1, from the cell counts | plan, Cell count and lane count |
+* Rev A. Both levels are signed off by one `make signoff` from a clean
+  checkout of commit f86d96e (record make-signoff-02): SIGNOFF PASS for the
+  slice in run asb_slice-12 and for the top in run asb_top-11, in both modes
+  at the slow, typical and fast corners, with the die-area goals of the
+  locked limits, and every project check passes on the same layouts. The
+  RTL is frozen at commit e53c1e8 (plan, section RTL freeze), with one
+  assertion corrected since; Rev B changes it only by the patches in `eco/`.
+* Rev B. Its top is signed off in run asb_top_revb-04 (SIGNOFF PASS, 30
+  checks, its figures recorded), on the layout that the ECO of commit 36d47bc
+  made and commit 2c5acf8 rebuilds unchanged (record asb_top_revb-03). The
+  slice is Rev A's, and `levels` finds its run standing for both revisions.
+  Every project check passes on Rev B too (`make revb-checks`): the ECO adds
+  3,083 cells and moves 3 (2.49% of 123,848, bar 3%), the clock network is
+  Rev A's cell for cell, and the migration pins stand in the written order.
+* `signoff/pending` is empty.
 
-Closed: both levels are signed off from one clean `make signoff` (SIGNOFF
-PASS, runs asb_slice-12 and asb_top-11) and every project check passes on
-those layouts (four-state runs, scan shift through all eleven chains, Vt
-share, flat skew and flat timing over both levels, floorplan targets);
-`signoff/pending` is empty. The flat hold miss of the earlier rebuild at the
-migration inputs is fixed at its cause, the reference of the top's port
-budgets (plan, Reference of the top's port budgets), and the top's global
-route fell from 16,225 to 1,230 tracks over capacity (record asb_top-10).
+Open: the release record (see Release 1.0). The figures of the memories
+(power, IR drop and the paths through them) rest on their typical views and
+are estimates. The top's DRC runs on the sign-off command's sample of 196 of
+980 windows. Global routing of Rev A's top still ends about 1,230 tracks
+over its adjusted capacity near the mouth of the middle channel, which
+detailed routing clears. The six mutants that survive at Rev A (two in the
+slice, four at the top) are argued equivalent in record mutants-01, not proven by a tool.
+Rev B's worst setup path (`frc2_data[17]`, +1.7 ps) and its worst clock slew
+(58.3 ps at TT, limit 60 ps) leave little to spare. Weaknesses of the checks
+are listed in the plan and the run records: the ECO's scan chain walker stops
+at the first slice, and the disturbance script counts a fill cell that
+changed between filler and decap as resized.
 
-Open: Rev B's whole sign-off and release 1.0. Rev B's ECO
-(`flow/asb_top_revb/eco.tcl`, run by `make layout-revb` on Rev A's final top)
-now rebuilds the migration input register on the ungated leaves beside the
-input staging (plan, section Rev B, Input register; record asb_top_revb-03).
-On its layout, sign-off's slack, clocks, electrical, frozen, routing and
-equiv checks pass (a partial run, not a sign-off: setup +1.7 ps, hold
-+10.2 ps, port skew 24.5 ps, clock slew 58.3 ps at TT), the disturbance check gives 2.49% (3,083 added and 3
-moved), and the clock network matches Rev A's cell for cell. The figures of
-the whole run come with the release record.
-The figures of
-the memories (power, IR drop and the paths through them) rest on their
-typical views and are estimates. The top's DRC runs on the sign-off command's
-sample of 196 of 980 windows. Global routing of the top still ends about
-1,230 tracks over its adjusted capacity near the mouth of the middle channel,
-which detailed routing clears. The six mutants that survive (two in the
-slice, four at the top) are argued equivalent in record mutants-01, not
-proven by a tool.
+The figures below come from the runs named in each row and are recorded in
+`runs/signoff.csv`; `runs/excerpts/` holds short excerpts of the three
+sign-off reports. Each revision is timed at its own port budgets.
+
+| target | limit | Rev A | Rev B | source |
+|---|---|---|---|---|
+| update of 512 atoms | at most 600 cycles | 545 | 545 | bench run `workload` |
+| force rate, one class per port | at least 3,000 flits per 1,000 cycles | 3,000 | 3,000 | bench run `workload` |
+| force rate, one class on all ports | none | 2,526 | 2,526 | bench run `workload` |
+| port budgets, force return and export | 40% (Rev A), 52% and 50% (Rev B) of the period | met | met | top sign-off slack |
+| slice setup slack, func, SS / TT / FF | at least 0 | +22.2 / +154.7 / +208.6 ps | the same slice | asb_slice-12 |
+| slice hold slack, func, SS / TT / FF | at least 0 | +28.9 / +16.5 / +9.4 ps | the same slice | asb_slice-12 |
+| slice IR drop | at most 0.5% | 0.475% | the same slice | asb_slice-12 |
+| slice DRC, router violations, LVS | none | 0, 0, clean | the same slice | asb_slice-12 |
+| slice die area | at most 13,783 um2 | 13,783 um2 (74.304 x 185.49 um) | the same slice | asb_slice-12 |
+| slice utilization | 52% (plus or minus 2) | 51.8% | the same slice | asb_slice-12 |
+| slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,480 placed | the same slice | asb_slice-12 |
+| slice power (workload) | none | 68.1 mW (estimate) | the same slice | asb_slice-12 |
+| top setup slack, func, SS / TT / FF | at least 0 | +73.6 / +200.6 / +236.4 ps | +1.7 / +108.3 / +143.8 ps | asb_top-11, asb_top_revb-04 |
+| top hold slack, func, SS / TT / FF | at least 0 | +30.4 / +21.2 / +13.3 ps | +24.6 / +16.1 / +10.2 ps | asb_top-11, asb_top_revb-04 |
+| port skew, clock slew at TT | at most 47 ps, 60 ps | 26.8 ps, 32.5 ps | 24.5 ps, 58.3 ps | asb_top-11, asb_top_revb-04 |
+| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.27 mV) | 1.04% (7.27 mV) | asb_top-11, asb_top_revb-04 |
+| top DRC, router violations, LVS | none | 0, 0, clean | 0, 0, clean | asb_top-11, asb_top_revb-04 |
+| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | asb_top-11, asb_top_revb-04 |
+| top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | 25,006 synthesized, 35,150 placed | asb_top-11, asb_top_revb-04 |
+| power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | 295.6 mW in sign-off's figure (estimate) | asb_top-11, asb_top_revb-04; plan, Power by group of cells |
+| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 100% and 99.75% | sign-off coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 30 and 16 | sign-off mutants |
+| cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,083 and 3 (2.49%) | own disturbance script |
+| clock network against Rev A | cell for cell | | 1,084 cells and 1,086 nets as in Rev A, 771 new flops on its leaves, 256 removed | own clock network script |
+| migration pins | west half of the north edge, in the written order (Rev B) | east edge | 518 pins on M5 in the written order | own pin order script |
+| core-domain skew over both levels | at most 100 ps | 56.8 ps (SS), 34.8 ps (FF) | 56.8 ps (SS), 40.9 ps (FF) | own flat skew script |
+| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | worst setup +16.2 ps (func, SS), worst hold +9.4 ps (func, FF) | own flat timing script |
+| SLVT share | at most 28% per level | slice 4.8%, top 6.4%, every flop and clock cell LVT | top 6.7%, every flop and clock cell LVT | own Vt script |
+| scan chains | every chain shifts | 2 in each slice, 11 at the top | the same chains, with the new flops | own scan shift script |
+| control outputs after reset | none unknown | none, RTL and final netlists | none, final netlist | own four-state check |
+| channels between slices | at most 12 um | 9.94 to 10.37 um | the same floorplan | floorplan check, asb_top-08 |
+| M7 tracks | every third kept free | 1,814 of 5,442 left out and blocked, none used | the same floorplan | floorplan check, asb_top-08 |
+| integrator lanes | 1 to 2 | 1, from the cell counts | 1 | plan, Cell count and lane count |
+
+Hand-off views: `make views` (also run by `make signoff`) writes, for each
+revision, the merged GDS, the top's LEF abstract, its Liberty at the slow,
+typical and fast corners (one corner per session, without the clock port's
+driving cell), the final netlists and SPEF of both levels, the SDC of each
+mode, the pin table and, for Rev B, the ECO script, to `build/views/reva`
+and `build/views/revb`. The ASB integration notes (section Hand-off views)
+say how each is made and what was checked in it.
+
+The tools that the project names (synthesis, place and route, simulation,
+equivalence) are listed with their versions, and with the steps that each
+one runs, in `tools/README.rst`.
 
 ![congestion](doc/images/asb_top_congestion.png)
 
-Global routing's congestion over the top (yellow one track over the adjusted
-capacity, red ten or more), drawn by `make pictures` from the last layout.
+Global routing's congestion over Rev A's top (yellow one track over the
+adjusted capacity, red ten or more), drawn by `make pictures`.
 
 ## Use
 
