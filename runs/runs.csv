@@ -45,3 +45,6 @@ asb_top_revb-03e,asb_top_revb,eco final,-30.8,-47.6,10.2,,0,,7370bd5-dirty,trial
 asb_top_revb-03f,asb_top_revb,eco final,,,,,0,,7370bd5-dirty,trial 19: synchronizer stays; masks move; SLVT swaps after routing (10 cells); partial sign-off: slack (45 of 45) frozen routing pass; electrical fails on 2 unbuffered migration outputs; 2914 added and 2 moved (2.35%)
 asb_top_revb-03g,asb_top_revb,eco final,1.7,0,10.2,,0,,36d47bc,trial 21 (committed ECO): pin buffers on the migration controls; register loads on transfers only; partial sign-off: slack electrical frozen routing equiv pass; clocks pass (port skew 24.5 ps; slew 58.3 ps) but for the stale pending rows; 3083 added and 3 moved (2.49%)
 asb_top_revb-04,asb_top_revb,signoff,1.7,0,10.2,,0,6333.2,36d47bc,trial 21 (the committed ECO; 2c5acf8 rebuilds the same layout): SIGNOFF PASS with 30 checks; recorded; port skew 24.5 ps; clock slew 58.3 ps at TT; 3083 added and 3 moved (2.49%); DRC and LVS clean
+asb_slice-13,asb_slice,signoff,22.2,0,9.4,,0,3955.3,2c5acf8,make signoff 03 (release 1.0): fresh clone; --release; SIGNOFF PASS with 28 checks; same layout as asb_slice-12
+asb_top-12,asb_top,signoff,73.6,0,13.3,,0,6030.9,2c5acf8,make signoff 03 (release 1.0): fresh clone; --release; SIGNOFF PASS with 29 checks; same figures as asb_top-11
+asb_top_revb-05,asb_top_revb,signoff,1.7,0,10.2,,0,6333.2,2c5acf8,make signoff 03 (release 1.0): fresh clone; --release; SIGNOFF PASS with 30 checks; coverage 99.59/99.01; mutants 28 of 30 and 15 of 20 (new draw); 3083 added and 3 moved (2.49%)

@@ -28,8 +28,12 @@ Release 1.0 is commit 2c5acf8. It holds both revisions: Rev A, the base
 design, and Rev B, an ECO on Rev A's routed top that takes the tighter force
 and export budgets and moves the migration bus to the north edge (plan,
 section Rev B). Its release run, `make signoff` on a fresh clone of it with
-`signoff run --release` on each configuration, was running when this README
-was written, and its record comes with its result.
+`signoff run --release` on each configuration, gave SIGNOFF PASS for the
+slice (run asb_slice-13), Rev A's top (asb_top-12) and Rev B's top
+(asb_top_revb-05), passed every project check and built the views of both
+revisions (record make-signoff-03, 1 h 34 min). The sign-off command found no
+locked limits beside the clone and marked its `lock` check not applicable
+there.
 
 ## Status
 
@@ -51,7 +55,7 @@ Closed:
   Rev A's cell for cell, and the migration pins stand in the written order.
 * `signoff/pending` is empty.
 
-Open: the release record (see Release 1.0). The figures of the memories
+Open: seven mutants of Rev B's draw in the release run survive without an argument or a better test yet (record make-signoff-03); the counts stay above the limits. The figures of the memories
 (power, IR drop and the paths through them) rest on their typical views and
 are estimates. The top's DRC runs on the sign-off command's sample of 196 of
 980 windows. Global routing of Rev A's top still ends about 1,230 tracks
@@ -65,7 +69,9 @@ at the first slice, and the disturbance script counts a fill cell that
 changed between filler and decap as resized.
 
 The figures below come from the runs named in each row and are recorded in
-`runs/signoff.csv`; `runs/excerpts/` holds short excerpts of the three
+`runs/signoff.csv` (commits f86d96e and 2c5acf8); the release run of commit
+2c5acf8 gave the same figures, except Rev B's coverage and mutants, which
+come from it (record make-signoff-03); `runs/excerpts/` holds short excerpts of the three
 sign-off reports. Each revision is timed at its own port budgets.
 
 | target | limit | Rev A | Rev B | source |
@@ -90,8 +96,8 @@ sign-off reports. Each revision is timed at its own port budgets.
 | top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | asb_top-11, asb_top_revb-04 |
 | top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | 25,006 synthesized, 35,150 placed | asb_top-11, asb_top_revb-04 |
 | power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | 295.6 mW in sign-off's figure (estimate) | asb_top-11, asb_top_revb-04; plan, Power by group of cells |
-| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 100% and 99.75% | sign-off coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 30 and 16 | sign-off mutants |
+| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 99.59% and 99.01% | sign-off coverage; Rev B from asb_top_revb-05 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 28 and 15 | sign-off mutants; Rev B from asb_top_revb-05 |
 | cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,083 and 3 (2.49%) | own disturbance script |
 | clock network against Rev A | cell for cell | | 1,084 cells and 1,086 nets as in Rev A, 771 new flops on its leaves, 256 removed | own clock network script |
 | migration pins | west half of the north edge, in the written order (Rev B) | east edge | 518 pins on M5 in the written order | own pin order script |
