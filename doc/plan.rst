@@ -1104,6 +1104,19 @@ most 3% of all placed standard cells of the block may be added or moved.
 The slice does not change. Its Rev A layout and sign-off serve both
 revisions, and only the top takes the ECO.
 
+Rev B's constraints source Rev A's and set the force-return and export
+budgets again at 52% and 50%, so the layout and every timing run of ours
+time Rev B at its own budgets. The sign-off command's port check does not.
+Its configuration reads the locked limits first, which give ``frc*`` and
+``pos_*`` 40%, and the first entry that matches a port binds, so the Rev B
+entries after them never apply. The command therefore holds Rev B's
+constraints only to Rev A's shares. To close that gap, ``make revb-checks``
+sources Rev B's constraints in a timer session in the functional mode,
+writes them back out, and fails unless every port of each group has a late
+input or output delay of exactly its Rev B share (52, 50, 45 and 35% of the
+core period, 45% of 2.5 ns for AHB-Lite) on its clock. On Rev A's
+constraints it fails on the 568 force-return and export ports.
+
 Budgets at Rev B
 ----------------
 

@@ -7,6 +7,8 @@ REVB_SLICE_COUNT ?= 4
 REVB_PINS ?= eco/asb_top_revb_pins.tsv
 REVB_CHECKS ?= build/checks/revb
 REVB_CASES := tests/cases
+REVB_SDC ?= constraints/asb_top_revb.sdc
+PORT_BUDGET_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
 
 .PHONY: revb-checks revb-checks-fail
 
@@ -37,6 +39,8 @@ revb-checks:
 	  --out $(REVB_CHECKS)/clock_network.txt || status=1; \
 	python3 scripts/pin_order_check.py $(REVB_DEF) --order $(REVB_PINS) \
 	  --out $(REVB_CHECKS)/pin_order.txt || status=1; \
+	python3 scripts/port_budget_check.py --netlist $(REVB_NETLIST) --sdc $(REVB_SDC) \
+	  --lib $(PORT_BUDGET_LIB) --out $(REVB_CHECKS)/port_budget || status=1; \
 	exit $$status
 
 # Each check must fail on its bad case, and for the planted reason rather
@@ -64,4 +68,11 @@ revb-checks-fail:
 	  --rev-b $(REVB_CASES)/frozen_table_b.def --out $(REVB_CHECKS)/cases/frozen.toml \
 	  > $(REVB_CHECKS)/cases/frozen_table.txt
 	grep -q "^FROZEN TABLE FAIL: 1 added flops match no pattern" $(REVB_CHECKS)/cases/frozen_table.txt
+	! python3 scripts/port_budget_check.py --netlist $(REVB_CASES)/port_budget_top.v \
+	  --sdc constraints/asb_top.sdc --lib $(PORT_BUDGET_LIB) --out $(REVB_CHECKS)/cases/port_budget > /dev/null
+	grep -q "^force return (frc\*, 438 ports): .* found 376.40 ps on core_clk: 438 ports off" \
+	  $(REVB_CHECKS)/cases/port_budget/port_budget.txt
+	grep -q "^PORT BUDGET FAIL: 568 ports without their share" $(REVB_CHECKS)/cases/port_budget/port_budget.txt
+	python3 scripts/port_budget_check.py --netlist $(REVB_CASES)/port_budget_top.v \
+	  --sdc $(REVB_SDC) --lib $(PORT_BUDGET_LIB) --out $(REVB_CHECKS)/cases/port_budget_revb > /dev/null
 	@echo "revb-checks-fail: every check failed on its bad case"

@@ -25,6 +25,10 @@ name = "shift"
 sdc = ["constraints/asb_top_revb.sdc"]
 
 # Rev B port budgets, as shares of the core clock's period
+# The locked limits come first and the first entry that matches a port binds,
+# so these two entries never apply and the command holds Rev B to Rev A's 40%.
+# Rev B's SDC sets 52% and 50%, which the port budget check of make
+# revb-checks holds it to.
 [[timing.port]]
 name = ["frc*"]
 modes = ["func"]

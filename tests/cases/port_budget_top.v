@@ -1,0 +1,48 @@
+// Ports of asb_top, as scripts/port_budget_check.py writes them for its timer session
+// (ports.v), from the top's synthesized netlist; the bad case of the port budget check
+module asb_top(core_clk, fab_clk, core_rst_n, fab_rst_n, test_mode, scan_en, scan_in, scan_out, frc0_valid, frc0_ready, frc0_data, frc1_valid, frc1_ready, frc1_data, frc2_valid, frc2_ready, frc2_data, pos_valid, pos_ready, pos_data, mig_in_valid, mig_in_ready, mig_in_data, mig_in_credit, mig_out_valid, mig_out_ready, mig_out_data, mig_out_credit, step_start_valid, step_start_ready, step_done_valid, step_done_ready, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst, ahb_hprot, ahb_hwdata, ahb_hready, ahb_hreadyout, ahb_hrdata, ahb_hresp);
+  input core_clk;
+  input fab_clk;
+  input core_rst_n;
+  input fab_rst_n;
+  input test_mode;
+  input scan_en;
+  input [10:0] scan_in;
+  output [10:0] scan_out;
+  input frc0_valid;
+  output frc0_ready;
+  input [143:0] frc0_data;
+  input frc1_valid;
+  output frc1_ready;
+  input [143:0] frc1_data;
+  input frc2_valid;
+  output frc2_ready;
+  input [143:0] frc2_data;
+  output pos_valid;
+  input pos_ready;
+  output [127:0] pos_data;
+  input mig_in_valid;
+  output mig_in_ready;
+  input [255:0] mig_in_data;
+  output mig_in_credit;
+  output mig_out_valid;
+  input mig_out_ready;
+  output [255:0] mig_out_data;
+  input mig_out_credit;
+  input step_start_valid;
+  output step_start_ready;
+  output step_done_valid;
+  input step_done_ready;
+  input ahb_hsel;
+  input [31:0] ahb_haddr;
+  input [1:0] ahb_htrans;
+  input ahb_hwrite;
+  input [2:0] ahb_hsize;
+  input [2:0] ahb_hburst;
+  input [3:0] ahb_hprot;
+  input [31:0] ahb_hwdata;
+  input ahb_hready;
+  output ahb_hreadyout;
+  output [31:0] ahb_hrdata;
+  output ahb_hresp;
+endmodule
