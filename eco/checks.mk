@@ -51,6 +51,9 @@ revb-checks-fail:
 	  --rev-b $(REVB_CASES)/eco_disturbance_b.def --slice-def $(REVB_CASES)/eco_disturbance_slice.def \
 	  --slice-count 4 --out $(REVB_CHECKS)/cases/eco_disturbance.txt
 	grep -q "^ECO DISTURBANCE FAIL: 2 added and moved" $(REVB_CHECKS)/cases/eco_disturbance.txt
+	grep -q "^  fill, decap and tap cells of a new master at the same place: 1," $(REVB_CHECKS)/cases/eco_disturbance.txt
+	grep -q "^    output7  BUFx6f_ASAP7_75t_R -> BUFx12f_ASAP7_75t_R  (3.456, 1.080) N$$" \
+	  $(REVB_CHECKS)/cases/eco_disturbance.txt
 	! python3 scripts/clock_network_compare.py --rev-a $(REVB_CASES)/clock_network_a.def \
 	  --rev-b $(REVB_CASES)/clock_network_b.def --out $(REVB_CHECKS)/cases/clock_network.txt
 	grep -q "clkbuf_leaf_0_core_clk: master BUFx4_ASAP7_75t_L to BUFx8" $(REVB_CHECKS)/cases/clock_network.txt

@@ -43,9 +43,10 @@ def compare(before, after):
             continue
 
         # A cell that changes between a physical and a logic master counts
-        # as logic, so that it stays under the bar.
+        # as logic, so that it stays under the bar. A swap between fill and
+        # decap stays with the physical cells.
         label = kind(old.master)
-        if kind(new.master) != label:
+        if kind(new.master) != label and "logic" in (label, kind(new.master)):
             label = "logic"
         if (old.x, old.y, old.orient) != (new.x, new.y, new.orient):
             changes[label]["moved"].append(name)
@@ -93,10 +94,25 @@ def check(args):
     lines.append(f"  {'added':>7} {'moved':>7} {'resized':>7} {'removed':>7} {'total':>9} {'share':>7}  bar")
     lines.append(f"  {len(logic['added']):7,} {len(logic['moved']):7,} {len(logic['resized']):7,} "
                  f"{len(logic['removed']):7,} {total:9,} {share:6.2f}%  {BAR:g}%, up to {allowed:,}")
-    for change in ("moved", "resized", "removed"):
+    removed = sorted(logic["removed"])
+    if removed:
+        lines.append("  removed: " + ", ".join(removed[:10]) + (f" and {len(removed) - 10:,} more" if len(removed) > 10 else ""))
+    physical = sum(len(changes[label]["resized"]) for label in ("fill", "decap", "tap"))
+    lines.append(f"  fill, decap and tap cells of a new master at the same place: {physical:,}, outside the bar")
+
+    # Every moved and resized logic cell
+    scale = before.dbu or 1000
+    def place(component):
+        return f"({component.x / scale:.3f}, {component.y / scale:.3f}) {component.orient}"
+    for change in ("moved", "resized"):
         names = sorted(logic[change])
-        if names:
-            lines.append(f"  {change}: " + ", ".join(names[:10]) + (f" and {len(names) - 10:,} more" if len(names) > 10 else ""))
+        lines.append("")
+        lines.append(f"  {change} logic cells: {len(names):,}")
+        for name in names:
+            old, new = before.components[name], after.components[name]
+            master = old.master if old.master == new.master else f"{old.master} -> {new.master}"
+            where = place(old) if change == "resized" else f"{place(old)} -> {place(new)}"
+            lines.append(f"    {name}  {master}  {where}")
 
     # Misses
     failures = []

@@ -1,6 +1,7 @@
-# Rev B top of the disturbance check's bad case: the fill is redone and one
-# cell is resized, which the bar leaves out, but a buffer is added and an
-# inverter moved, two cells against the one that 3% of 34 allows
+# Rev B top of the disturbance check's bad case: the fill is redone, a filler
+# turns into a decap in place and one cell is resized, which the bar leaves
+# out, but a buffer is added and an inverter moved, two cells against the one
+# that 3% of 34 allows
 VERSION 5.8 ;
 DESIGN asb_top ;
 UNITS DISTANCE MICRONS 1000 ;
@@ -23,6 +24,6 @@ COMPONENTS 18 ;
     - clkbuf_leaf_0_core_clk BUFx4_ASAP7_75t_L + SOURCE TIMING + PLACED ( 4320 1350 ) FS ;
     - load_slew9 BUFx2_ASAP7_75t_R + PLACED ( 4374 1080 ) N ;
     - FILLER_0_49 DECAPx1_ASAP7_75t_R + SOURCE DIST + PLACED ( 4806 1080 ) N ;
-    - FILLER_1_60 FILLERxp5_ASAP7_75t_L + SOURCE DIST + PLACED ( 5292 1350 ) FS ;
+    - FILLER_1_60 DECAPx1_ASAP7_75t_L + SOURCE DIST + PLACED ( 5292 1350 ) FS ;
 END COMPONENTS
 END DESIGN
