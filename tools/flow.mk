@@ -19,7 +19,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_TOOL
 # stands in build/LEVEL/inputs.sha256.
 layout_inputs = $(sort $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))') \
   $(wildcard macros/*.sv constraints/$(1).sdc flow/$(1)/* flow/asb_slice/* flow/common/*) \
-  $(FLOW_TOOLS)/flow.mk $(FLOW_TOOLS)/flow_steps.mk $(FLOW_TOOLS)/synth.tcl $(LAYOUT_BLOCK_FILES_$(1)))
+  $(FLOW_TOOLS)/flow.mk $(FLOW_TOOLS)/flow_steps.mk $(FLOW_TOOLS)/synth.tcl $(FLOW_TOOLS)/synth_dont_use.tcl \
+  $(LAYOUT_BLOCK_FILES_$(1)))
 
 # flow_rules(level, clocks, resets) gives the rules of one level, with its
 # clocks and its resets at their active value for the equivalence check, as in
@@ -127,7 +128,7 @@ eco-$(1): stage-$(1)
 
 layout-$(1):
 	@digest=$$$$(sha256sum $$(sort $$(ECO_INPUTS_$(1))) $(FLOW_TOOLS)/flow.mk $(FLOW_TOOLS)/flow_steps.mk \
-	  $(FLOW_TOOLS)/stage_synth.tcl | sha256sum | cut -c1-64); \
+	  $(FLOW_TOOLS)/stage_synth.tcl $(FLOW_TOOLS)/synth_dont_use.tcl | sha256sum | cut -c1-64); \
 	stamp=build/$(1)/inputs.sha256; \
 	if [ -f build/$(1)/results/asap7/asb_top/base/6_final.gds ] && [ "$$$$(cat $$$$stamp 2>/dev/null)" = "$$$$digest" ]; then \
 	  echo "$(1): inputs unchanged since its last finished ECO, which is kept"; \

@@ -8,13 +8,7 @@ foreach lib $::env(LIB_FILES) {
 }
 
 # Cells as in the level's own synthesis
-set platform_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) {ICG*}]
-set_dont_use [concat $platform_dont_use {
-  DFFHQx4_ASAP7_75t_*
-  DFFLQx4_ASAP7_75t_*
-  DFF*_ASAP7_75t_R
-  DFF*_ASAP7_75t_SL
-}]
+source [file join [file dirname [info script]] synth_dont_use.tcl]
 set_tie_cells -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT) -per_port
 set_port_buffer -none
 set_register_policy keep

@@ -14,17 +14,7 @@ foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS
 }
 
 # Cells
-# The platform bars the clock gates so that no flow infers them. Synthesis here
-# infers none either, and the hand-placed gates of the RTL must stay usable.
-# DFFHQx4 has no scan twin, and the layout swaps every flop for a scan flop of
-# the same drive, so flops stay LVT and keep to the DFFHQN sizes.
-set platform_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) {ICG*}]
-set_dont_use [concat $platform_dont_use {
-  DFFHQx4_ASAP7_75t_*
-  DFFLQx4_ASAP7_75t_*
-  DFF*_ASAP7_75t_R
-  DFF*_ASAP7_75t_SL
-}]
+source [file join [file dirname [info script]] synth_dont_use.tcl]
 set_tie_cells -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT) -per_port
 set_port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 
