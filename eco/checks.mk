@@ -41,7 +41,20 @@ revb-checks:
 	  --out $(REVB_CHECKS)/pin_order.txt || status=1; \
 	python3 scripts/port_budget_check.py --netlist $(REVB_NETLIST) --sdc $(REVB_SDC) \
 	  --lib $(PORT_BUDGET_LIB) --out $(REVB_CHECKS)/port_budget || status=1; \
+	$(MAKE) --no-print-directory revb-fresh-timing || status=1; \
 	exit $$status
+
+# The ECO's own last timing report against a fresh session on its saved
+# database, which must agree within 2 ps
+REVB_REPORTS ?= build/asb_top_revb/reports/asap7/asb_top/base
+.PHONY: revb-fresh-timing
+revb-fresh-timing:
+	rm -f $(REVB_REPORTS)/fresh_timing.txt
+	$(call flow_make,asb_top_revb) run RUN_SCRIPT=$(abspath flow/asb_top_revb/fresh_timing.tcl) \
+	  RUN_LOG_NAME_STEM=fresh_timing > /dev/null
+	mkdir -p $(REVB_CHECKS)
+	python3 scripts/timing_compare.py $(REVB_REPORTS)/eco_timing.txt $(REVB_REPORTS)/fresh_timing.txt \
+	  --out $(REVB_CHECKS)/fresh_timing.txt
 
 # Each check must fail on its bad case, and for the planted reason rather
 # than a file it could not read
@@ -76,6 +89,10 @@ revb-checks-fail:
 	grep -q "^force return (frc\*, 438 ports): .* found 376.40 ps on core_clk: 438 ports off" \
 	  $(REVB_CHECKS)/cases/port_budget/port_budget.txt
 	grep -q "^PORT BUDGET FAIL: 568 ports without their share" $(REVB_CHECKS)/cases/port_budget/port_budget.txt
+	! python3 scripts/timing_compare.py $(REVB_CASES)/timing_eco.txt $(REVB_CASES)/timing_fresh_bad.txt \
+	  --out $(REVB_CHECKS)/cases/timing_compare.txt > /dev/null
+	grep -q "^max  mig_in_ready .* -46.00  off$$" $(REVB_CHECKS)/cases/timing_compare.txt
+	grep -q "^TIMING COMPARE FAIL: 1 figures" $(REVB_CHECKS)/cases/timing_compare.txt
 	python3 scripts/port_budget_check.py --netlist $(REVB_CASES)/port_budget_top.v \
 	  --sdc $(REVB_SDC) --lib $(PORT_BUDGET_LIB) --out $(REVB_CHECKS)/cases/port_budget_revb > /dev/null
 	@echo "revb-checks-fail: every check failed on its bad case"

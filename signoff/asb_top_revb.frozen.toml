@@ -265,6 +265,7 @@ except = [
   "_26382_",
   "_26383_",
   "_26384_",
+  "_26848_",
   "hold46292",
   "hold46293",
   "hold46297",

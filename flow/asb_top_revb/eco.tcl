@@ -6,8 +6,10 @@ source $::env(ASB_ROOT)/flow/asb_slice/dont_use.tcl
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Rev B's budgets, from the mean arrival of the frozen tree
+# The extraction goes to the timer only with -for_timing. Without it the
+# timer saw no wires, and the mean arrival came out 170 ps early.
 set ::clock_tree_built 1
-extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES)
+extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES) -for_timing
 source $::env(SDC_FILE)
 source $::env(PORT_BUDGET_TCL)
 report_worst_slack -max -digits 1
@@ -711,6 +713,65 @@ for {set bit 0} {$bit < 256} {incr bit} {
 }
 puts $report "input register: [expr {2 * [dict size $hold_in]}] $::env(ECO_HOLD_CELL) on its inputs and write pins"
 
+# The old register's clock gate
+# The gate and its ten leaves stay, as the frozen tree wants, but nothing
+# needs its clock. Its enable came from Rev A's load term (a transfer, or the
+# reset), which would still open it on every transfer. The enable net's
+# driver gives way to a tie-low cell in its place, and logic left without
+# loads goes with it, so that the gate stays shut outside scan shift. The
+# gate, its pins and the tree's nets are not touched.
+proc sweep_logic {net} {
+  global removed_names block
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0
+      || [llength [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]] > 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]
+      || [llength [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }]] != 1} {
+    return 0
+  }
+  set inputs [lmap pin [$inst getITerms] { if {![$pin isInputSignal]} continue; $pin getNet }]
+  lappend removed_names [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set count 1
+  foreach input [lsort -unique $inputs] {
+    incr count [sweep_logic $input]
+  }
+  return $count
+}
+set idle_gate [$block findInst u_mig.u_in_held.u_gate.u_icg]
+if {$idle_gate eq "NULL"} {
+  utl::error FLW 992 "no clock gate u_mig.u_in_held.u_gate.u_icg in Rev A's database"
+}
+set enable [[$idle_gate findITerm ENA] getNet]
+set enable_driver [$enable getFirstOutput]
+if {$enable_driver eq "NULL"} {
+  utl::error FLW 993 "the enable of u_mig.u_in_held.u_gate.u_icg has no driver"
+}
+set enable_driver [$enable_driver getInst]
+lassign [$enable_driver getLocation] tie_x tie_y
+set driver_text "[$enable_driver getName] ([[$enable_driver getMaster] getName])"
+set enable_inputs [lmap pin [$enable_driver getITerms] { if {![$pin isInputSignal]} continue; $pin getNet }]
+lappend removed_names [$enable_driver getName]
+odb::dbInst_destroy $enable_driver
+set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] u_mig.u_in_held.gate_off]
+[$tie findITerm L] connect $enable
+$tie setLocation $tie_x $tie_y
+$tie setPlacementStatus PLACED
+lappend touched_nets [$enable getName]
+set gate_swept 0
+foreach input [lsort -unique $enable_inputs] {
+  incr gate_swept [sweep_logic $input]
+}
+puts $report "old input register's clock gate: enable [$enable getName] from $driver_text now tied low, $gate_swept cells left without loads removed"
+
 # First places
 # The new cells and the mask of mig_out_valid start at the mean of the pins
 # that they join, ports and unmoved cells first and then the cells placed so
@@ -1067,27 +1128,40 @@ dict for {name net} $old_leaves {
 # Scan chains
 # Each stage's flops join one core chain of the top after the chain's flop
 # nearest the stage, in bands of twelve rows. A chain is followed from its
-# scan_in port through the scan pins and the buffers between them.
+# scan_in port through the scan pins and the buffers between them, and
+# through a slice from its scan_in pin to the scan_out pin of the same chain,
+# so that the top's flops on both sides of every slice are candidates.
 source $::env(ASB_ROOT)/flow/common/scan_chains.tcl
 
 proc chain_flops {index} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
+  set slices 0
   while {1} {
     set next ""
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
-      if {[[$pin getMTerm] getName] eq "SI"} {
+      set pin_name [[$pin getMTerm] getName]
+      if {$pin_name eq "SI"} {
         set next $inst
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin_name -> slice_chain]} {
+        set next [list slice $inst $slice_chain]
       } elseif {[$pin isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set next [list buffer $inst]
       }
     }
     if {$next eq ""} {
+      utl::info FLW 991 "chain $index: [llength $flops] flops of the top, through $slices slice chains"
       return $flops
     }
     if {[lindex $next 0] eq "buffer"} {
       set net [[output_pin [lindex $next 1]] getNet]
+      continue
+    }
+    if {[lindex $next 0] eq "slice"} {
+      lassign $next - slice slice_chain
+      set net [[$slice findITerm "scan_out\[$slice_chain\]"] getNet]
+      incr slices
       continue
     }
     lappend flops $next
@@ -1254,6 +1328,10 @@ estimate_parasitics -global_routing
 source $::env(SDC_FILE)
 source $::env(PORT_BUDGET_TCL)
 
+# The budgets' script leaves the timer on placement estimates, and the
+# repairs below must see the global routes.
+estimate_parasitics -global_routing
+
 # The migration controls now run 150 um and more from their registers in the
 # east to the north pins. Without a slew limit at the ports repair_design
 # leaves those wires unbuffered.
@@ -1310,13 +1388,24 @@ repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
   -repair_args {-skip_cell_moves -skip_last_gasp} -hold_args {-skip_cell_moves}
 
+# Timing as a fresh session reads it
+# The routed repair leaves the timer on its own working parasitics, which
+# price most nets only roughly, and the budgets still count from a mean
+# arrival on global routes, with the lead of input hold. Here the timer
+# takes the full extraction and the constraints are read again without the
+# lead, as a fresh session on the saved database and sign-off read them.
+extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES) -for_timing
+unset -nocomplain ::input_hold_lead
+source $::env(SDC_FILE)
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
 # Paths that detailed routing lengthened
 # Detailed routing moves some of Rev A's wires beside the new cells, and a
 # few force-return inputs, now at 52% of the period, then miss. The routed
 # repair leaves Rev A's locked cells alone, so here each cell of logic on a
 # missing path takes the SLVT cell of the same size, which keeps every place
 # and wire. Flops and the clock tree stay as they are.
-extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES)
 set swapped {}
 for {set round 0} {$round < 6} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
@@ -1348,8 +1437,13 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 puts $report "cells of missing paths swapped to SLVT after routing: [dict size $swapped]"
-report_worst_slack -max
-report_worst_slack -min
+if {[dict size $swapped]} {
+  extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES) -for_timing
+}
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+set timing_report_name eco_timing.txt
+source $::env(ASB_ROOT)/flow/asb_top_revb/timing_report.tcl
 
 # Fill, supplies and the saved stage
 foreach inst $locked {
