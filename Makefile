@@ -22,6 +22,7 @@ ASB_STAGE_RTL_asb_top_revb = $(abspath build/revb/src/rtl)
 ECO_INPUTS_asb_top_revb = $(wildcard flow/asb_top_revb/* constraints/*.sdc eco/*) \
   $(wildcard build/revb/src/rtl/*.sv) $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 include tools/xcheck.mk
+include tools/mutants.mk
 include model/Makefile.inc
 include eco/eco.mk
 
