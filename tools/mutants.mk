@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 MUTANT_ROOT := $(realpath build)/mutants
 MUTANT_THREADS ?= 2
 MUTANT_BUDGET_S ?= 900
+# what registers that no reset sets hold after it, where not the checker's default
+MUTANT_UNSET ?=
 MUTANT_TOOLS := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
 
 # Slow LVT cells and the kit's memories, which stay boxes unless a mutant's
@@ -59,6 +61,7 @@ mutant-equiv-$(1):
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(MUTANT_THREADS)"; \
 	  echo "budget_wall_s: $(MUTANT_BUDGET_S)"; \
+	  $(if $(MUTANT_UNSET),echo "unset_registers: $(MUTANT_UNSET)";) \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(MUTANT_ROOT)/$(1)/eqcheck/job.yaml
 	cd $(MUTANT_ROOT)/$(1)/eqcheck && eqcheck --config job.yaml > run.log 2>&1; \
