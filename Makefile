@@ -23,6 +23,7 @@ ECO_INPUTS_asb_top_revb = $(wildcard flow/asb_top_revb/* constraints/*.sdc eco/*
   $(wildcard build/revb/src/rtl/*.sv) $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 include tools/xcheck.mk
 include tools/mutants.mk
+include tests/mutants/formal.mk
 include model/Makefile.inc
 include eco/eco.mk
 
