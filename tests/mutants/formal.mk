@@ -5,8 +5,9 @@ PROVE_TIMEOUT_S ?= 1800
 PROVE_TASK ?= pdr
 
 # Both integrators side by side from a start of zeros and a reset, the
-# mutant's modules renamed. pdr proves the outputs equal in every cycle, and
-# bmc (PROVE_TASK=bmc) looks for a difference within 100 cycles.
+# mutant's modules renamed. pdr proves the outputs equal in every cycle, kind
+# tries plain induction over 24 cycles, and bmc looks for a difference within
+# 100 cycles.
 .PHONY: mutant-prove-slice105 mutant-prove-top103 mutant-prove-slice15
 mutant-prove-slice105 mutant-prove-top103 mutant-prove-slice15: mutant-prove-%:
 	rm -rf $(PROVE_ROOT)/$*-$(PROVE_TASK) && mkdir -p $(PROVE_ROOT)/$*-$(PROVE_TASK)/golden $(PROVE_ROOT)/$*-$(PROVE_TASK)/mutant
