@@ -117,7 +117,10 @@ added or moved.
 * ``mig_in`` keeps a registered port with a registered ready. Its register
   is rebuilt at the input staging on the free-running clock, and takes a
   record on the same cycles as Rev A's, so the port behaves as before. The
-  ASB design plan, section Rev B, says why.
+  ASB design plan, section Rev B, says why. Rev A's clock gate of that
+  register and its ten leaf buffers stay in the frozen tree and clock
+  nothing. A tie-low cell holds the gate's enable off, so the gate opens
+  only in scan shift.
 * The output credits keep their rules: a record has spent its credit when
   it enters the buffer, and 64 credits cover the extra cycle without loss of
   rate.

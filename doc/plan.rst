@@ -1217,8 +1217,14 @@ logic.
 
 Rev A's 256 flops are removed with the inverter, buffers and hold cell on
 each of their write paths, and the new flops take their place in the scan
-chain. The clock gate and its ten leaves stay, as the frozen tree wants, and
-now clock nothing.
+chain. The clock gate (``u_mig.u_in_held.u_gate.u_icg``) and its ten leaves
+stay, as the frozen tree wants, and now clock nothing. Its enable was the OR
+of a transfer and the reset, so the gate would still open on every transfer
+and through every reset. The ECO replaces that OR with a tie-low cell on the
+same net, so the gate stays shut outside scan shift, where its test enable
+(``scan_en``) opens it. The gate, its pins and the tree's nets are not
+touched. On the workload the gate then draws only the internal power of its
+clock pin and the leaves only leakage (record asb_top_revb-06).
 
 The new flops join the ungated leaves of the north spine beside the
 staging's west face, which the output stage shares. A leaf's frozen buffer

@@ -42,6 +42,9 @@ revb-checks:
 	python3 scripts/port_budget_check.py --netlist $(REVB_NETLIST) --sdc $(REVB_SDC) \
 	  --lib $(PORT_BUDGET_LIB) --out $(REVB_CHECKS)/port_budget || status=1; \
 	$(MAKE) --no-print-directory revb-fresh-timing || status=1; \
+	python3 scripts/idle_gate_power.py --netlist $(REVB_NETLIST) \
+	  --instances $(SIGNOFF_OUT)/asb_top_revb/power/instances.tsv \
+	  --out $(REVB_CHECKS)/idle_gate_power.txt || status=1; \
 	exit $$status
 
 # The ECO's own last timing report against a fresh session on its saved

@@ -35,6 +35,15 @@ Three causes were found and changed:
 With all three, trial A's global route left 1,139 tracks, and 5,958 crosstalk
 buffers became 577 ordinary repairs.
 
+.. image:: ../doc/images/asb_top_congestion.png
+   :width: 600
+   :alt: global routing congestion over Rev A's top
+
+Global routing's congestion over the top as finally laid out (yellow one
+track over the adjusted capacity, red ten or more), which ``make pictures``
+draws from the last layout of Rev A. About 1,230 tracks stay over near the
+mouth of the middle channel, and detailed routing clears them.
+
 Input hold and the clock tree
 -----------------------------
 
