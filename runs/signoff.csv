@@ -34,17 +34,17 @@ asb_top,wire_length_um,785475
 asb_top_revb,bench_flits_per_kcycle,3000
 asb_top_revb,bench_single_class_flits_per_kcycle,2526
 asb_top_revb,bench_update_cycles,545
-asb_top_revb,cell_area_um2,6333.17
+asb_top_revb,cell_area_um2,6386.16
 asb_top_revb,core_area_um2,95700.8
 asb_top_revb,die_area_um2,97050.3
-asb_top_revb,excepted_endpoints,11569
+asb_top_revb,excepted_endpoints,11565
 asb_top_revb,exceptions,46
-asb_top_revb,hold_slack_ns,0.010156
+asb_top_revb,hold_slack_ns,0.01327
 asb_top_revb,max_delays_ns,13.441
 asb_top_revb,multicycles,9
 asb_top_revb,period_ns,0.941
-asb_top_revb,power_mw,295.639
-asb_top_revb,setup_slack_ns,0.001688
+asb_top_revb,power_mw,295.747
+asb_top_revb,setup_slack_ns,0.003293
 asb_top_revb,synth_cells,25006
-asb_top_revb,timed_endpoints,50362
-asb_top_revb,wire_length_um,809684
+asb_top_revb,timed_endpoints,50360
+asb_top_revb,wire_length_um,809047
