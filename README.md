@@ -9,11 +9,10 @@ the neighbouring tiles. It is built in ASAP7 for 1.0625 GHz (941 ps) as four
 `asb_slice` partitions of 128 slots (`u_slice0` to `u_slice3`) under
 `asb_top`.
 
-<img src="doc/images/asb_top_revb_routed.png" width="420" alt="routed top of Rev B">
+<img src="doc/images/asb_top_revb_routed.png" width="320" alt="routed top of Rev B">
 
-The routed top of Rev B with its four slices, the two staging macros in the
-north spine and the migration pins at the west half of the north edge.
-`make pictures` draws it, the slice and Rev A's top (`doc/images`).
+The routed top of Rev B, with its four slices, the two staging macros in the
+north spine and the migration pins on the west half of the north edge.
 
 The design is specified in `doc/plan.rst` (units, pipeline, floorplan,
 clocking, and the derived sizes and margins), `doc/interface.rst` (ports and
@@ -22,57 +21,14 @@ has the notes for the chip team and `doc/design_review.rst` the review table.
 `model/` holds the two protocol models, `runs/` the run table and records, and
 `tools/README.rst` lists the tools and the steps that each one runs.
 
-## Release 1.0
+## Targets
 
-Release 1.0 is commit 2c5acf8. It holds both revisions: Rev A, the base
-design, and Rev B, an ECO on Rev A's routed top that takes the tighter force
-and export budgets and moves the migration bus to the north edge (plan,
-section Rev B). Its release run, `make signoff` on a fresh clone of it with
-`signoff run --release` on each configuration, gave SIGNOFF PASS for the
-slice (run asb_slice-13), Rev A's top (asb_top-12) and Rev B's top
-(asb_top_revb-05), passed every project check and built the views of both
-revisions (record make-signoff-03, 1 h 34 min). The sign-off command found no
-locked limits beside the clone and marked its `lock` check not applicable
-there.
-
-## Status
-
-Closed:
-
-* Rev A. Both levels are signed off by one `make signoff` from a clean
-  checkout of commit f86d96e (record make-signoff-02): SIGNOFF PASS for the
-  slice in run asb_slice-12 and for the top in run asb_top-11, in both modes
-  at the slow, typical and fast corners, with the die-area goals of the
-  locked limits, and every project check passes on the same layouts. The
-  RTL is frozen at commit e53c1e8 (plan, section RTL freeze), with one
-  assertion corrected since; Rev B changes it only by the patches in `eco/`.
-* Rev B. Its top is signed off in run asb_top_revb-04 (SIGNOFF PASS, 30
-  checks, its figures recorded), on the layout that the ECO of commit 36d47bc
-  made and commit 2c5acf8 rebuilds unchanged (record asb_top_revb-03). The
-  slice is Rev A's, and `levels` finds its run standing for both revisions.
-  Every project check passes on Rev B too (`make revb-checks`): the ECO adds
-  3,083 cells and moves 3 (2.49% of 123,848, bar 3%), the clock network is
-  Rev A's cell for cell, and the migration pins stand in the written order.
-* `signoff/pending` is empty.
-
-Open: seven mutants of Rev B's draw in the release run survive without an argument or a better test yet (record make-signoff-03); the counts stay above the limits. The figures of the memories
-(power, IR drop and the paths through them) rest on their typical views and
-are estimates. The top's DRC runs on the sign-off command's sample of 196 of
-980 windows. Global routing of Rev A's top still ends about 1,230 tracks
-over its adjusted capacity near the mouth of the middle channel, which
-detailed routing clears. The six mutants that survive at Rev A (two in the
-slice, four at the top) are argued equivalent in record mutants-01, not proven by a tool.
-Rev B's worst setup path (`frc2_data[17]`, +1.7 ps) and its worst clock slew
-(58.3 ps at TT, limit 60 ps) leave little to spare. Weaknesses of the checks
-are listed in the plan and the run records: the ECO's scan chain walker stops
-at the first slice, and the disturbance script counts a fill cell that
-changed between filler and decap as resized.
-
-The figures below come from the runs named in each row and are recorded in
-`runs/signoff.csv` (commits f86d96e and 2c5acf8); the release run of commit
-2c5acf8 gave the same figures, except Rev B's coverage and mutants, which
-come from it (record make-signoff-03); `runs/excerpts/` holds short excerpts of the three
-sign-off reports. Each revision is timed at its own port budgets.
+Rev A is the base design, and Rev B an ECO on Rev A's routed top that takes
+the tighter force and export budgets and moves the migration bus to the north
+edge (plan, section Rev B). Release 1.0 is commit 2c5acf8 (record
+make-signoff-03). The figures come from the runs that each row names, as
+recorded in `runs/signoff.csv`. Rev B's rows of the project's own flat,
+Vt, scan and four-state checks still give the release 1.0 layout's figures.
 
 | target | limit | Rev A | Rev B | source |
 |---|---|---|---|---|
@@ -88,17 +44,17 @@ sign-off reports. Each revision is timed at its own port budgets.
 | slice utilization | 52% (plus or minus 2) | 51.8% | the same slice | asb_slice-12 |
 | slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,480 placed | the same slice | asb_slice-12 |
 | slice power (workload) | none | 68.1 mW (estimate) | the same slice | asb_slice-12 |
-| top setup slack, func, SS / TT / FF | at least 0 | +73.6 / +200.6 / +236.4 ps | +1.7 / +108.3 / +143.8 ps | asb_top-11, asb_top_revb-04 |
-| top hold slack, func, SS / TT / FF | at least 0 | +30.4 / +21.2 / +13.3 ps | +24.6 / +16.1 / +10.2 ps | asb_top-11, asb_top_revb-04 |
-| port skew, clock slew at TT | at most 47 ps, 60 ps | 26.8 ps, 32.5 ps | 24.5 ps, 58.3 ps | asb_top-11, asb_top_revb-04 |
-| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.27 mV) | 1.04% (7.27 mV) | asb_top-11, asb_top_revb-04 |
-| top DRC, router violations, LVS | none | 0, 0, clean | 0, 0, clean | asb_top-11, asb_top_revb-04 |
-| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | asb_top-11, asb_top_revb-04 |
-| top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | 25,006 synthesized, 35,150 placed | asb_top-11, asb_top_revb-04 |
-| power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | 295.6 mW in sign-off's figure (estimate) | asb_top-11, asb_top_revb-04; plan, Power by group of cells |
-| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 99.59% and 99.01% | sign-off coverage; Rev B from asb_top_revb-05 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 28 and 15 | sign-off mutants; Rev B from asb_top_revb-05 |
-| cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,083 and 3 (2.49%) | own disturbance script |
+| top setup slack, func, SS / TT / FF | at least 0 | +73.6 / +200.6 / +236.4 ps | +3.3 / +113.5 / +154.0 ps | asb_top-11, asb_top_revb-07 |
+| top hold slack, func, SS / TT / FF | at least 0 | +30.4 / +21.2 / +13.3 ps | +28.5 / +21.2 / +13.3 ps | asb_top-11, asb_top_revb-07 |
+| port skew, clock slew at TT | at most 47 ps, 60 ps | 26.8 ps, 32.5 ps | 25.4 ps, 57.6 ps | asb_top-11, asb_top_revb-07 |
+| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.27 mV) | 1.04% (7.27 mV) | asb_top-11, asb_top_revb-07 |
+| top DRC, router violations, LVS | none | 0, 0, clean | 0, 0, clean | asb_top-11, asb_top_revb-07 |
+| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | asb_top-11, asb_top_revb-07 |
+| top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | 25,006 synthesized, 35,541 placed | asb_top-11, asb_top_revb-07 |
+| power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | 295.7 mW in sign-off's figure (estimate) | asb_top-11, asb_top_revb-07; plan, Power by group of cells |
+| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 100% and 99.75% with both benches | sign-off coverage; Rev B from asb_top_revb-07 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 30 and 16 | sign-off mutants; Rev B from asb_top_revb-07 |
+| cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,468 and 10 (2.81%) | own disturbance script, record asb_top_revb-06 |
 | clock network against Rev A | cell for cell | | 1,084 cells and 1,086 nets as in Rev A, 771 new flops on its leaves, 256 removed | own clock network script |
 | migration pins | west half of the north edge, in the written order (Rev B) | east edge | 518 pins on M5 in the written order | own pin order script |
 | core-domain skew over both levels | at most 100 ps | 56.8 ps (SS), 34.8 ps (FF) | 56.8 ps (SS), 40.9 ps (FF) | own flat skew script |
@@ -110,22 +66,29 @@ sign-off reports. Each revision is timed at its own port budgets.
 | M7 tracks | every third kept free | 1,814 of 5,442 left out and blocked, none used | the same floorplan | floorplan check, asb_top-08 |
 | integrator lanes | 1 to 2 | 1, from the cell counts | 1 | plan, Cell count and lane count |
 
-Hand-off views: `make views` (also run by `make signoff`) writes, for each
-revision, the merged GDS, the top's LEF abstract, its Liberty at the slow,
-typical and fast corners (one corner per session, without the clock port's
-driving cell), the final netlists and SPEF of both levels, the SDC of each
-mode, the pin table and, for Rev B, the ECO script, to `build/views/reva`
-and `build/views/revb`. The ASB integration notes (section Hand-off views)
-say how each is made and what was checked in it.
+## Status
 
-The tools that the project names (synthesis, place and route, simulation,
-equivalence) are listed with their versions, and with the steps that each
-one runs, in `tools/README.rst`.
+Closed: the slice, Rev A's top and Rev B's top each have SIGNOFF PASS
+(runs asb_slice-12, asb_top-11 and asb_top_revb-07), and release 1.0 passed
+every project check at both revisions. Rev B's ECO was redone since release
+1.0 (record asb_top_revb-06). `signoff/pending` is empty.
 
-![congestion](doc/images/asb_top_congestion.png)
+Open:
 
-Global routing's congestion over Rev A's top (yellow one track over the
-adjusted capacity, red ten or more), drawn by `make pictures`.
+* Four mutants of the top's control draw (93, 94, 103 and 108, the same at
+  both revisions) and two of the slice's (8 and 105) survive. They are argued
+  equivalent at the ports in record mutants-01. The equivalence checker
+  found each of them different at the ports of the smallest unit that holds
+  it, or gave no answer, and a model checker gave no answer in 30 minutes
+  (record mutants-03), so no tool proves them.
+* The memories' figures (power, IR drop, the paths through them) rest on
+  their typical views and are estimates. The top's DRC runs on the sign-off
+  command's sample of windows.
+* Rev B's worst setup path has +3.3 ps at the slow corner, and the
+  router's own extraction reads it 3 ps worse than sign-off's.
+* The sign-off command holds Rev B's port budgets to Rev A's shares, because
+  the locked entries bind first. A check of ours holds Rev B's constraints to
+  its own shares (plan, section Rev B).
 
 ## Use
 
@@ -134,35 +97,21 @@ The test command of CI is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
-checks at both levels and the four-state check of the top's RTL, places the
-slice and gates it at global placement (constraints, macros, supplies),
-proves that netlist equal to the RTL, holds it to the floorplan targets, and
-runs the early sign-off of both levels. `make layout` takes the slice to GDS
-and its views and then the top to GDS, redoing a level only when the content
-of its inputs changed; `make signoff` also takes Rev B through its ECO and
-adds the sign-off of both levels and of Rev B, the project's own checks
-(`make checks`: scan shift, Vt share, four-state runs, flat skew and flat
-timing over both levels, placed cells by origin and hold cells by path; `make
-revb-checks`: the same on Rev B with the disturbance, clock network and pin
-order checks), the power breakdown (`make power-breakdown`), the report
-excerpts and the hand-off views;
-`make views` writes the hand-off views of both revisions to `build/views`
-(ASB integration notes, section Hand-off views), and `make views-fail` runs
-their scripts on bad cases, as CI does;
-`make bumps` writes the feed points of the assumed bump map for the top's IR
-analysis; `make model` checks the two protocol models (outside CI; it needs
-the Debian package `rumur`).
+checks of both levels and the lock, design and bench checks of Rev B, the
+four-state check of the RTL, and the bad cases of the project's own checks.
+It then places the slice, gates it at global placement, proves that netlist
+equal to the RTL, holds it to the floorplan targets, and runs the early
+sign-off of both levels.
 
-Rev B is checked against Rev A with `make revb-checks`, which reads the ECO's
-top from its final DEF under `build/asb_top_revb` (or `REVB_DEF`) and writes its
-reports to `build/checks/revb`. It counts the cells added and moved against
-3% of the block's placed standard cells, compares the clock network with
-Rev A's cell for cell, and holds the migration pins to
-`eco/asb_top_revb_pins.tsv`. `make revb-checks-fail` runs each of the three,
-and the writer of the [frozen] table, on bad cases in `tests/cases` (the
-clock network on two: a resized leaf buffer and a kept flop moved to another
-leaf) and expects each to fail.
+`make signoff` rebuilds everything from a clean checkout: both levels of
+Rev A to GDS, Rev B by its ECO, the sign-off of all three, the project's own
+checks (`make checks` and `make revb-checks`), the power breakdown, the
+report excerpts and the hand-off views in `build/views` (ASB integration
+notes, section Hand-off views). `make model` checks the two protocol models
+outside CI (it needs the Debian package `rumur`), and `make help` lists the
+other targets.
 
 The project needs the machine's sign-off command `signoff`,
-OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Yosys, and
-the four tools listed in `tools/README.rst`. Build output goes to `build/`.
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Yosys,
+and the four tools listed in `tools/README.rst`. Build output goes to
+`build/`.
