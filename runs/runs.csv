@@ -50,3 +50,6 @@ asb_top-12,asb_top,signoff,73.6,0,13.3,,0,6030.9,2c5acf8,make signoff 03 (releas
 asb_top_revb-05,asb_top_revb,signoff,1.7,0,10.2,,0,6333.2,2c5acf8,make signoff 03 (release 1.0): fresh clone; --release; SIGNOFF PASS with 30 checks; coverage 99.59/99.01; mutants 28 of 30 and 15 of 20 (new draw); 3083 added and 3 moved (2.49%)
 asb_top_revb-06,asb_top_revb,signoff partial,3.3,0,13.3,,0,6386.2,4bf59ed,ECO with the timer on the extraction and global-route estimates and the old gate's enable tied low; lock slack clocks electrical frozen power routing pass; port skew 25.4 ps; clock slew 57.6 ps at TT; 3468 added and 10 moved (2.81%); ECO's last report within 1.1 ps of a fresh session
 asb_top_revb-07,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,63cd16a,the layout of asb_top_revb-06 with the bench of mutants-02: SIGNOFF PASS with 30 checks; recorded; mutants 30 of 30 and 16 of 20; coverage 100/99.75
+asb_slice-14,asb_slice,signoff,22.2,0,9.4,,0,3955.3,7a07253,make signoff 04 (release 1.0.1): clone beside the checkout; --release; SIGNOFF PASS with 29 checks; lock passed; same layout as asb_slice-12
+asb_top-13,asb_top,signoff,73.6,0,13.3,,0,6030.9,7a07253,make signoff 04 (release 1.0.1): --release; SIGNOFF PASS with 30 checks; lock passed; same figures as asb_top-11
+asb_top_revb-08,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,7a07253,make signoff 04 (release 1.0.1): --release; SIGNOFF PASS with 31 checks; lock passed; same layout as asb_top_revb-07; own bench 99.59/99.01 and 30 of 30 / 16 of 20

@@ -25,17 +25,18 @@ has the notes for the chip team and `doc/design_review.rst` the review table.
 
 Rev A is the base design, and Rev B an ECO on Rev A's routed top that takes
 the tighter force and export budgets and moves the migration bus to the north
-edge (plan, section Rev B). Release 1.0 is commit 2c5acf8 (record
-make-signoff-03). The figures come from the runs that each row names, as
-recorded in `runs/signoff.csv`. Rev B's rows of the project's own flat,
-Vt, scan and four-state checks still give the release 1.0 layout's figures.
+edge (plan, section Rev B). Release 1.0.1 is commit 7a07253. Its release run
+(record make-signoff-04, runs asb_slice-14, asb_top-13 and asb_top_revb-08)
+gave the sign-off figures below, equal to those of the runs that each row
+names and that `runs/signoff.csv` records. Rev B's coverage and mutant
+figures count its own bench alone, as a release does.
 
 | target | limit | Rev A | Rev B | source |
 |---|---|---|---|---|
 | update of 512 atoms | at most 600 cycles | 545 | 545 | bench run `workload` |
 | force rate, one class per port | at least 3,000 flits per 1,000 cycles | 3,000 | 3,000 | bench run `workload` |
 | force rate, one class on all ports | none | 2,526 | 2,526 | bench run `workload` |
-| port budgets, force return and export | 40% (Rev A), 52% and 50% (Rev B) of the period | met | met | top sign-off slack |
+| port budgets, force return and export | 40% (Rev A), 52% and 50% (Rev B) of the period | met | met | top sign-off slack; Rev B's shares by own port budget script |
 | slice setup slack, func, SS / TT / FF | at least 0 | +22.2 / +154.7 / +208.6 ps | the same slice | asb_slice-12 |
 | slice hold slack, func, SS / TT / FF | at least 0 | +28.9 / +16.5 / +9.4 ps | the same slice | asb_slice-12 |
 | slice IR drop | at most 0.5% | 0.475% | the same slice | asb_slice-12 |
@@ -52,8 +53,8 @@ Vt, scan and four-state checks still give the release 1.0 layout's figures.
 | top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | asb_top-11, asb_top_revb-07 |
 | top cells of its own | about 15,000, ceiling 30,000 | 23,441 synthesized, 33,928 placed | 25,006 synthesized, 35,541 placed | asb_top-11, asb_top_revb-07 |
 | power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | 295.7 mW in sign-off's figure (estimate) | asb_top-11, asb_top_revb-07; plan, Power by group of cells |
-| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 100% and 99.75% with both benches | sign-off coverage; Rev B from asb_top_revb-07 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 30 and 16 | sign-off mutants; Rev B from asb_top_revb-07 |
+| coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 99.59% and 99.01% | sign-off coverage; Rev B from asb_top_revb-08 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 30 and 16 | sign-off mutants; Rev B from asb_top_revb-08 |
 | cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,468 and 10 (2.81%) | own disturbance script, record asb_top_revb-06 |
 | clock network against Rev A | cell for cell | | 1,084 cells and 1,086 nets as in Rev A, 771 new flops on its leaves, 256 removed | own clock network script |
 | migration pins | west half of the north edge, in the written order (Rev B) | east edge | 518 pins on M5 in the written order | own pin order script |
@@ -68,13 +69,15 @@ Vt, scan and four-state checks still give the release 1.0 layout's figures.
 
 ## Status
 
-Closed: the slice, Rev A's top and Rev B's top each have SIGNOFF PASS
-(runs asb_slice-12, asb_top-11 and asb_top_revb-07), and release 1.0 passed
-every project check at both revisions. Rev B's ECO was redone since release
-1.0 (record asb_top_revb-06). `signoff/pending` is empty.
+Closed: `make signoff` on a clean clone of commit 7a07253, beside the
+locked limits, gave SIGNOFF PASS with `lock` passed for `asb_slice`,
+`asb_top` and `asb_top_revb` (record make-signoff-04). The project's own checks of that run had not all finished when this was written (record make-signoff-04 says which passed).
+`signoff/pending` is empty.
 
 Open:
 
+* The release run's project checks of Rev B and its views are not yet
+  shown to pass in the release run (record make-signoff-04).
 * Four mutants of the top's control draw (93, 94, 103 and 108, the same at
   both revisions) and two of the slice's (8 and 105) survive. They are argued
   equivalent at the ports in record mutants-01. The equivalence checker
