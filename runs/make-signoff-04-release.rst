@@ -117,9 +117,9 @@ parasitics of run asb_top_revb-07):
      - top 7.8%
    * - flat skew, SS / FF
      - 56.8 / 34.8 ps over 36,238 registers, pass
-     - 56.8 ps at SS over 36,753 registers; FF not finished
+     - 56.8 / 41.8 ps over 36,753 registers, pass (by 23:44 UTC)
    * - flat timing
-     - func SS, shift SS and func FF pass; shift FF not finished
+     - pass, both modes at SS and FF (finished at 23:44 UTC)
      - not finished
    * - disturbance, clock network, pin order, port budgets, ECO against
        a fresh session, idle gate power
