@@ -9,11 +9,12 @@ folder and HOME were empty, with 8 flow threads and
 Rev B through its ECO on Rev A's routed top, signed off the slice (run
 asb_slice-14), then the top (run asb_top-13) and the Rev B top (run
 asb_top_revb-08) side by side, ran every project check, and built the views
-of both revisions. The three sign-off runs had ended by 23:06 UTC. At
-23:35, when this record was written, the run was still in the project's
-checks of Rev A (flat timing), and Rev B's project checks, the power
-breakdown, the excerpts and the views had not run yet, so the run's exit
-status is not known here.
+of both revisions. The three sign-off runs had ended by 23:06 UTC. The
+run stopped at 23:46 UTC, when the machine's session ended, in Rev B's
+project checks (flat skew), so it wrote no exit status, and Rev B's
+remaining project checks, the power breakdown, the excerpts and the views
+did not run. Make signoff 05 repeats the whole run on the same commit from
+a new clean clone, and shows every result.
 
 The ECO in the clone made the same layout as in the checkout: its last
 timing summary matched that of run asb_top_revb-06 within 2 ps and the
@@ -95,7 +96,7 @@ asb_top_revb-07 on the layout of the current ECO (record asb_top_revb-06).
 Project checks
 --------------
 
-What the release run's project checks had given by 23:35 UTC, and what a
+What this run's project checks had given when it stopped, and what a
 run of ``make revb-checks`` in the working checkout gave by then on the same
 Rev B layout (the ECO made the same layout there, with the sign-off
 parasitics of run asb_top_revb-07):
@@ -120,11 +121,11 @@ parasitics of run asb_top_revb-07):
      - 56.8 / 41.8 ps over 36,753 registers, pass (by 23:44 UTC)
    * - flat timing
      - pass, both modes at SS and FF (finished at 23:44 UTC)
-     - not finished
+     - not finished when the session ended
    * - disturbance, clock network, pin order, port budgets, ECO against
        a fresh session, idle gate power
      -
-     - not finished in this run; on the layout of run asb_top_revb-06 they
+     - not run here (see make signoff 05); on the layout of run asb_top_revb-06 they
        passed or gave the figures of record asb_top_revb-06 (2.81%, clock
        network as Rev A, 518 pins in order, ECO within 1.07 ps)
 
@@ -134,15 +135,14 @@ repairs on global routes use more SLVT cells.
 Views
 -----
 
-The views had not been built when this record was written.
+This run stopped before the views; make signoff 05 built them.
 
 What was not run
 ----------------
 
-The release run's project checks of Rev B, its power breakdown, excerpts
-and views had not finished when this record was written, so release 1.0.1
-is signed off by the command at all three configurations but its project
-checks are not all shown to pass in the release run.
+This run's project checks of Rev B after flat skew, its power breakdown,
+excerpts and views did not run, since the run stopped with the session.
+They ran, and passed, in make signoff 05.
 
 The release run's mutant check counts the design's own bench only, so
 Rev B's second bench did not count there. The four surviving control

@@ -53,3 +53,6 @@ asb_top_revb-07,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,63cd16a,the layout of 
 asb_slice-14,asb_slice,signoff,22.2,0,9.4,,0,3955.3,7a07253,make signoff 04 (release 1.0.1): clone beside the checkout; --release; SIGNOFF PASS with 29 checks; lock passed; same layout as asb_slice-12
 asb_top-13,asb_top,signoff,73.6,0,13.3,,0,6030.9,7a07253,make signoff 04 (release 1.0.1): --release; SIGNOFF PASS with 30 checks; lock passed; same figures as asb_top-11
 asb_top_revb-08,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,7a07253,make signoff 04 (release 1.0.1): --release; SIGNOFF PASS with 31 checks; lock passed; same layout as asb_top_revb-07; own bench 99.59/99.01 and 30 of 30 / 16 of 20
+asb_slice-15,asb_slice,signoff,22.2,0,9.4,,0,3955.3,7a07253,make signoff 05 (release 1.0.1, whole run): new clone beside the checkout; --release; SIGNOFF PASS with 29 checks; lock passed; every figure as asb_slice-14 but the bench's simulation time
+asb_top-14,asb_top,signoff,73.6,0,13.3,,0,6030.9,7a07253,make signoff 05 (release 1.0.1, whole run): --release; SIGNOFF PASS with 30 checks; lock passed; every figure as asb_top-13 but the bench's simulation time
+asb_top_revb-09,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,7a07253,make signoff 05 (release 1.0.1, whole run): --release; SIGNOFF PASS with 31 checks; lock passed; every figure as asb_top_revb-08 but the bench's simulation time; every project check passed; views built

@@ -26,9 +26,10 @@ has the notes for the chip team and `doc/design_review.rst` the review table.
 Rev A is the base design, and Rev B an ECO on Rev A's routed top that takes
 the tighter force and export budgets and moves the migration bus to the north
 edge (plan, section Rev B). Release 1.0.1 is commit 7a07253. Its release run
-(record make-signoff-04, runs asb_slice-14, asb_top-13 and asb_top_revb-08)
+(record make-signoff-05, runs asb_slice-15, asb_top-14 and asb_top_revb-09)
 gave the sign-off figures below, equal to those of the runs that each row
-names and that `runs/signoff.csv` records. Rev B's coverage and mutant
+names and that `runs/signoff.csv` records, and the figures of the project's
+own checks below. Rev B's coverage and mutant
 figures count its own bench alone, as a release does.
 
 | target | limit | Rev A | Rev B | source |
@@ -55,12 +56,12 @@ figures count its own bench alone, as a release does.
 | power of the block (workload) | none | 294.4 mW in sign-off's figure, about 215 mW without its memory allowances (estimate) | 295.7 mW in sign-off's figure (estimate) | asb_top-11, asb_top_revb-07; plan, Power by group of cells |
 | coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.75% | 99.59% and 99.01% | sign-off coverage; Rev B from asb_top_revb-08 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 16 | 30 and 16 | sign-off mutants; Rev B from asb_top_revb-08 |
-| cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,468 and 10 (2.81%) | own disturbance script, record asb_top_revb-06 |
+| cells added and moved by the ECO | at most 3% of the block (3,715) | | 3,468 and 10 (2.81%) | own disturbance script, record asb_top_revb-06 and make signoff 05 |
 | clock network against Rev A | cell for cell | | 1,084 cells and 1,086 nets as in Rev A, 771 new flops on its leaves, 256 removed | own clock network script |
 | migration pins | west half of the north edge, in the written order (Rev B) | east edge | 518 pins on M5 in the written order | own pin order script |
-| core-domain skew over both levels | at most 100 ps | 56.8 ps (SS), 34.8 ps (FF) | 56.8 ps (SS), 40.9 ps (FF) | own flat skew script |
-| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | worst setup +16.2 ps (func, SS), worst hold +9.4 ps (func, FF) | own flat timing script |
-| SLVT share | at most 28% per level | slice 4.8%, top 6.4%, every flop and clock cell LVT | top 6.7%, every flop and clock cell LVT | own Vt script |
+| core-domain skew over both levels | at most 100 ps | 56.8 ps (SS), 34.8 ps (FF) | 56.8 ps (SS), 41.8 ps (FF) | own flat skew script, make signoff 05 |
+| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | worst setup +18.5 ps (func, SS), worst hold +9.4 ps (func, FF) | own flat timing script, make signoff 05 |
+| SLVT share | at most 28% per level | slice 4.8%, top 6.4%, every flop and clock cell LVT | top 7.8%, every flop and clock cell LVT | own Vt script, make signoff 05 |
 | scan chains | every chain shifts | 2 in each slice, 11 at the top | the same chains, with the new flops | own scan shift script |
 | control outputs after reset | none unknown | none, RTL and final netlists | none, final netlist | own four-state check |
 | channels between slices | at most 12 um | 9.94 to 10.37 um | the same floorplan | floorplan check, asb_top-08 |
@@ -69,15 +70,17 @@ figures count its own bench alone, as a release does.
 
 ## Status
 
-Closed: `make signoff` on a clean clone of commit 7a07253, beside the
-locked limits, gave SIGNOFF PASS with `lock` passed for `asb_slice`,
-`asb_top` and `asb_top_revb` (record make-signoff-04). The project's own checks of that run had not all finished when this was written (record make-signoff-04 says which passed).
-`signoff/pending` is empty.
+Closed: release 1.0.1. `make signoff` on a clean clone of commit 7a07253,
+beside the locked limits, gave SIGNOFF PASS with `lock` passed for
+`asb_slice`, `asb_top` and `asb_top_revb`, every project check passed, and
+the views of both revisions were built (record make-signoff-05; an earlier
+run of the same commit, record make-signoff-04, stopped with the machine's
+session before its last checks). `signoff/pending` is empty. The figures
+here come from that run of commit 7a07253; later commits change only
+records and this file.
 
 Open:
 
-* The release run's project checks of Rev B and its views are not yet
-  shown to pass in the release run (record make-signoff-04).
 * Four mutants of the top's control draw (93, 94, 103 and 108, the same at
   both revisions) and two of the slice's (8 and 105) survive. They are argued
   equivalent at the ports in record mutants-01. The equivalence checker
