@@ -99,6 +99,11 @@ place-checks-$(1):
 
 equiv-$(1):
 	$$(call flow_make,$(1)) do-eqcheck $(if $(2),EQUIV_CLOCKS="$(2)") $(if $(3),EQUIV_RESETS="$(3)")
+
+.PHONY: slack-list-$(1)
+slack-list-$(1):
+	$$(call flow_make,$(1)) do-slack-list SLACK_SCRIPT=$(abspath scripts/slack_list.tcl) \
+	  SLACK_OUT=$$(abspath $$(SLACK_OUT))
 endef
 
 # ECO levels

@@ -137,3 +137,19 @@ do-eco:
 	$(OPENROAD_CMD) -no_splash $(ECO_TCL) > $(LOG_DIR)/6_0_eco.log 2>&1 \
 	  || { tail -40 $(LOG_DIR)/6_0_eco.log; exit 1; }
 	cp $(RESULTS_DIR)/6_1_fill.sdc $(RESULTS_DIR)/5_route.sdc
+
+# Setup endpoints of a stage under a slack at the slow corner, in func, for
+# the placed timing records: SLACK_STAGE names the stage, SLACK_SPEF the
+# parasitics of a routed one (else wires are estimated from the placement),
+# and SLACK_OUT the list.
+SLACK_STAGE ?= 3_place
+SLACK_MAX_PS ?= 52
+.PHONY: do-slack-list
+do-slack-list:
+	mkdir -p $(dir $(SLACK_OUT))
+	SLACK_DB=$(RESULTS_DIR)/$(SLACK_STAGE).odb SLACK_LIBS="$(SLOW_LIB_FILES)" SLACK_SDC=$(SDC_FILE) \
+	SLACK_SPEF=$(SLACK_SPEF) SLACK_BLOCKS="$(SLACK_BLOCKS)" SLACK_RC=$(or $(LAYER_PARASITICS_FILE),$(PLATFORM_DIR)/setRC.tcl) \
+	SLACK_MAX_PS=$(SLACK_MAX_PS) SLACK_OUT=$(SLACK_OUT) \
+	  $(OPENROAD_CMD) -no_splash $(SLACK_SCRIPT) > $(LOG_DIR)/slack_list_$(SLACK_STAGE).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/slack_list_$(SLACK_STAGE).log; exit 1; }
+	tail -1 $(LOG_DIR)/slack_list_$(SLACK_STAGE).log
