@@ -14,6 +14,11 @@ PLACED_VIEWS := build/asb_slice/abstract_placed
 include tools/flow.mk
 $(eval $(call flow_rules,asb_slice))
 $(eval $(call flow_rules,asb_top,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
+# The 1.125 GHz speed grade: both levels laid out anew from Rev B's sources
+$(eval $(call flow_rules,asb_slice_1125))
+$(eval $(call flow_rules,asb_top_1125,core_clk fab_clk,core_rst_n=0 fab_rst_n=0))
+LAYOUT_BLOCK_FILES_asb_top_1125 = $(wildcard build/asb_slice_1125/abstract/*) \
+  build/asb_slice_1125/results/asap7/asb_slice_1125/base/6_final.gds
 # Rev B: the ECO on Rev A's final top, with the output stage of the moved
 # migration bus synthesized alone
 REVB_RESULTS := build/asb_top_revb/results/asap7/asb_top/base
@@ -26,6 +31,7 @@ include tools/mutants.mk
 include tests/mutants/formal.mk
 include model/Makefile.inc
 include eco/eco.mk
+include grade/grade_1125.mk
 
 .PHONY: help ci ci-function ci-layout layout signoff checks power-breakdown bumps excerpts pictures views
 
@@ -38,16 +44,35 @@ help:
 	@echo "make power-breakdown  power of both levels by group of cells, and the gated flops"
 	@echo "make model     protocol models (outside CI; needs the Debian package rumur)"
 	@echo "make revb-src  the Rev B sources with the ECO patches, in build/revb/src"
-	@echo "make views     hand-off views of Rev A and Rev B, in build/views/reva and revb"
+	@echo "make views     hand-off views of Rev A, Rev B and the 1.125 GHz grade, in build/views/reva, revb and g1125"
+	@echo "make layout-1125  both levels of the 1.125 GHz grade to GDS"
+	@echo "make signoff-1125 layout and sign-off of the 1.125 GHz grade alone"
+	@echo "make checks-1125  the project's own checks of the finished grade"
 
 # Checks of every landing
-ci: ci-function ci-layout
+# The function checks, the released layout's early checks and the grade's run
+# side by side, each with its own log, after the Rev B sources that they
+# share are made once.
+CI_LOGS := build/ci
+ci:
+	$(MAKE) --no-print-directory revb-src
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout FLOW_THREADS=6 > $(CI_LOGS)/layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-1125 FLOW_THREADS=6 > $(CI_LOGS)/grade_1125.log 2>&1 & grade=$$!; \
+	wait $$function && function=pass || { function=FAIL; status=1; }; \
+	wait $$layout && layout=pass || { layout=FAIL; status=1; }; \
+	wait $$grade && grade=pass || { grade=FAIL; status=1; }; \
+	for part in function layout grade_1125; do echo "==== ci part $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	echo "CI function $$function, layout $$layout, grade 1.125 GHz $$grade"; \
+	exit $$status
 
 ci-function:
-	$(SIGNOFF) run signoff/asb_slice.toml --only lock,design,bench,mutants,coverage
-	$(SIGNOFF) run signoff/asb_top.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/asb_slice.toml --out $(CI_LOGS)/signoff/function_asb_slice --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/asb_top.toml --out $(CI_LOGS)/signoff/function_asb_top --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory revb-src
-	$(SIGNOFF) run signoff/asb_top_revb.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/asb_top_revb.toml --out $(CI_LOGS)/signoff/function_asb_top_revb --only lock,design,bench
 	$(MAKE) --no-print-directory revb-checks-fail
 	$(MAKE) --no-print-directory xcheck-rtl
 	$(MAKE) --no-print-directory views-fail
@@ -60,10 +85,10 @@ ci-layout:
 	$(MAKE) --no-print-directory equiv-asb_slice EQUIV_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory def-asb_slice LAYOUT_STAGE=3_3_place_gp
 	python3 scripts/check_floorplan.py --level asb_slice --stage 3_3_place_gp
-	$(SIGNOFF) run signoff/asb_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def
+	$(SIGNOFF) run signoff/asb_slice.toml --out $(CI_LOGS)/signoff/early_asb_slice --early $(SLICE_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory abstract-asb_slice ABSTRACT_STAGE=3_place ABSTRACT_DIR=$(abspath $(PLACED_VIEWS))
 	$(MAKE) --no-print-directory synth-asb_top ASB_SLICE_ABSTRACT=$(abspath $(PLACED_VIEWS))
-	$(SIGNOFF) run signoff/asb_top.toml -D slice_views=$(PLACED_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/asb_top.toml --out $(CI_LOGS)/signoff/early_asb_top -D slice_views=$(PLACED_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Both levels to GDS: the slice with its views, then the top. A level whose
 # inputs are unchanged since its last finished layout keeps it.
@@ -81,14 +106,21 @@ layout:
 # if any of them failed.
 # The top and Rev B each read the slice's finished run (levels, power), and
 # are judged side by side once it stands.
-signoff: layout layout-revb
+# The grade's two levels are judged beside the released ones, its slice
+# first.
+signoff: layout layout-revb layout-1125
 	status=0; \
+	$(SIGNOFF) run signoff/asb_slice_1125.toml $(SIGNOFF_FLAGS) > build/signoff_asb_slice_1125.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) run signoff/asb_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) > build/signoff_asb_top.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/asb_top_revb.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || status=1; \
 	cat build/signoff_asb_top.log; \
-	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts views || status=1; \
+	wait $$grade || status=1; \
+	cat build/signoff_asb_slice_1125.log; \
+	$(SIGNOFF) run signoff/asb_top_1125.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts views \
+	  checks-1125 excerpts-1125 || status=1; \
 	exit $$status
 
 # Rev B: the patched copy, its synthesis for the equivalence check, the ECO on
@@ -178,16 +210,29 @@ include eco/checks.mk
 # The views' scripts stand outside the layouts' inputs, so that a change to
 # them does not redo a layout.
 VIEWS := build/views
-VIEWS_REVS := reva revb
+VIEWS_REVS := reva revb g1125
 SIGNOFF_OUT ?= build/signoff
 VIEWS_RESULTS_reva ?= $(TOP_RESULTS)
 VIEWS_RESULTS_revb ?= $(REVB_RESULTS)
+VIEWS_RESULTS_g1125 ?= $(G_TOP_RESULTS)
 VIEWS_SDC_reva ?= constraints/asb_top.sdc
 VIEWS_SDC_revb ?= constraints/asb_top_revb.sdc
+VIEWS_SDC_g1125 ?= constraints/asb_top_1125.sdc
 VIEWS_SIGNOFF_reva ?= $(SIGNOFF_OUT)/asb_top
 VIEWS_SIGNOFF_revb ?= $(SIGNOFF_OUT)/asb_top_revb
-VIEWS_SIGNOFF_SLICE ?= $(SIGNOFF_OUT)/asb_slice
+VIEWS_SIGNOFF_g1125 ?= $(SIGNOFF_OUT)/asb_top_1125
 VIEWS_PIN_ORDER_revb ?= eco/asb_top_revb_pins.tsv
+VIEWS_PIN_ORDER_g1125 ?= eco/asb_top_revb_pins.tsv
+# The slice of each revision: its layout, views and sign-off run
+VIEWS_SLICE_RESULTS_reva ?= $(SLICE_RESULTS)
+VIEWS_SLICE_RESULTS_revb ?= $(SLICE_RESULTS)
+VIEWS_SLICE_RESULTS_g1125 ?= $(G_SLICE_RESULTS)
+VIEWS_SLICE_VIEWS_reva ?= $(SLICE_VIEWS)
+VIEWS_SLICE_VIEWS_revb ?= $(SLICE_VIEWS)
+VIEWS_SLICE_VIEWS_g1125 ?= $(G_SLICE_VIEWS)
+VIEWS_SIGNOFF_SLICE_reva ?= $(SIGNOFF_OUT)/asb_slice
+VIEWS_SIGNOFF_SLICE_revb ?= $(SIGNOFF_OUT)/asb_slice
+VIEWS_SIGNOFF_SLICE_g1125 ?= $(SIGNOFF_OUT)/asb_slice_1125
 VIEWS_ECO_revb ?= flow/asb_top_revb/eco.tcl
 VIEWS_CORNERS := slow typical fast
 VIEWS_RC_slow := SS
@@ -204,12 +249,12 @@ define views_sources
 views_copies_$(1) := asb_top.gds asb_slice.gds asb_top.v asb_slice.v \
   $(foreach rc,SS TT FF,asb_top_$(rc).spef asb_slice_$(rc).spef) $(if $(VIEWS_ECO_$(1)),asb_top_eco.tcl)
 views_src_$(1)_asb_top.gds := $(VIEWS_RESULTS_$(1))/6_final.gds
-views_src_$(1)_asb_slice.gds := $(SLICE_RESULTS)/6_final.gds
+views_src_$(1)_asb_slice.gds := $(VIEWS_SLICE_RESULTS_$(1))/6_final.gds
 views_src_$(1)_asb_top.v := $(VIEWS_RESULTS_$(1))/6_final.v
-views_src_$(1)_asb_slice.v := $(SLICE_RESULTS)/6_final.v
+views_src_$(1)_asb_slice.v := $(VIEWS_SLICE_RESULTS_$(1))/6_final.v
 $(foreach rc,SS TT FF,
 views_src_$(1)_asb_top_$(rc).spef := $(call views_spef,$(VIEWS_SIGNOFF_$(1)),$(VIEWS_RESULTS_$(1)),$(rc))
-views_src_$(1)_asb_slice_$(rc).spef := $(call views_spef,$(VIEWS_SIGNOFF_SLICE),$(SLICE_RESULTS),$(rc)))
+views_src_$(1)_asb_slice_$(rc).spef := $(call views_spef,$(VIEWS_SIGNOFF_SLICE_$(1)),$(VIEWS_SLICE_RESULTS_$(1)),$(rc)))
 views_src_$(1)_asb_top_eco.tcl := $(VIEWS_ECO_$(1))
 views_made_$(1) := asb_top.lef $(foreach corner,$(VIEWS_CORNERS),asb_top_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),asb_top_$(mode).sdc) pins.tsv
@@ -227,16 +272,16 @@ $(VIEWS)/$(1)/$(file): $(views_src_$(1)_$(file))
 )
 
 # Abstract
-$(VIEWS)/$(1)/asb_top.lef: $(views_db_$(1)) $(SLICE_VIEWS)/asb_slice.lef flow/views/views.tcl scripts/lef_pin_access.py
-	$$(views_session) VIEWS_STEP=lef VIEWS_DB=$(abspath $(views_db_$(1))) \
+$(VIEWS)/$(1)/asb_top.lef: $(views_db_$(1)) $(VIEWS_SLICE_VIEWS_$(1))/asb_slice.lef flow/views/views.tcl scripts/lef_pin_access.py
+	$$(views_session) ASB_SLICE_ABSTRACT=$(abspath $(VIEWS_SLICE_VIEWS_$(1))) VIEWS_STEP=lef VIEWS_DB=$(abspath $(views_db_$(1))) \
 	  VIEWS_FILE=$(abspath $(VIEWS)/work/$(1)/asb_top_abstract.lef) VIEWS_LOG=$(abspath $(VIEWS)/logs/$(1)/lef.log)
 	python3 scripts/lef_pin_access.py $(VIEWS)/work/$(1)/asb_top_abstract.lef --out $$@
 
 # Constraints of each mode, written flat
 $(foreach mode,$(VIEWS_MODES),
-$(VIEWS)/$(1)/asb_top_$(mode).sdc: $(views_db_$(1)) $(VIEWS)/$(1)/asb_top_SS.spef $(SLICE_VIEWS)/asb_slice_slow.lib \
-  $(SLICE_VIEWS)/asb_slice.lef $(VIEWS_SDC_$(1)) constraints/asb_top.sdc flow/views/views.tcl
-	$$(views_session) VIEWS_STEP=sdc VIEWS_CORNER=slow VIEWS_MODE=$(mode) VIEWS_DB=$(abspath $(views_db_$(1))) \
+$(VIEWS)/$(1)/asb_top_$(mode).sdc: $(views_db_$(1)) $(VIEWS)/$(1)/asb_top_SS.spef $(VIEWS_SLICE_VIEWS_$(1))/asb_slice_slow.lib \
+  $(VIEWS_SLICE_VIEWS_$(1))/asb_slice.lef $(VIEWS_SDC_$(1)) constraints/asb_top.sdc flow/views/views.tcl
+	$$(views_session) ASB_SLICE_ABSTRACT=$(abspath $(VIEWS_SLICE_VIEWS_$(1))) VIEWS_STEP=sdc VIEWS_CORNER=slow VIEWS_MODE=$(mode) VIEWS_DB=$(abspath $(views_db_$(1))) \
 	  VIEWS_SPEF=$(abspath $(VIEWS)/$(1)/asb_top_SS.spef) VIEWS_SDC=$(abspath $(VIEWS_SDC_$(1))) \
 	  VIEWS_FILE=$(abspath $$@) VIEWS_LOG=$(abspath $(VIEWS)/logs/$(1)/sdc_$(mode).log)
 )
@@ -249,9 +294,9 @@ $(VIEWS)/work/$(1)/no_drivers/$(notdir $(VIEWS_SDC_$(1))): $(wildcard constraint
 
 $(foreach corner,$(VIEWS_CORNERS),
 $(VIEWS)/$(1)/asb_top_$(corner).lib: $(views_db_$(1)) $(VIEWS)/$(1)/asb_top_$(VIEWS_RC_$(corner)).spef \
-  $(SLICE_VIEWS)/asb_slice_$(corner).lib $(SLICE_VIEWS)/asb_slice.lef \
+  $(VIEWS_SLICE_VIEWS_$(1))/asb_slice_$(corner).lib $(VIEWS_SLICE_VIEWS_$(1))/asb_slice.lef \
   $(VIEWS)/work/$(1)/no_drivers/$(notdir $(VIEWS_SDC_$(1))) flow/views/views.tcl
-	$$(views_session) VIEWS_STEP=lib VIEWS_CORNER=$(corner) VIEWS_MODE=func VIEWS_DB=$(abspath $(views_db_$(1))) \
+	$$(views_session) ASB_SLICE_ABSTRACT=$(abspath $(VIEWS_SLICE_VIEWS_$(1))) VIEWS_STEP=lib VIEWS_CORNER=$(corner) VIEWS_MODE=func VIEWS_DB=$(abspath $(views_db_$(1))) \
 	  VIEWS_SPEF=$(abspath $(VIEWS)/$(1)/asb_top_$(VIEWS_RC_$(corner)).spef) \
 	  VIEWS_SDC=$(abspath $(VIEWS)/work/$(1)/no_drivers/$(notdir $(VIEWS_SDC_$(1)))) \
 	  VIEWS_FILE=$(abspath $$@) VIEWS_LOG=$(abspath $(VIEWS)/logs/$(1)/lib_$(corner).log)
@@ -274,7 +319,7 @@ endef
 $(foreach rev,$(VIEWS_REVS),$(eval $(call views_sources,$(rev))))
 $(foreach rev,$(VIEWS_REVS),$(eval $(call views_rules,$(rev))))
 
-views: views-reva views-revb
+views: views-reva views-revb views-g1125
 
 # The views' scripts must fail on their bad cases, for the planted reason
 .PHONY: views-fail

@@ -15,6 +15,11 @@ set in_flow [expr {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_
 if {$mode eq "shift"} {
   set core_period 10000
   set core_setup_uncertainty 300
+} elseif {[info exists ::asb_grade_core_period]} {
+  # A speed grade's constraints set its period and setup uncertainty, in ps,
+  # before they read this file.
+  set core_period $::asb_grade_core_period
+  set core_setup_uncertainty $::asb_grade_core_setup_uncertainty
 } else {
   set core_period 941
   set core_setup_uncertainty 28.3

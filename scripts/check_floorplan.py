@@ -19,7 +19,14 @@ ASPECT_TOLERANCE = 0.005
 CLOCK_OFFSET_MAX = 1.0
 SPINE_TOLERANCE = 1.0
 STAGING_CENTRE_MAX = 0.05
-TOP_LAYER = {"asb_top": "M7", "asb_slice": "M6"}
+TOP_LAYER = {"asb_top": "M7", "asb_slice": "M6", "asb_top_1125": "M7", "asb_slice_1125": "M6"}
+# The 1.125 GHz speed grade keeps the released outlines, where its added cells
+# raise the slice's utilization: it is held at most 55% in place of the 52%
+# target. Its migration pins stand on the north edge, west half, so the
+# staging macros stand beside them rather than in the middle.
+GRADE_SLICE_UTILIZATION_MAX = 55.0
+BASE_LEVEL = {"asb_top": "asb_top", "asb_slice": "asb_slice", "asb_top_1125": "asb_top", "asb_slice_1125": "asb_slice"}
+SLICE_VIEWS = {"asb_top": "build/asb_slice/abstract", "asb_top_1125": "build/asb_slice_1125/abstract"}
 RESERVED_LAYER = "M7"
 SLICE_MASTER = "asb_slice"
 STAGING_MASTER = "fakeram7_64x256"
@@ -31,6 +38,11 @@ UPRIGHT = {"N", "FN", "S", "FS"}
 TOP_SIDES = [
     (r"^(frc\d_|pos_)", "west"),
     (r"^mig_", "east"),
+    (r"^(ahb_|step_|core_clk$|fab_clk$|core_rst_n$|fab_rst_n$|scan_|test_mode$)", "south"),
+]
+GRADE_TOP_SIDES = [
+    (r"^(frc\d_|pos_)", "west"),
+    (r"^mig_", "north"),
     (r"^(ahb_|step_|core_clk$|fab_clk$|core_rst_n$|fab_rst_n$|scan_|test_mode$)", "south"),
 ]
 SLICE_SIDES = [
@@ -350,6 +362,10 @@ def read_config(path):
     """The plain NAME = value settings of a level's config.mk."""
     settings = {}
     for line in open(path) if path else []:
+        included = re.match(r"^\s*include\s+.*/\.\./(\w+)/config\.mk\s*$", line)
+        if included:
+            settings.update(read_config(Path(path).parent.parent / included.group(1) / "config.mk"))
+            continue
         match = re.match(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -358,7 +374,8 @@ def read_config(path):
 
 # asb_top
 
-def check_top(report, design, kit, settings):
+def check_top(report, design, kit, settings, level):
+    grade = level != "asb_top"
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     report.check("outline", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -391,7 +408,7 @@ def check_top(report, design, kit, settings):
     centre = sum(box[0] + box[2] for box in staging_boxes) / (2 * len(staging_boxes)) if staging else 0.0
     report.check("staging_macros", len(staging) == 2 and all(c.orient in ("N", "FN") for c in staging)
                  and all(box[1] >= row[3] for box in staging_boxes)
-                 and abs(centre - (die[0] + die[2]) / 2) <= STAGING_CENTRE_MAX * width,
+                 and (grade or abs(centre - (die[0] + die[2]) / 2) <= STAGING_CENTRE_MAX * width),
                  f"{len(staging)} of {STAGING_MASTER}, orientations " + ", ".join(c.orient for c in staging)
                  + f", centred {centre - (die[0] + die[2]) / 2:+.3f} um from the middle, bottoms at "
                  + ", ".join(f"{box[1]:.3f}" for box in staging_boxes) + f" um over the row top at {row[3]:.3f}")
@@ -423,10 +440,13 @@ def check_top(report, design, kit, settings):
         if pin.location is None:
             unplaced.append(pin.name)
             continue
-        wanted = next((want for pattern, want in TOP_SIDES if re.search(pattern, bare_name(pin.name))), None)
+        sides = GRADE_TOP_SIDES if grade else TOP_SIDES
+        wanted = next((want for pattern, want in sides if re.search(pattern, bare_name(pin.name))), None)
         side = side_of(pin.location, die)
         if wanted and side != wanted:
             wrong.append(f"{pin.name} {side}")
+        if grade and wanted == "north" and pin.location[0] > (die[0] + die[2]) / 2:
+            wrong.append(f"{pin.name} in the east half of the north edge")
         if wanted == "west":
             west_layers.update(pin.layers)
             if not die[1] <= pin.location[1] <= row[1]:
@@ -443,7 +463,7 @@ def check_top(report, design, kit, settings):
     else:
         report.check("clock_pin", False, "core_clk is not placed")
 
-    check_layers(report, design, kit, settings, "asb_top")
+    check_layers(report, design, kit, settings, level)
     check_reserved(report, design, kit)
 
 
@@ -452,8 +472,8 @@ def check_layers(report, design, kit, settings, level):
     report.check(f"{level}_routing_setting", settings.get("MAX_ROUTING_LAYER") == top,
                  f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')} (wanted {top})")
     limit = routing_index(kit, top)
-    wiring = design.signal + (design.special if level == "asb_slice" else [])
-    high = {layer for pin in design.pins.values() if pin.use not in ("POWER", "GROUND") or level == "asb_slice"
+    wiring = design.signal + (design.special if BASE_LEVEL[level] == "asb_slice" else [])
+    high = {layer for pin in design.pins.values() if pin.use not in ("POWER", "GROUND") or BASE_LEVEL[level] == "asb_slice"
             for layer in pin.layers if routing_index(kit, layer) > limit}
     high |= {layer for _, layer, _, _, _ in wiring if routing_index(kit, layer) > limit}
     report.check(f"{level}_routing_layers", not high, f"pins or wires above {top}: {sorted(high)}")
@@ -515,7 +535,7 @@ def check_reserved(report, design, kit):
 
 # asb_slice
 
-def check_slice(report, design, kit, settings):
+def check_slice(report, design, kit, settings, level):
     macros = [c for c in design.components.values() if is_macro(c, kit) and c.location]
     macro_boxes = [box_of(c, kit) for c in macros]
     row_boxes = [(r.x, r.y, r.x + r.length, r.y + kit.sites.get(r.site, (0.0, 0.0))[1]) for r in design.rows]
@@ -524,9 +544,14 @@ def check_slice(report, design, kit, settings):
     used = sum(kit.macros[c.master].size[0] * kit.macros[c.master].size[1] for c in design.components.values()
                if c.location and c.master in kit.macros and not re.match(r"^(FILLER|DECAP)", c.master))
     utilization = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
-    report.check("slice_utilization", abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core"
-                 f" (target {SLICE_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
+    if level == "asb_slice":
+        report.check("slice_utilization", abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core"
+                     f" (target {SLICE_UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g})")
+    else:
+        report.check("slice_utilization", utilization <= GRADE_SLICE_UTILIZATION_MAX,
+                     f"{utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core"
+                     f" (at most {GRADE_SLICE_UTILIZATION_MAX:g} at the released outline)")
     turned = [c.name for c in macros if c.orient not in UPRIGHT]
     report.check("slice_macro_orientation", not turned, f"{len(macros)} macros, {len(turned)} turned off their upright pin edge")
 
@@ -543,7 +568,7 @@ def check_slice(report, design, kit, settings):
     report.check("slice_pin_sides", not wrong, f"{len(wrong)} pins off their side {wrong[:3]}")
     report.check("slice_clock_pin", clock is not None and abs(clock) <= CLOCK_OFFSET_MAX,
                  "core_clk is not placed" if clock is None else f"core_clk {clock:+.3f} um from the middle of the south edge")
-    check_layers(report, design, kit, settings, "asb_slice")
+    check_layers(report, design, kit, settings, level)
 
 
 # Scan chains
@@ -652,14 +677,14 @@ def check_scan(report, design, kit, level):
                  + (f"; mixed {mixed[:3]}" if mixed else ""))
 
 
-def kit_lefs(design, extra):
+def kit_lefs(design, extra, level):
     """The technology and cell LEFs of the kit, and a LEF for each macro that the DEF places."""
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     paths = [platform / "asap7_tech_1x_201209.lef"] + [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
     paths += [Path(path) for path in extra]
     kit = read_lefs(paths)
     for master in sorted({component.master for component in design.components.values()} - kit.macros.keys()):
-        found = [path for path in (Path("build/asb_slice/abstract") / f"{master}.lef", platform / f"{master}.lef") if path.exists()]
+        found = [path for path in (Path(SLICE_VIEWS.get(level, "build/asb_slice/abstract")) / f"{master}.lef", platform / f"{master}.lef") if path.exists()]
         if found:
             kit.macros.update(read_lefs([found[0]]).macros)
     return kit
@@ -684,14 +709,14 @@ def main():
             return 1
 
     design = read_def(def_file)
-    kit = kit_lefs(design, args.lef)
+    kit = kit_lefs(design, args.lef, args.level)
     unknown = sorted({c.master for c in design.components.values()} - kit.macros.keys())
     report.check("views", not unknown, f"{len(unknown)} masters without a LEF {unknown[:3]}")
     settings = read_config(config)
-    if args.level == "asb_top":
-        check_top(report, design, kit, settings)
+    if BASE_LEVEL[args.level] == "asb_top":
+        check_top(report, design, kit, settings, args.level)
     else:
-        check_slice(report, design, kit, settings)
+        check_slice(report, design, kit, settings, args.level)
     check_scan(report, design, kit, args.level)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -7,13 +7,13 @@ import hashlib
 import sys
 from pathlib import Path
 
-REVISIONS = {"reva": "Rev A", "revb": "Rev B"}
+REVISIONS = {"reva": "Rev A", "revb": "Rev B", "g1125": "1.125 GHz grade"}
 OWN = ("README.txt", "MANIFEST.txt")
 
 # What each file is, by name
 KINDS = [
     ("asb_top.gds", "layout of the top, with the four slices merged in"),
-    ("asb_slice.gds", "layout of the slice alone, the same in both revisions"),
+    ("asb_slice.gds", "layout of the slice alone, the same in Rev A and Rev B; the grade has its own"),
     ("asb_top.lef", "abstract of the top, with every signal pin on its layer at the die's edge"),
     ("asb_top_*.lib", "timing model of the top at the {corner} corner, in mode func"),
     ("asb_top.v", "final netlist of the top, with the slices as instances of asb_slice"),

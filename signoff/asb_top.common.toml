@@ -4,7 +4,8 @@
 [[macro]]
 name = "asb_slice"
 lef = "$slice_views/asb_slice.lef"
-gds = "build/asb_slice/results/asap7/asb_slice/base/6_final.gds"
+gds = "$slice_gds"
+report = "$slice_report"
 lib = { slow = "$slice_views/asb_slice_slow.lib", typical = "$slice_views/asb_slice_typical.lib", fast = "$slice_views/asb_slice_fast.lib" }
 
 # behavioural models of the kit's memories, which ship none

@@ -5,9 +5,12 @@ include = ["signoff/asb_top.limits.toml", "signoff/asb_top.bumps.toml", "signoff
 design = "designs/asb_top.json"
 patience = 4
 
-# views of the slice: the routed ones, or in CI those of the placed slice
+# views of the slice: the routed ones, or in CI those of the placed slice; its
+# stream and its own sign-off run
 [vars]
 slice_views = "build/asb_slice/abstract"
+slice_gds = "build/asb_slice/results/asap7/asb_slice/base/6_final.gds"
+slice_report = "build/signoff/asb_slice/report.json"
 
 [files]
 synth = "build/asb_top/results/asap7/asb_top/base/1_2_yosys.v"

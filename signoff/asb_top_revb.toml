@@ -6,9 +6,12 @@ name = "asb_top_revb"
 design = "designs/asb_top_revb.json"
 patience = 4
 
-# views of the slice: the routed ones, or in CI those of the placed slice
+# views of the slice: the routed ones, or in CI those of the placed slice; its
+# stream and its own sign-off run
 [vars]
 slice_views = "build/asb_slice/abstract"
+slice_gds = "build/asb_slice/results/asap7/asb_slice/base/6_final.gds"
+slice_report = "build/signoff/asb_slice/report.json"
 
 # the patched RTL's synthesis, and the ECO's final layout
 [files]

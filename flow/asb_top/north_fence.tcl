@@ -22,6 +22,8 @@ namespace eval asb {
   variable east_parts {^(u_mig_east_reset|u_migration_port_reset)\.|^u_mig\.(g_leave|record_valid|mo_ready|free_request|u_leave|leave_valid|u_out_|u_port|mig_out_valid|port_stalled|staged_valid|out_level|credits|credit_in|spent|error_credit|marker_pending|sent|record_step|u_in_held|in_held_valid|in_level|mig_in_ready)}
   variable west_parts {^(u_mig|u_mig_reset)\.}
   variable unit_parts {^(u_|g_)}
+  # side whose vote the migration ports count for
+  variable migration_port_side 2
 }
 
 # Side of the cell or block behind one pin, or "" where it is not known yet
@@ -65,6 +67,7 @@ proc asb::fence_north {} {
   variable east_parts
   variable west_parts
   variable unit_parts
+  variable migration_port_side
   array unset side
   array set bound {}
 
@@ -173,7 +176,7 @@ proc asb::fence_north {} {
         foreach port [$net getBTerms] {
           set port_name [$port getName]
           if {[string match mig_* $port_name]} {
-            lset counts 2 [expr {[lindex $counts 2] + 1}]
+            lset counts $migration_port_side [expr {[lindex $counts $migration_port_side] + 1}]
           } elseif {![regexp {^(core_|fab_|test_mode|scan_)} $port_name]} {
             lset counts 0 [expr {[lindex $counts 0] + 1}]
           }
