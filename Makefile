@@ -106,21 +106,26 @@ layout:
 # if any of them failed.
 # The top and Rev B each read the slice's finished run (levels, power), and
 # are judged side by side once it stands.
-# The grade's two levels are judged beside the released ones, its slice
-# first.
+# The grade's two levels are judged beside the released ones: the two slices
+# side by side, then the three tops, and the released and the grade's own
+# checks side by side, each with its log.
 signoff: layout layout-revb layout-1125
 	status=0; \
 	$(SIGNOFF) run signoff/asb_slice_1125.toml $(SIGNOFF_FLAGS) > build/signoff_asb_slice_1125.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) run signoff/asb_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait $$grade || status=1; \
+	cat build/signoff_asb_slice_1125.log; \
 	$(SIGNOFF) run signoff/asb_top.toml $(SIGNOFF_FLAGS) > build/signoff_asb_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/asb_top_1125.toml $(SIGNOFF_FLAGS) > build/signoff_asb_top_1125.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) run signoff/asb_top_revb.toml $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || status=1; \
 	cat build/signoff_asb_top.log; \
 	wait $$grade || status=1; \
-	cat build/signoff_asb_slice_1125.log; \
-	$(SIGNOFF) run signoff/asb_top_1125.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts views \
-	  checks-1125 excerpts-1125 || status=1; \
+	cat build/signoff_asb_top_1125.log; \
+	$(MAKE) --no-print-directory -k checks-1125 excerpts-1125 > build/checks_1125.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory -k checks revb-checks power-breakdown excerpts views || status=1; \
+	wait $$grade || status=1; \
+	cat build/checks_1125.log; \
 	exit $$status
 
 # Rev B: the patched copy, its synthesis for the equivalence check, the ECO on
