@@ -400,3 +400,82 @@ runs that followed.
        register's inputs and write pins. Rev A's own paths that detailed
        routing lengthens take SLVT cells of the same size after routing.
      - disturbance check, sign-off slack
+
+Speed grade review
+==================
+
+The plan's section Speed grade 1.125 GHz and the grade's limits were
+reviewed once, before any of the grade was built, by one reviewer with only
+the requirements and the plan, hunting faults against the budgets. The plan
+and the limits already carry each fix below. The IDs S1 to S5 of this table
+belong to this review, apart from the S1 to S6 of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The top's forecast came from Rev A's port budgets. Rev A's +73.6 ps
+       at 941 ps was timed with force and export at 40%. A force input path
+       with +100 ps in Rev A has 536 ps from pin to register there and
+       398 ps in the grade, so it fails by about 37 ps, where the plan had
+       promised +22 ps at the top.
+     - medium
+     - The forecast starts from Rev B's sign-off, where every path loses
+       about 52 ps in the grade, and every Rev B path with less slack than
+       that is listed with the slice's paths before the first placement.
+     - record grade_1125-01 (the Rev B and released slice paths under 52 ps,
+       by group, and the slack that each got in the grade), sign-off slack of
+       ``asb_top_1125``
+   * - S2
+     - Port shares cut the chip's outside delay. The pair pipelines stay as
+       far away as in Rev B. At 52% of 888 ps the chip's side of a force
+       port gets 462 ps instead of 489 ps, so a chip-level path that used
+       its 489 ps in Rev B misses by 27.5 ps while the block signs off
+       (export 26.5 ps).
+     - medium
+     - The limits hold Rev B's outside delays in ps: force 55.2%, export
+       53.0%, migration 47.7%, step control 37.1% of 888 ps, rounded up;
+       AHB-Lite keeps 45% of 2.5 ns. The integration notes state them as the
+       grade's assumption.
+     - sign-off's sdc and slack checks of ``asb_top_1125``; the integration
+       notes, section Speed grade 1.125 GHz
+   * - S3
+     - The outside driver and load stood only in the catch-all entry. The
+       budget entries for ``frc*``, ``pos_*``, ``mig_*``, ``step_*`` and
+       ``ahb_*`` named no driver or load, so 1,203 budgeted ports relied on
+       the last entry ``*``. Under whole-entry binding the export outputs
+       would be held to 0 fF instead of 5 fF.
+     - low
+     - Every budget entry of the grade's top limits names
+       ``BUFx2_ASAP7_75t_L`` and 5 fF, and ``*`` stays last. The grade's
+       constraints set the driver on every input and the load on every
+       output.
+     - sign-off's sdc and electrical checks of ``asb_top_1125``
+   * - S4
+     - The utilization target was dropped with nothing in its place. The
+       outline is fixed and the grade adds cells, so each 100 um2 raises the
+       slice's utilization by about 0.7 points; the 52% check would fail or
+       be relaxed without a word.
+     - low
+     - The grade's floorplan check holds the slice at most 55% at the
+       released outline, and the plan says why (section Utilization at the
+       fixed outline).
+     - the grade's floorplan check in ``make ci``, seen to fail on a placement
+       with one component in five placed twice (56.3%)
+   * - S5
+     - The workload's activity came from the released clock. Run at 941 ps,
+       the workload's toggle rates are 5.6% below the grade's; the slice's
+       drop would read about 1.4% low, and a grid reported at 0.497% would
+       really drop about 0.504% against 0.5%.
+     - low
+     - The grade's testbench runs and its power workload run with the core
+       clock at 888 ps (``+period_ns=0.888``, which sign-off adds from the
+       design's clock).
+     - sign-off's bench, power and ir checks of both grade levels, with the
+       workload's period named in record grade_1125-02

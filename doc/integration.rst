@@ -128,6 +128,58 @@ added or moved.
 Rev B's sign-off figures are in the README. The ASB design plan (section
 Rev B, Results) names the run records of the ECO.
 
+Speed grade 1.125 GHz
+=====================
+
+The 1.125 GHz grade (core clock 888 ps) is Rev B's function, ports, pin
+sides and pin order, laid out anew. Its fabric clock stays at 2.5 ns. The
+chip keeps Rev B's outside delay at each port in picoseconds, since the pair
+pipelines and the neighbouring tiles stand as far away as in Rev B; the block
+takes the whole cut of the period. These outside delays are the grade's
+assumption of the chip, counted from the mean clock arrival at the block's
+port registers, with a ``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on
+every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - outside delay, ps
+     - share of the period
+     - inside, ps
+   * - force return, ``frc0_`` to ``frc2_``
+     - west
+     - 490.2
+     - 55.2% of 888 ps
+     - 397.8
+   * - position export, ``pos_``
+     - west
+     - 470.6
+     - 53.0%
+     - 417.4
+   * - migration in and out, ``mig_in_``, ``mig_out_``
+     - north, west half, in Rev B's order
+     - 423.6
+     - 47.7%
+     - 464.4
+   * - step control, ``step_``
+     - south
+     - 329.4
+     - 37.1%
+     - 558.6
+   * - AHB-Lite, ``ahb_``
+     - south
+     - 1,125
+     - 45% of 2.5 ns
+     - 1,375
+
+A chip-level path that used Rev B's outside delay keeps it in the grade: each
+outside delay is at least Rev B's (489.3, 470.5, 423.5 and 329.4 ps). The
+grade's pins stand where Rev B's do, and its hand-off views are built as for
+the released revisions (section Hand-off views). The ASB design plan (section
+Speed grade 1.125 GHz) gives the budgets inside the block.
+
 Migration credits
 =================
 
@@ -211,10 +263,12 @@ Hand-off views
 ==============
 
 Each revision is handed over as one set of files, which ``make views``
-writes to ``build/views/reva`` and ``build/views/revb`` (``make views-reva``
-and ``make views-revb`` make one set). A ``README.txt`` in each set says what
+writes to ``build/views/reva``, ``build/views/revb`` and, for the 1.125 GHz
+grade, ``build/views/g1125`` (``make views-reva``, ``make views-revb`` and
+``make views-g1125`` make one set). A ``README.txt`` in each set says what
 every file is, and ``MANIFEST.txt`` gives its source and SHA-256. The slice
-is the same in both revisions, and so are its files.
+is the same in Rev A and Rev B, and so are its files; the grade has a slice
+of its own.
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,9 @@ four slices share.
      - ``asb_top`` for Rev A, ``asb_top-revb`` for Rev B
 
 Rev B is not a second design. It is an ECO script run on the routed Rev A
-database (see `Rev B`_).
+database (see `Rev B`_). The 1.125 GHz speed grade is a third implementation,
+of Rev B's function at both levels, laid out anew from the RTL
+(``asb_slice_1125`` and ``asb_top_1125``, see `Speed grade 1.125 GHz`_).
 
 A slot number is 9 bits. Bits 8:7 select the slice and bits 6:0 the slot in
 it, so slot 300 (binary 10_0101100) is slot 44 of ``u_slice2``. The three
@@ -1386,3 +1388,243 @@ and removes 1,861 (Rev A's input register, its write paths and the old pin
 buffers). Its clock network is Rev A's cell for cell, with 771 new flops on
 25 leaves and 256 removed flops off the old register's ten gated leaves.
 Sign-off's figures for it are in the README and in runs/signoff.csv.
+
+Speed grade 1.125 GHz
+=====================
+
+A faster grade of the node ASIC runs the tile network from a 36 Gb/s SerDes
+lane over the same 32-bit lane interface, so its core clock is 1.125 GHz
+(888.9 ps). We take 888 ps, a little under it. The fabric clock (400 MHz) and
+scan shift (100 MHz) stay as released.
+
+The grade is Rev B's function at both levels, built anew from the RTL: the
+frozen RTL with Rev B's patch, Rev B's ports, pin sides and pin order, Rev B's
+outside delays at the ports, the released outlines, macros, partitions,
+layers, Vt rule and IR split. No cell of the Rev A or Rev B layout is kept,
+and both released revisions still build as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off configuration
+     - constraints
+     - layout settings
+   * - ``asb_slice``, placed four times
+     - ``asb_slice_1125``
+     - ``constraints/asb_slice_1125.sdc``
+     - ``flow/asb_slice_1125``
+   * - ``asb_top``
+     - ``asb_top_1125``
+     - ``constraints/asb_top_1125.sdc``
+     - ``flow/asb_top_1125``
+
+Module, clock, mode, reset, test and port names are the released ones. The
+slice's RTL is the released slice's, which Rev B's patch leaves as it is. The
+testbench is Rev B's and is held fixed: both of Rev B's benches run on the
+grade with the core clock at 888 ps (``+period_ns=0.888``), the power workload
+included. The update limit (600 cycles), the force rate (3 flits per cycle)
+and the fixed latency (a flit at its accumulator write within 8 cycles of
+acceptance) are counted in cycles and stand unchanged.
+
+What stays as released
+----------------------
+
+* The RTL and the testbench. No RTL change was needed for the grade (section
+  Timing of the grade).
+* The outlines: the slice is 74.304 x 185.49 um and the die
+  348.300 x 278.640 um, since the chip's tile floorplan does not change.
+* The macros, partitions, layers (slice M1 to M6, top M1 to M7, M8 and M9 for
+  power), the power grids of both levels, the Vt rule (flip-flops, clock
+  gates and clock cells LVT, at most 28% SLVT) and the IR split (0.5% in the
+  slice, 2.5% at the top).
+* The layout flow of each level: the grade's settings include the released
+  ones and hold only what differs (constraints, sources, the slice's views,
+  the migration pins and the migration unit's placement halves).
+* The constraints: the grade's files set the period and its uncertainty and
+  read the released ones, and the top's file sets the grade's port budgets
+  after Rev B's.
+
+Budgets at 888 ps
+-----------------
+
+Setup uncertainty is 3% of the period (26.7 ps, rounded up from 26.64) and
+hold uncertainty 8 ps, with 5% on-chip variation at the slow corner. The pair
+pipelines and the neighbouring tiles stand as far away as in Rev B, so the
+chip's side of each port keeps Rev B's outside delay in picoseconds, and the
+block takes the whole cut of the period. As shares of 888 ps, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - Rev B outside (ps)
+     - grade share
+     - grade outside (ps)
+     - grade inside (ps)
+   * - force return, ``frc0_`` to ``frc2_``
+     - 489.3 (52% of 941)
+     - 55.2%
+     - 490.2
+     - 397.8
+   * - position export, ``pos_``
+     - 470.5 (50%)
+     - 53.0%
+     - 470.6
+     - 417.4
+   * - migration, ``mig_in_``, ``mig_out_``
+     - 423.5 (45%)
+     - 47.7%
+     - 423.6
+     - 464.4
+   * - step control, ``step_``
+     - 329.4 (35%)
+     - 37.1%
+     - 329.4
+     - 558.6
+   * - AHB-Lite, ``ahb_``
+     - 1,125 (45% of 2.5 ns)
+     - 45% of 2.5 ns
+     - 1,125
+     - 1,375
+
+The inside is the period less the outside, before uncertainty. Every budget
+counts from the mean clock arrival at the port registers, as released, and
+every port keeps the outside driver (``BUFx2_ASAP7_75t_L``) and load (5 fF) on
+every input and output, which the top's constraints set on all ports. The
+ASB integration notes give the chip team these outside delays as the grade's
+assumption.
+
+The slice boundary keeps half of the period on each side, 444 ps, where the
+released slice had 470.5 ps. The top's register at the far end of a spine was
+estimated at about 340 ps outside (section Slice port budgets), so the top
+keeps about 100 ps of margin on its side.
+
+The memories' access time is 218 ps in the kit's typical views, 239.8 ps with
+the 10% derate that their single view takes. It scales with neither Vt nor
+size, so a path that starts at a macro output has 888 - 26.7 - 239.8 =
+621.5 ps for its logic, wires and setup, where the released slice had
+672.9 ps: the whole 51.4 ps must come from the logic and wires behind the
+macro.
+
+Utilization at the fixed outline
+--------------------------------
+
+The released slice stands at 51.8% in its outline, and each 100 um2 of added
+cells adds about 0.7 points. The grade adds the cells of its faster repair
+and cannot grow the outline, so its floorplan check holds the slice at most
+55% at that outline, in place of the 52% target of the released slice.
+``make ci`` runs the check on the grade's placed slice and sees it fail on a
+copy of that placement with one component in five placed twice (56.3%).
+
+IR drop at the new clock
+------------------------
+
+Dynamic power rises with the clock. The IR analysis takes the requirements'
+per-macro figures scaled by 1.125 / 1.0625: 2.12 mW per 1R1W 128x64,
+1.59 mW per single-port 128x64 and 4.24 mW per 64x256. The logic's share
+comes from the workload, run with the core clock at 888 ps, so its toggle
+rates are the grade's. The released slice drops 0.475% of its 0.5%, and the
+same grid at the new clock was estimated at about 0.50%. The grade's results
+are in section Results of the grade.
+
+Floorplan of the grade
+----------------------
+
+The slice's floorplan is the released one: its outline, macro places, pins
+and grid. The top keeps the released die, row of slices, spines and grid,
+and takes Rev B's pins from its first floorplan:
+
+* force return and export on the west edge in the south spine, AHB-Lite,
+  step control, the fabric clock, the resets and the test controls on the
+  south edge within 60 um of the centre line, and ``core_clk`` on the centre
+  line, as released;
+* the migration bus on the north edge, west half, on M5, in the order of
+  Rev B's pin table (``eco/asb_top_revb_pins.tsv``, the network team's
+  order): each group is laid from its east end westwards on every fourth M5
+  track clear of the M5 straps, the outputs from x = 83.2 to 136.8 um and the
+  inputs from 25.5 to 79.2 um, 4 um west of the outputs, as in Rev B;
+* ``core_rst_n`` at the west end of the control window, the nearest point to
+  the migration pins, whose valid and ready outputs its port synchronizer
+  forces low.
+
+The migration unit and its two staging macros are placed from the data flow
+between those pins and the slices' migration edges. The input staging takes
+records from the input register at the input pins (centre x = 52 um) and
+gives them to all four slices' ``mi_`` pins (mean x = 165 um); the output
+staging takes the leave register's records from the slices' ``mo_`` pins
+(mean x = 170 um) and gives them to the port register and the output stage
+at the output pins (centre x = 110 um). Weighted by pins, the input staging
+would stand at about x = 109 um and the output staging at about 141 um. Both
+places lie under the pins, where the port registers need the north spine:
+the spine is 53 um high and a macro 46.8 um, so a macro there would leave
+5 um under it and push the input register and the output stage away from
+their pins. The pair therefore stands at the nearest place east of the pins,
+back to back with its top at the core's edge, the input staging's west face
+4 um east of the last output pin. That is the released place. Swapping the
+two macros would move them 97 um from their weighted places in all instead
+of 98, so the order stays as released, which gives each macro's pin face to
+its write side: the input staging faces west to the input register, and the
+output staging faces east to the leave register. The output staging's read
+data crosses both macros on M5 to M7, which they leave free, to the port
+register and the output stage under the pins.
+
+For global placement the migration unit is fenced into the north spine in
+two halves, as released, but split by the grade's pins:
+
+* west of the staging macros, with the pins: the input register and its
+  level and ready, the credit input, the output stage, the migration port
+  reset, and the rest of the unit;
+* east of them: the leave side, from the slices' ``mo_`` beats through the
+  leave arbiter and register to the output staging's write pins, the output
+  level and pointers, the credits, and the port register at the output
+  staging's read pins with its valid, behind the east reset synchronizer.
+
+Other cells go by a vote of their neighbours, as released, and the migration
+ports vote for the west half.
+
+Timing of the grade
+-------------------
+
+At 941 ps the released slice had +22.2 ps of setup slack at the slow corner,
+so at 888 ps the same layout would miss by about 29 ps. Rev B's top had
++3.3 ps, and with the outside delays held every path there loses the whole
+53 ps less 1.6 ps of uncertainty: a force input has 452 ps inside in Rev B
+and 398 ps in the grade. Before the first placement every path of Rev B's
+and the released slice's sign-off with less than 52 ps of slack was listed by
+group (record grade_1125-01). All of Rev B's were port paths (force return,
+migration, export), and the slice's were the memory writes of the
+accumulate loop, the multiplier lane, the integrator's control and a few
+port paths; no register file read was among them.
+
+The grade closes by implementation. Synthesis maps against the grade's
+constraints, and the repair after the tree may swap any cell to SLVT and
+size it, except the flip-flops, clock gates and clock cells, which stay LVT.
+The fresh placement puts the port registers beside their pins, and Rev B's
+input register and output stage under the migration pins, where the ECO
+could not. Each group was read at the first placement and after the tree
+(record grade_1125-01):
+
+* slice: every group had slack at placement (worst +26.1 ps, the export
+  port), and the released flow closed it with swaps and sizing;
+* top: the migration unit, register block, crossbar, force queues, export
+  ports and the staging reads missed at placement, before any repair
+  (worst -167.2 ps); after the tree and its repair only the energy totals'
+  five-cycle path missed at global route (-82.0 ps, a ripple adder of RVT
+  full adders), and the repair after detailed routing closed it.
+
+No clock latency at the memories was needed, and no RTL change: the RTL of
+the grade is Rev B's as it stands.
+
+Results of the grade
+--------------------
+
+Both levels signed off at 888 ps in the checkout (records grade_1125-01 and
+grade_1125-02, runs asb_slice_1125-03 and asb_top_1125-04), with every
+project check passed. The figures are in the README's targets table beside
+Rev A's and Rev B's. In short: the slice has +13.8 ps of setup slack at the
+slow corner and +5.4 ps of hold at the fast corner, drops 0.475% (the
+released grid, unchanged) and stands at 52.4%; the top has +6.7 ps and
++13.0 ps, drops 1.10%, and its port skew is 31.7 ps against 44.4 ps; flat
+over both levels setup has +5.7 ps and hold +5.4 ps, and the core domain's
+skew is 54.9 ps. SLVT is 5.0% in the slice and 7.4% at the top.

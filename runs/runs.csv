@@ -56,3 +56,10 @@ asb_top_revb-08,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,7a07253,make signoff 0
 asb_slice-15,asb_slice,signoff,22.2,0,9.4,,0,3955.3,7a07253,make signoff 05 (release 1.0.1, whole run): new clone beside the checkout; --release; SIGNOFF PASS with 29 checks; lock passed; every figure as asb_slice-14 but the bench's simulation time
 asb_top-14,asb_top,signoff,73.6,0,13.3,,0,6030.9,7a07253,make signoff 05 (release 1.0.1, whole run): --release; SIGNOFF PASS with 30 checks; lock passed; every figure as asb_top-13 but the bench's simulation time
 asb_top_revb-09,asb_top_revb,signoff,3.3,0,13.3,,0,6386.2,7a07253,make signoff 05 (release 1.0.1, whole run): --release; SIGNOFF PASS with 31 checks; lock passed; every figure as asb_top_revb-08 but the bench's simulation time; every project check passed; views built
+asb_slice_1125-01,asb_slice_1125,place,26.1,0,,,,,491fe69-dirty,grade at 888 ps; first placement with the released slice flow; ideal clocks; 40 endpoints under 52 ps; utilization 50.7%; own slack list (record grade_1125-01)
+asb_top_1125-01,asb_top_1125,place,-681.9,-150833.6,,,,,491fe69-dirty,grade at 888 ps; first placement; the migration pins went east because the grade's settings named their own scripts after the released ones were read; floorplan check failed (1036 pins off their side)
+asb_top_1125-02,asb_top_1125,place,-167.2,-7170.9,,,,,491fe69-dirty,pins from Rev B's table on the north edge; migration unit split by them; 757 endpoints under 52 ps; floorplan check passed
+asb_top_1125-03,asb_top_1125,grt,-82.0,-110.9,,0,,,491fe69-dirty,after the tree and its repair; only the energy totals' five-cycle path misses; no gcell edge short of tracks (1409 tracks over the adjusted capacity on 1300 edges)
+asb_slice_1125-02,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,491fe69-dirty,routed with the released slice flow; SIGNOFF FAIL only for record (no row yet); IR 0.475%; 29 of 30 and 19 of 20 mutants (8 and 105 survive as released)
+asb_slice_1125-03,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,491fe69-dirty,the layout of asb_slice_1125-02 with --record: SIGNOFF PASS with 28 checks; lock passed; recorded
+asb_top_1125-04,asb_top_1125,signoff,6.7,0,13.0,,0,6446.1,491fe69-dirty,routed with the released top flow and the grade settings; --record after asb_slice_1125-03: SIGNOFF PASS with 29 checks; lock and levels passed; port skew 31.7 ps (limit 44.4); IR 1.10%; 30 of 30 and 16 of 20 mutants (93 94 103 108 survive as in Rev B)

@@ -14,6 +14,21 @@ asb_slice,setup_slack_ns,0.022168
 asb_slice,synth_cells,18076
 asb_slice,timed_endpoints,28038
 asb_slice,wire_length_um,196889
+asb_slice_1125,bench_flits_per_kcycle,3000
+asb_slice_1125,bench_single_class_flits_per_kcycle,2497
+asb_slice_1125,bench_update_cycles,545
+asb_slice_1125,cell_area_um2,4041.08
+asb_slice_1125,core_area_um2,13782.6
+asb_slice_1125,die_area_um2,13782.6
+asb_slice_1125,excepted_endpoints,0
+asb_slice_1125,exceptions,2
+asb_slice_1125,hold_slack_ns,0.005354
+asb_slice_1125,period_ns,0.888
+asb_slice_1125,power_mw,72.1165
+asb_slice_1125,setup_slack_ns,0.013846
+asb_slice_1125,synth_cells,18281
+asb_slice_1125,timed_endpoints,28038
+asb_slice_1125,wire_length_um,196232
 asb_top,bench_flits_per_kcycle,3000
 asb_top,bench_single_class_flits_per_kcycle,2526
 asb_top,bench_update_cycles,545
@@ -31,6 +46,23 @@ asb_top,setup_slack_ns,0.073568
 asb_top,synth_cells,23441
 asb_top,timed_endpoints,48302
 asb_top,wire_length_um,785475
+asb_top_1125,bench_flits_per_kcycle,3000
+asb_top_1125,bench_single_class_flits_per_kcycle,2497
+asb_top_1125,bench_update_cycles,545
+asb_top_1125,cell_area_um2,6446.08
+asb_top_1125,core_area_um2,95700.8
+asb_top_1125,die_area_um2,97050.3
+asb_top_1125,excepted_endpoints,14301
+asb_top_1125,exceptions,62
+asb_top_1125,hold_slack_ns,0.013014
+asb_top_1125,max_delays_ns,13.388
+asb_top_1125,multicycles,9
+asb_top_1125,period_ns,0.888
+asb_top_1125,power_mw,313.157
+asb_top_1125,setup_slack_ns,0.006742
+asb_top_1125,synth_cells,24924
+asb_top_1125,timed_endpoints,50360
+asb_top_1125,wire_length_um,769259
 asb_top_revb,bench_flits_per_kcycle,3000
 asb_top_revb,bench_single_class_flits_per_kcycle,2526
 asb_top_revb,bench_update_cycles,545
