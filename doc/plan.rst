@@ -1510,12 +1510,14 @@ macro.
 Utilization at the fixed outline
 --------------------------------
 
-The released slice stands at 51.8% in its outline, and each 100 um2 of added
+The released slice stands at 51.8% in its outline (run asb_slice-12), and
+each 100 um2 of added
 cells adds about 0.7 points. The grade adds the cells of its faster repair
 and cannot grow the outline, so its floorplan check holds the slice at most
 55% at that outline, in place of the 52% target of the released slice.
 ``make ci`` runs the check on the grade's placed slice and sees it fail on a
-copy of that placement with one component in five placed twice (56.3%).
+copy of that placement with one component in five placed twice (56.3% in
+the checkout's placement of run asb_slice_1125-01 and in CI's).
 
 IR drop at the new clock
 ------------------------
@@ -1524,8 +1526,9 @@ Dynamic power rises with the clock. The IR analysis takes the requirements'
 per-macro figures scaled by 1.125 / 1.0625: 2.12 mW per 1R1W 128x64,
 1.59 mW per single-port 128x64 and 4.24 mW per 64x256. The logic's share
 comes from the workload, run with the core clock at 888 ps, so its toggle
-rates are the grade's. The released slice drops 0.475% of its 0.5%, and the
-same grid at the new clock was estimated at about 0.50%. The grade's results
+rates are the grade's. The released slice drops 0.475% of its 0.5% (run
+asb_slice-15), and the same grid at the new clock was estimated at about
+0.50%. The grade's results
 are in section Results of the grade.
 
 Floorplan of the grade
