@@ -63,3 +63,5 @@ asb_top_1125-03,asb_top_1125,grt,-82.0,-110.9,,0,,,491fe69-dirty,after the tree 
 asb_slice_1125-02,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,491fe69-dirty,routed with the released slice flow; SIGNOFF FAIL only for record (no row yet); IR 0.475%; 29 of 30 and 19 of 20 mutants (8 and 105 survive as released)
 asb_slice_1125-03,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,491fe69-dirty,the layout of asb_slice_1125-02 with --record: SIGNOFF PASS with 28 checks; lock passed; recorded
 asb_top_1125-04,asb_top_1125,signoff,6.7,0,13.0,,0,6446.1,491fe69-dirty,routed with the released top flow and the grade settings; --record after asb_slice_1125-03: SIGNOFF PASS with 29 checks; lock and levels passed; port skew 31.7 ps (limit 44.4); IR 1.10%; 30 of 30 and 16 of 20 mutants (93 94 103 108 survive as in Rev B)
+asb_slice_1125-04,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,fd9b24f,clean clone beside the checkout; make signoff-1125 with --release; SIGNOFF PASS with 29 checks; lock and record passed; netlists and DEF as asb_slice_1125-03; main bench 98.89/98.58 and 28 of 30 / 18 of 20
+asb_top_1125-05,asb_top_1125,signoff,6.7,0,13.0,,0,6446.1,fd9b24f,clean clone; --release; SIGNOFF PASS with 30 checks; lock levels and record passed; netlists and DEF as asb_top_1125-04; main bench 99.59/99.01 and 30 of 30 / 15 of 20

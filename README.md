@@ -95,7 +95,10 @@ at 888 ps and signed off, SIGNOFF PASS with `lock` passed for
 `asb_slice_1125` (run asb_slice_1125-03, 28 checks) and `asb_top_1125`
 (run asb_top_1125-04, 29 checks, `levels` passed), every project check of
 `make checks-1125` passed, and the grade's views were built (records
-grade_1125-01 and grade_1125-02). CI runs the grade's lock and design
+grade_1125-01 and grade_1125-02). A clean clone of commit fd9b24f beside
+the locked limits rebuilt both grade levels byte for byte and gave SIGNOFF
+PASS with `--release` and `lock` passed for both (runs asb_slice_1125-04 and
+asb_top_1125-05, record grade_1125-03). CI runs the grade's lock and design
 checks, places its slice, holds it to the floorplan check (seen to fail on
 a copy above 55%) and runs the early sign-off of both grade levels.
 
@@ -104,7 +107,7 @@ Open:
 * Release 1.1: one clean `make signoff` of all five configurations from a
   clone beside the locked limits, with `--release`, has not been run yet, so
   the grade is not released. Its figures above are those of the checkout's
-  runs.
+  runs, which the clean clone of record grade_1125-03 repeated.
 * Four mutants of the top's control draw (93, 94, 103 and 108, the same at
   both revisions and in the grade) and two of the slice's (8 and 105, the
   same in the grade) survive. They are argued equivalent at the ports in
