@@ -49,8 +49,9 @@ is ``ahb_hreadyout``, which AHB-Lite requires to be high during reset (see
 After ``core_rst_n`` is released, the block clears every force sum, which takes
 128 core cycles plus a few cycles of synchronizer delay (at most 140 cycles in
 all). Until the clear is done, ``frcK_ready``, ``mig_in_ready`` and
-``step_start_ready`` stay low and STATUS.INIT reads 1. A testbench should wait
-for the first of these readies rather than count cycles.
+``step_start_ready`` stay low and STATUS.INIT reads 1. ``step_start_ready``
+rises one cycle before the other two. A testbench should wait for the first of
+these readies rather than count cycles.
 
 What each reset alone does:
 
@@ -66,7 +67,9 @@ What each reset alone does:
        is emptied. Output credits return to 64.
      - Keeps running. An access that is waiting for the core domain ends with
        an ERROR response. Every access that starts while the core reset is
-       asserted, or within 3 fabric cycles after its release, gets ERROR.
+       asserted gets ERROR. A transfer taken at the first to fourth rising
+       edge of ``fab_clk`` after ``core_rst_n`` rises gets ERROR, and one
+       taken at the fifth or later is served.
    * - ``fab_rst_n`` alone
      - Keeps every register, atom and transfer. A register write that was in
        mid-crossing when the fabric reset was asserted either takes effect or
@@ -165,7 +168,8 @@ data stay unchanged until the word is taken.
 A word is exported for every atom that an update integrates and keeps, and for
 every inserted atom, as it is inserted. Within one slice the update's words
 come in ascending slot order. The interleaving of the four slices, and the
-place of an insert's word among them, is free. An atom is exported exactly
+place of an insert's word among them, is free. Within a slice an insert's
+word comes before any update word of that atom. An atom is exported exactly
 once per update in which it is integrated, plus once when it is inserted.
 
 Migration ports
@@ -224,14 +228,16 @@ returns one. A credit returned beyond 64 is dropped and sets ERR.CREDIT.
 Inserting. A record (END = 0) is given a free slot as soon as it reaches the
 head of the input staging, at any time, in any phase of a step. Its position
 word, with the new slot, is exported at once, and its credit returned. The
-slot is chosen by the block: slices are taken in rotation, skipping full ones,
+slot is chosen by the block: slices are taken in rotation from the slice after the one last used, skipping
+full ones,
 and the lowest free slot of the slice. The testbench learns the slot from the
 exported word. Whether the update integrates the new atom follows from its
 STEP, where ``U`` is the number of the next update whose slots are not yet
 fixed (STEP register, `Step control`_), as it stands when the insert into the
 slice begins (not when the record entered the staging):
 
-- INIT = 1, or STEP = U - 1: the atom is integrated by update U.
+- INIT = 1 (whatever its STEP, with no error), or STEP = U - 1: the atom is
+  integrated by update U.
 - STEP = U: the atom already holds the state of step U, so update U leaves it
   alone and update U + 1 integrates it.
 - An atom inserted after update U has fixed its slots is never integrated by
@@ -309,7 +315,9 @@ step, class 1 when U mod 2 = 0, and class 2 when U mod 4 = 0.
 5. Done. ``step_done_valid`` rises when every slice has ended the update and
    every exported word has been taken on ``pos_``, and the expected number
    of markers (MARKERS_EXPECTED) has been counted since the previous step done.
-   It stays high until taken. Markers counted beyond the expected number are
+   The word of a record inserted after the update has ended, with no marker
+   that this step done counts behind it, may still wait on ``pos_``. It stays
+   high until taken. Markers counted beyond the expected number are
    kept for the next step, and a step done uses the oldest markers first.
    Step done does not wait for the output staging to empty.
 
@@ -361,7 +369,7 @@ upper bits are not decoded. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 Every access crosses to the core domain, so ``ahb_hreadyout`` is low for
 several fabric cycles (about 5 with the clocks at their nominal periods).
 An access with ``ahb_hsize`` other than 2, an unaligned address or an address
-not in the table below gets an ERROR response: ``ahb_hresp`` high with
+not in the table below gets an ERROR response at once: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low for one cycle, then both high for one cycle. A write to a
 read-only register is ignored with an OKAY response.
 
@@ -373,10 +381,17 @@ rising edge of ``fab_clk`` after it rises, the synchronizer's delay),
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low when idle, and a transfer taken
 then gets the two-cycle ERROR response. The access is not performed. A transfer
 taken at the first or second rising edge after ``fab_rst_n`` rises therefore
-gets ERROR, and one taken at the third or later is served.
+gets ERROR, and one taken at the third or later is served. At power-up, with
+``fab_rst_n`` low, ``ahb_hreadyout`` is high from the first rising edge of
+``fab_clk`` and ``ahb_hresp`` low from the second. A fabric reset asserted
+during an ERROR response lets it finish: ``ahb_hreadyout`` stays low until the
+next rising edge of ``fab_clk``, and then ``ahb_hreadyout`` and ``ahb_hresp``
+are high for one cycle.
 
-While the core domain is in reset, or in the three fabric cycles after its
-release, a transfer gets ERROR without waiting, and is not performed.
+While the core domain is in reset, a transfer gets ERROR without waiting, and
+is not performed. A transfer taken at the first to fourth rising edge of
+``fab_clk`` after ``core_rst_n`` rises gets ERROR, and one taken at the fifth
+or later is served.
 
 Registers
 ~~~~~~~~~
@@ -404,7 +419,10 @@ reset. A fabric reset changes none of them.
      - R
      -
      - bit 0 INIT (force sums being cleared), bit 1 DRAIN, bit 2 UPDATE,
-       bit 3 DONE (step done waiting to be taken)
+       bit 3 DONE (step done waiting to be taken). At most one bit is set.
+       DRAIN is set from step start until the slots are fixed, UPDATE from
+       then until step done rises (also while step done waits for markers),
+       and DONE until step done is taken.
    * - 0x008
      - STEP
      - RW
@@ -448,7 +466,9 @@ reset. A fabric reset changes none of them.
      - LEFT_COUNT
      - R
      - 0
-     - bits 9:0, atoms flagged outside the home box by the last update
+     - bits 9:0, atoms flagged outside the home box by the last update. It
+       is cleared when an update fixes its slots and counts as that update
+       flags atoms.
    * - 0x038
      - MIG_IN_COUNT
      - R
@@ -463,8 +483,9 @@ reset. A fabric reset changes none of them.
      - ERR
      - RW1C
      - 0
-     - bit 0 MIG_OVERFLOW, bit 1 MIG_STEP, bit 2 CREDIT, bit 3 FRC (FRC_ERRORS
-       is not zero). Writing 1 clears a bit.
+     - bit 0 MIG_OVERFLOW, bit 1 MIG_STEP, bit 2 CREDIT. Writing 1 clears
+       bits 0 to 2. Bit 3 FRC reads 1 while FRC_ERRORS is not zero, and a
+       write does not change it.
    * - 0x044
      - FRC_ERRORS
      - RW
@@ -520,8 +541,8 @@ Where requests meet
    * - a leaving atom freeing a slot and a record waiting for one
      - the record can take the slot in the next cycles, in the same update
    * - a write to DTM, POS_SHIFT or the home box during an update
-     - which atoms of that update see the new value is free. Software writes
-       them between step done and step start.
+     - which atoms of that update, and which axes of an atom, see the new
+       value is free. Software writes them between step done and step start.
    * - a write to STEP during a step
      - ignored
    * - AHB access and core reset

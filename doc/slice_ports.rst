@@ -32,9 +32,10 @@ lanes use the record layouts of the ASB interface document.
        LO_Z, 19 to 21 HI_X to HI_Z, 22 POS_SHIFT. Registered in the slice.
    * - ``lane_data[416:0]``
      - in
-     - three force lanes. Lane k is bits 139k+138 to 139k: destination (4
-       bits, slice then class), slot 6:0, and the 128 force bits in flit
-       order.
+     - three force lanes. Lane k is bits 139k+138 to 139k: the destination
+       slice in bits 139k+138 to 139k+137, its class in 139k+136 to
+       139k+135, the slot in 139k+134 to 139k+128 and the 128 force bits in
+       flit order in 139k+127 to 139k.
    * - ``acc_sel[5:0]``
      - in
      - for class c, bits 2c+1 to 2c: 0 no flit, 1 + k take lane k this cycle
@@ -74,7 +75,8 @@ lanes use the record layouts of the ASB interface document.
    * - ``mo_valid``, ``mo_ready``, ``mo_data[63:0]``, ``mo_last``
      - out, in, out, out
      - leaving records, four beats. The slot field holds the slot freed. The
-       top fills in STEP.
+       top fills in bits 255:224 (END, INIT, STEP and the reserved bits), and
+       bits 63:32 of the fourth beat are not used.
    * - ``frc_error``
      - out
      - one-cycle pulse for each protocol-error flit, from a backlog of at
@@ -92,8 +94,8 @@ lanes use the record layouts of the ASB interface document.
 
 The fixing of slots at ``upd_start`` takes the slots that are valid and not
 marked SKIP, and clears every SKIP mark. The top never raises ``upd_start``
-while ``ins_busy`` is high, and sends no new ``mi_`` beat in the cycle of
-``upd_start``. A consume operation enters the accumulate pipeline in the
+while ``ins_busy`` is high, and sends no new ``mi_`` beat and selects no lane
+on ``acc_sel`` in the cycle of ``upd_start``. A consume operation enters the accumulate pipeline in the
 ingress cycle that ``acc_hold`` reserved. Its read, forwarding and write of
 zero take the same stages as a flit. The forwarding select takes the sum
 written at the last edge first, then the one written at the edge before, then
