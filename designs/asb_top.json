@@ -70,9 +70,9 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_fab",
+      "+test=reset_fab,reset_fab_write",
       "+test=next_step",
-      "+test=migration",
+      "+test=migration,markers",
       "+test=overflow",
       "+test=credits",
       "+test=registers",

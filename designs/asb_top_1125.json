@@ -72,8 +72,8 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_fab",
-      "+test=migration",
+      "+test=reset_fab,reset_fab_write",
+      "+test=migration,markers",
       "+test=overflow",
       "+test=credits +mig_out_extra=2",
       "+test=random +seed=1",
