@@ -75,6 +75,7 @@ ci-function:
 	$(SIGNOFF) run signoff/asb_top_revb.toml --out $(CI_LOGS)/signoff/function_asb_top_revb --only lock,design,bench
 	$(MAKE) --no-print-directory revb-checks-fail
 	$(MAKE) --no-print-directory xcheck-rtl
+	$(MAKE) --no-print-directory slave-skew
 	$(MAKE) --no-print-directory views-fail
 
 # The slice is placed and held to its targets at global placement; the top is
@@ -150,7 +151,13 @@ FLAT_DESIGN = FLAT_TOP=asb_top \
   FLAT_MACROS="fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64" \
   FLAT_SDC=constraints/asb_top.sdc
 
-checks: xcheck-rtl xcheck-netlist
+# The AHB-Lite slave's own bench, in which the core reset's fall reaches its
+# state bits on different fabric edges
+.PHONY: slave-skew
+slave-skew:
+	tools/slave_skew.sh $(CHECKS)/slave_skew
+
+checks: xcheck-rtl xcheck-netlist slave-skew
 	python3 scripts/scan_shift.py --top asb_slice --netlist $(SLICE_RESULTS)/6_final.v \
 	  --model macros/fakeram7_128x64.sv --model macros/fakeregfile_128x64.sv \
 	  --clock core_clk --hold rst_n=1 --out $(CHECKS)/scan_shift/asb_slice

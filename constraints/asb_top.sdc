@@ -153,7 +153,9 @@ set_false_path -hold -to [get_ports scan_out*]
 # Both resets are asserted asynchronously and released through synchronizers,
 # so they take a bound of one period of the clock they reach instead of a
 # budget, and no hold check. The core reset also has a synchronizer in the
-# fabric domain, where AHB-Lite answers ERROR while the core is in reset.
+# fabric domain, where AHB-Lite answers ERROR while the core is in reset. The
+# slave takes both resets' assertion through one more synchronizer before it
+# acts on it, so none of its decisions sees a reset's fall unsynchronized.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $fab_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_ports core_rst_n]
@@ -168,8 +170,9 @@ set_false_path -hold -from [get_ports fab_rst_n]
 
 # Core and fabric crossing
 # The register block crosses by a request and acknowledge handshake through
-# two-flop synchronizers, and the address, write data and read data stay
-# unchanged until the far side has taken them. We bound every path between the
+# synchronizers of two flops (request) and three (acknowledge), and the
+# address, write data and read data stay unchanged until the far side has
+# taken them. The request's data are taken two fabric cycles before its toggle. We bound every path between the
 # clocks to one core period, well inside the two synchronizer cycles, and
 # check no hold across the handshake because its data never change while
 # they are sampled.

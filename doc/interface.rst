@@ -216,7 +216,8 @@ each entry of the input staging. Every record and every marker spends one.
 ``mig_in_credit`` is high for one cycle for each credit returned, so at most one
 credit returns per cycle, and credits that fall due together return in
 consecutive cycles. A credit is returned when a record is inserted into a slot,
-when a marker is counted, and when software drops a record (CTRL.MIG_DROP). Records and markers are handled
+when a marker is taken from the head of the staging, and when software drops
+a record (CTRL.MIG_DROP). Records and markers are handled
 strictly in arrival order. ``mig_in_ready`` is low only during reset and the
 clear, or when the staging is full, which a sender that keeps to its credits
 never sees.
@@ -253,6 +254,24 @@ waits for the next update does not set it at once, because that update may
 free a slot. Step done then waits, because the markers behind the
 record are not counted, until a slot is freed or software writes
 CTRL.MIG_DROP, which discards the head record and returns its credit.
+
+Markers in. A marker is taken from the head of the staging once every record
+ahead of it has been inserted and its word taken on ``pos_``, and its credit
+returns then. It counts for the step that its STEP names. The next step done
+ends step ``S``, which is U - 1 from the moment an update fixes its slots
+until that update's step done rises, and U at all other times. A marker with
+STEP = S counts towards that step done. One with STEP = S + 1 is kept for the
+step done after it, because a neighbour that waits only for our markers can
+be a step ahead of one that is still in step S. A marker of any other step
+counts for neither and sets ERR.MIG_STEP. A marker is judged two cycles after
+it leaves the head, so a marker of step S beyond the expected number that
+leaves the head as step done rises can set ERR.MIG_STEP. For example, with
+MARKERS_EXPECTED
+= 2, neighbour A's markers of steps 4 and 5 can both arrive while neighbour B
+is still in step 4. Step done of step 4 then waits for B's marker of step 4,
+a record that B sends ahead of that marker is inserted while U = 5 and
+integrated by update 5, and A's marker of step 5 counts towards the step done
+of step 5.
 
 Leaving. An atom that an update finds outside the home box is flagged and
 counted in LEFT_COUNT. On a step on which all three classes are due (STEP
@@ -313,13 +332,14 @@ step, class 1 when U mod 2 = 0, and class 2 when U mod 4 = 0.
    to step U + 1. Every slice integrates its fixed slots in slot order and
    exports each new position word.
 5. Done. ``step_done_valid`` rises when every slice has ended the update and
-   every exported word has been taken on ``pos_``, and the expected number
-   of markers (MARKERS_EXPECTED) has been counted since the previous step done.
-   The word of a record inserted after the update has ended, with no marker
-   that this step done counts behind it, may still wait on ``pos_``. It stays
-   high until taken. Markers counted beyond the expected number are
-   kept for the next step, and a step done uses the oldest markers first.
-   Step done does not wait for the output staging to empty.
+   every exported word has been taken on ``pos_``, and MARKERS_EXPECTED
+   markers of the step that it ends have been counted (`Migration ports`_,
+   Markers in). The word of a record inserted after the update has ended,
+   with no marker that this step done counts behind it, may still wait on
+   ``pos_``. Step done stays high until taken. When it rises, the markers of
+   its step are used up, any beyond the expected number included, and the
+   markers kept for the next step count towards the next step done. Step
+   done does not wait for the output staging to empty.
 
 A flit of a due class for a slot that the update has fixed but not yet reached
 (its consume has not yet entered the accumulate unit) is a protocol error, because its force needs that slot's new position. It is
@@ -367,7 +387,9 @@ supported. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. ``ahb_haddr[11:0]`` selects the register, and the
 upper bits are not decoded. ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 Every access crosses to the core domain, so ``ahb_hreadyout`` is low for
-several fabric cycles (about 5 with the clocks at their nominal periods).
+several fabric cycles (7 or 8 with the clocks at their nominal periods). The
+address, write flag and write data are taken at the first rising edge of the
+data phase, and the request leaves for the core two fabric cycles later.
 An access with ``ahb_hsize`` other than 2, an unaligned address or an address
 not in the table below gets an ERROR response at once: ``ahb_hresp`` high with
 ``ahb_hreadyout`` low for one cycle, then both high for one cycle. A write to a
@@ -388,10 +410,19 @@ during an ERROR response lets it finish: ``ahb_hreadyout`` stays low until the
 next rising edge of ``fab_clk``, and then ``ahb_hreadyout`` and ``ahb_hresp``
 are high for one cycle.
 
-While the core domain is in reset, a transfer gets ERROR without waiting, and
-is not performed. A transfer taken at the first to fourth rising edge of
-``fab_clk`` after ``core_rst_n`` rises gets ERROR, and one taken at the fifth
-or later is served.
+The slave takes a write's data at the first rising edge of ``fab_clk`` in its
+data phase at which no earlier crossing is still open (normally the first). A
+write caught by the fabric reset takes effect if ``fab_rst_n`` falls after
+that edge, and is dropped if it falls before. The register then holds its new
+or its old value.
+
+While the core domain is in reset, a transfer gets ERROR and is not
+performed. The slave takes the fall of ``core_rst_n`` through a synchronizer,
+so a transfer taken at the first or second rising edge of ``fab_clk`` after
+it can wait up to three cycles before its ERROR response. An access already
+waiting for the core ends with ERROR in the same way. A transfer taken at the
+first to fourth rising edge of ``fab_clk`` after ``core_rst_n`` rises gets
+ERROR, and one taken at the fifth or later is served.
 
 Registers
 ~~~~~~~~~
@@ -454,9 +485,10 @@ reset. A fabric reset changes none of them.
      - MARKERS_SEEN
      - R
      - 0
-     - bits 7:0, markers counted and not yet used by a step done,
-       saturating at 255. A marker counted beyond that is lost, though its
-       credit still returns.
+     - bits 7:0, markers counted towards the next step done, and bits 15:8,
+       markers kept for the step done after it. Each saturates at 255, and a
+       marker beyond that is lost, though its credit still returns. A write
+       to STEP leaves both as they are.
    * - 0x030
      - ATOM_COUNT
      - R
@@ -483,9 +515,10 @@ reset. A fabric reset changes none of them.
      - ERR
      - RW1C
      - 0
-     - bit 0 MIG_OVERFLOW, bit 1 MIG_STEP, bit 2 CREDIT. Writing 1 clears
-       bits 0 to 2. Bit 3 FRC reads 1 while FRC_ERRORS is not zero, and a
-       write does not change it.
+     - bit 0 MIG_OVERFLOW, bit 1 MIG_STEP (a record or a marker of an
+       unexpected step), bit 2 CREDIT. Writing 1 clears bits 0 to 2. Bit 3
+       FRC reads 1 while FRC_ERRORS is not zero, and a write does not change
+       it.
    * - 0x044
      - FRC_ERRORS
      - RW
@@ -549,6 +582,6 @@ Where requests meet
      - ERROR, the access is not performed
    * - AHB access and fabric reset
      - ERROR for an access taken during the reset. A write caught in
-       mid-crossing either takes effect or not.
+       mid-crossing either takes effect or not (`AHB-Lite during a reset`_).
    * - ``mig_out_credit`` and a send in one cycle
      - both count: the credit count changes by zero

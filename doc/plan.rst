@@ -322,15 +322,21 @@ Migration unit
 
 A record that arrives on ``mig_in`` goes into the input staging, one credit
 per entry. Records and markers leave the staging in arrival order. For the
-record at the head the unit picks a slot (slices in rotation, skipping full
-ones, then the lowest free slot), compares the record's STEP with U to set
+record at the head the unit picks a slot (slices in rotation from the one
+after the last used, skipping full ones, then the lowest free slot), compares the record's STEP with U to set
 the SKIP bit, and sends it to the slice as four ``mi_`` beats on a bus shared
 by the four slices. The slice writes the banks in a free bank cycle, sets the
 slot valid and exports the position word at once. The credit goes back when
 the slot is valid.
 
-A marker at the head is counted and its credit returned once all records
-before it have been inserted. If the head record finds no free slot it waits
+A marker at the head is taken and its credit returned once all records
+before it have been inserted and their words exported. The unit passes the
+marker's STEP to the scheduler, which counts it towards the next step done if
+it names the step that step done ends, keeps it for the step done after if it
+names the next step, and sets ERR.MIG_STEP otherwise. A neighbour that waits
+only for our markers can send its markers of two steps while a slower one is
+still in the first, so a count that ignored STEP would let the first step
+done through early. If the head record finds no free slot it waits
 there, and the unit tries again whenever a slot is freed. Only if the record
 still has no slot when an update has ended in all four slices does the unit
 set ERR.MIG_OVERFLOW.
@@ -349,16 +355,30 @@ Register block and crossings
 ----------------------------
 
 An AHB-Lite access is taken on ``fab_clk`` and performed in the core domain.
-The slave checks size, alignment and address, holds the access in its data
-phase and launches it as a toggle of the request, which crosses through a
-two-flop synchronizer. The core side performs the access, leaves the read
-data stable and copies the toggle back as the acknowledge. An access takes
-about five fabric cycles.
+The slave checks size, alignment and address and holds the access in its data
+phase. At the first edge of the data phase it takes the address, write flag
+and write data into the request register, and two edges later it sends the
+access as a toggle of the request, which crosses through a two-flop
+synchronizer. The core side performs the access, leaves the read data stable
+and copies the toggle back as the acknowledge, which crosses through three
+flops. An access takes 7 or 8 fabric cycles.
 
-Neither the request toggle nor the held address and data are cleared by a
-fabric reset. A write caught by a fabric reset is therefore either performed
-whole or not started, and after the reset the slave waits until the
-acknowledge matches the request before it launches another access.
+Both resets fall without regard to ``fab_clk``, and a fall that reached
+several flops of the slave directly could be seen at one edge by some and at
+the next by others. The slave therefore acts on each reset's fall only
+through a synchronizer of its own. The toggle is sent only if the fabric reset
+had not fallen when the data were taken, because a master on the same reset
+stops driving the write data at once. The request register and the held
+address have no reset and load only when an access is taken, so a fabric
+reset leaves them alone. A write caught by a fabric reset is therefore either
+performed whole with its own data or not started, and after the reset the
+slave waits until the acknowledge matches the request before it sends another
+access. The core side's acknowledge follows the request through a core
+reset, which drops the access, so neither reset alone clears the toggle. Both
+together, as at power-up, clear it. The acknowledge's third flop makes sure
+that an acknowledge that comes during a core reset is never seen before the
+slave's copy of the core reset has fallen, so the waiting access ends with
+ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -375,11 +395,13 @@ acknowledge matches the request before it launches another access.
    * - access acknowledge
      - core
      - fabric
-     - toggle through ``asb_sync2``, qualifies the held read data
+     - toggle through ``asb_sync2`` and a third flop, qualifies the held read
+       data
    * - core reset
      - ``core_rst_n`` pin
      - fabric
-     - a second ``asb_reset_sync`` clocked by ``fab_clk``
+     - a second ``asb_reset_sync`` clocked by ``fab_clk``, whose fall the
+       slave takes through ``asb_sync2`` before it acts on it
    * - each reset
      - its pin
      - its own domain
@@ -407,7 +429,8 @@ the block a step runs as follows.
    goes to ``mo_`` instead and its slot is freed.
 4. Migration. Records are inserted whenever they arrive, in any phase.
 5. Step done. It rises when all slices have dropped ``upd_busy``, the last
-   exported word has been taken, and the expected markers have been counted.
+   exported word has been taken, and the expected markers of the step that
+   it ends have been counted.
 
 The ports stay open during the update because the pair pipelines start on the
 next step's forces as soon as positions appear. Had we closed them until step
@@ -430,8 +453,10 @@ section Clocks and resets. The implementation follows a few rules.
 * Each valid and ready output is gated with the synchronizer output, which
   falls as soon as the reset pin does. No port can take a transfer in the
   cycles before the synchronous flops see the reset.
-* Clock gates are forced open while reset is asserted, so that the gated
-  registers are reset.
+* Clock gates of registers with a reset are forced open while reset is
+  asserted, so that the registers are reset. Registers without a reset load
+  only on their enable, because data taken during a reset could land in a
+  register that the other clock domain still reads.
 * After a core reset each slice writes zero into its six register files, one
   address per cycle (128 cycles). ``init_busy`` holds the force, migration and
   step ports not ready until it ends.

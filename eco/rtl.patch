@@ -1,7 +1,7 @@
 diff -ruN a/rtl/asb_mig.sv b/rtl/asb_mig.sv
 --- a/rtl/asb_mig.sv
 +++ b/rtl/asb_mig.sv
-@@ -80,16 +80,16 @@
+@@ -81,16 +81,16 @@
  
    assign in_take = mig_in_valid && mig_in_ready;
  
@@ -156,7 +156,7 @@ diff -ruN a/rtl/asb_top.sv b/rtl/asb_top.sv
  // is synchronized in its own domain, and every valid and ready output of a
  // domain is forced low from the moment its reset is asserted.
  module asb_top
-@@ -525,6 +526,27 @@
+@@ -529,6 +530,27 @@
    logic        error_step;
    logic        error_credit;
  
@@ -184,7 +184,7 @@ diff -ruN a/rtl/asb_top.sv b/rtl/asb_top.sv
    asb_mig u_mig (
      .clk             (core_clk),
      .rst_n           (mig_rst_n),
-@@ -534,9 +556,9 @@
+@@ -538,9 +560,9 @@
      .mig_in_ready    (mig_in_ready_core),
      .mig_in_data     (mig_in_data),
      .mig_in_credit   (mig_in_credit_core),

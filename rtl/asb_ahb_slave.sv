@@ -5,7 +5,9 @@
 // synchronizer. The core answers by copying the toggle back, and we finish the
 // transfer with the read data that the core left stable for us. Bad size,
 // alignment or address, and any transfer while the core domain is in reset
-// or just out of it, get the two-cycle ERROR response without crossing.
+// or just out of it, get the two-cycle ERROR response without crossing. The
+// toggle leaves two cycles after its data is taken, once we know that the
+// fabric reset had not fallen before.
 module asb_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,25 +47,35 @@ module asb_ahb_slave (
     WAIT,
     RESPOND,
     ERROR_FIRST,
-    ERROR_SECOND
+    ERROR_SECOND,
+    CAPTURED,
+    SENDING
   } state_t;
 
   state_t state;
   state_t state_next;
 
-  // core reset as seen here, held for two more cycles after its release
-  logic [1:0] core_release;
-  logic       core_up;
+  // resets as seen here
+  // Both resets fall without regard to fab_clk. Where their assertion steers
+  // the crossing, it comes through a synchronizer of its own first, so that
+  // every flop that acts on it sees the same edge. The core reset's copy also
+  // holds off new accesses for two cycles past its release.
+  logic core_up;
+  logic fabric_up;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      core_release <= '0;
-    end else begin
-      core_release <= {core_release[0], 1'b1};
-    end
-  end
+  asb_sync2 u_core_release (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (core_rst_n),
+    .data_out(core_up)
+  );
 
-  assign core_up = core_rst_n && core_release[1];
+  asb_sync2 u_fabric_release (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .data_in (rst_n),
+    .data_out(fabric_up)
+  );
 
   // address phase
   logic       take;
@@ -91,32 +103,55 @@ module asb_ahb_slave (
   );
 
   // crossing
+  // The acknowledge takes three flops, one more than the core reset's copy,
+  // so that an acknowledge that the core reset brings on is never seen before
+  // core_up falls.
   logic acknowledge_synced;
+  logic acknowledge_late;
   logic crossing_idle;
-  logic launch;
+  logic capture;
+  logic [1:0] capture_delay;
+  logic send;
   logic answered;
 
   asb_sync2 u_acknowledge_sync (
     .clk     (clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (1'b1),
     .data_in (acknowledge),
     .data_out(acknowledge_synced)
   );
 
-  // a crossing left open by a fabric reset is allowed to finish first
-  assign crossing_idle = acknowledge_synced == request;
-  assign launch = rst_n && state == DATA && core_up && crossing_idle;
-  assign answered = rst_n && state == WAIT && core_up && crossing_idle;
-
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    acknowledge_late <= acknowledge_synced;
+  end
+
+  // A crossing left open by a fabric reset is allowed to finish first.
+  assign crossing_idle = acknowledge_late == request;
+  assign capture = state == DATA && core_up && crossing_idle;
+  assign answered = state == WAIT && core_up && crossing_idle;
+
+  // The address, write flag and data are taken at the first edge of the data
+  // phase, and the toggle follows two edges later only if the fabric reset had
+  // not fallen by the first. A fabric reset then never sends data that the
+  // master no longer drove, and the toggle and its data never part.
+  always_ff @(posedge clk) begin
+    capture_delay <= {capture_delay[0], capture};
+  end
+
+  assign send = capture_delay[1] && fabric_up && core_up;
+
+  // The toggle is cleared only when both resets are asserted, as at power-up.
+  // The core side follows it through its own reset, so neither reset alone
+  // ever has to clear it.
+  always_ff @(posedge clk) begin
+    if (!rst_n && !core_up) begin
       request <= 1'b0;
     end else begin
-      request <= request ^ launch;
+      request <= request ^ send;
     end
   end
 
-  // write data is still driven in the cycle we launch, since hreadyout is low
+  // write data is still driven at the first edge, since hreadyout is low
   asb_top_register #(
     .WIDTH    (43),
     .HAS_RESET(1'b0)
@@ -124,7 +159,7 @@ module asb_ahb_slave (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
-    .load   (launch),
+    .load   (capture),
     .d      ({held_write, held_address, hwdata}),
     .q      ({request_write, request_address, request_data})
   );
@@ -155,9 +190,11 @@ module asb_ahb_slave (
         if (!core_up) begin
           state_next = ERROR_FIRST;
         end else if (crossing_idle) begin
-          state_next = WAIT;
+          state_next = CAPTURED;
         end
       end
+      CAPTURED: state_next = core_up ? SENDING : ERROR_FIRST;
+      SENDING:  state_next = core_up ? WAIT : ERROR_FIRST;
       WAIT: begin
         if (!core_up) begin
           state_next = ERROR_FIRST;

@@ -49,6 +49,7 @@ module asb_mig
   output logic                        inserting,
   output logic                        marker_pending,
   output logic                        marker_counted,
+  output logic [STEP_BITS-1:0]        marker_step,
 
   input  logic                        drop,
   output logic                        error_overflow,
@@ -442,6 +443,19 @@ module asb_mig
       error_step <= start && step_wrong;
     end
   end
+
+  // the counted marker's STEP, which the scheduler sorts by the step it ends
+  asb_top_register #(
+    .WIDTH    (STEP_BITS),
+    .HAS_RESET(1'b0)
+  ) u_marker_step (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (marker_count),
+    .d      (head_step),
+    .q      (marker_step)
+  );
 
   asb_top_register #(
     .WIDTH(16)

@@ -36,7 +36,7 @@ module asb_regs
   output logic                                  step_write,
   output logic [STEP_BITS-1:0]                  step_write_data,
   output logic [3:0]                            markers_expected,
-  input  logic [7:0]                            markers_seen,
+  input  logic [15:0]                           markers_seen,
   input  logic                                  done_rise,
 
   input  logic [SLICES-1:0][7:0]                atom_count,
@@ -106,6 +106,9 @@ module asb_regs
 
   // Request and data come from the fabric domain. The data is stable from
   // before the toggle until the acknowledge returns, so it is used directly.
+  // The acknowledge follows the toggle through a core reset too, and the
+  // access is then lost in the registers' reset, so the fabric side never has
+  // to clear its toggle for a core reset.
   logic request_synced;
   logic access;
   logic write;
@@ -113,7 +116,7 @@ module asb_regs
 
   asb_sync2 u_request_sync (
     .clk     (core_clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (1'b1),
     .data_in (request),
     .data_out(request_synced)
   );
@@ -123,11 +126,7 @@ module asb_regs
   assign read = access && !request_write;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_synced;
-    end
+    acknowledge <= request_synced;
   end
 
   // writable registers

@@ -6,7 +6,7 @@
 // the last update has been queued, we pulse upd_start with the due classes,
 // count STEP on and open the ports again. Step done is raised when the slices
 // have ended the update, the export merge is empty and enough end-of-step
-// markers have been counted.
+// markers of the step that it ends have been counted.
 module asb_step_sched
   import asb_pkg::*;
 (
@@ -34,6 +34,8 @@ module asb_step_sched
   input  logic                  inserting,
   input  logic                  marker_pending,
   input  logic                  marker_counted,
+  input  logic [STEP_BITS-1:0]  marker_step,
+  output logic                  error_marker_step,
   output logic                  update_end,
   output logic [STEP_BITS-1:0]  step_number,
   output logic [STEP_BITS-1:0]  step_previous,
@@ -42,7 +44,7 @@ module asb_step_sched
   input  logic                  step_write,
   input  logic [STEP_BITS-1:0]  step_write_data,
   input  logic [3:0]            markers_expected,
-  output logic [7:0]            markers_seen,
+  output logic [15:0]           markers_seen,
   output logic                  done_rise,
   output logic [3:0]            status
 );
@@ -72,7 +74,8 @@ module asb_step_sched
   logic       start_update;
   logic       finish;
   logic [1:0] finish_wait;
-  logic [3:0] used_markers;
+  logic [7:0] markers_due;
+  logic [7:0] markers_kept;
   logic       launched;
 
   assign take_start = step_start_valid && step_start_ready;
@@ -136,7 +139,7 @@ module asb_step_sched
     end
   end
 
-  assign finish = state == FINISH && finish_wait == 2'd3 && !export_busy_seen && markers_seen >= 8'(markers_expected);
+  assign finish = state == FINISH && finish_wait == 2'd3 && !export_busy_seen && markers_due >= 8'(markers_expected);
 
   always_comb begin
     state_next = state;
@@ -174,14 +177,12 @@ module asb_step_sched
       step_done_valid <= 1'b0;
       launched <= 1'b0;
       update_end <= 1'b0;
-      used_markers <= '0;
     end else begin
       state <= state_next;
       step_start_ready <= state_next == OPEN;
       step_done_valid <= state_next == DONE;
       launched <= start_update;
       update_end <= state == UPDATE && state_next == FINISH;
-      used_markers <= finish ? markers_expected : 4'd0;
     end
   end
 
@@ -244,24 +245,71 @@ module asb_step_sched
     );
   end
 
-  // Markers used by a step done are taken off one cycle later. The count
-  // pulse comes from the migration unit across the die and is registered
-  // here first.
-  logic [8:0] markers_sum;
-  logic       marker_arrived;
-
-  assign done_rise = finish;
-  assign markers_sum = 9'(markers_seen) + 9'(marker_arrived) - 9'(used_markers);
+  // markers
+  // A marker counts for the step that it ends. Until an update fixes its slots
+  // the next step done ends step U, and from then until it rises step U - 1.
+  // Markers of the step after are kept for the step done after it, since a
+  // neighbour that waits only for us can be a step ahead of a slower one. The
+  // count pulse comes from the migration unit across the die and is
+  // registered here first.
+  logic                 marker_arrived;
+  logic [STEP_BITS-1:0] arrived_step;
+  logic                 in_update;
+  logic [STEP_BITS-1:0] step_after;
+  logic [STEP_BITS-1:0] done_step;
+  logic [STEP_BITS-1:0] kept_step;
+  logic                 arrived_due;
+  logic                 arrived_kept;
+  logic                 arrived_later;
+  logic [8:0]           due_sum;
+  logic [8:0]           kept_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_arrived <= 1'b0;
-      markers_seen <= '0;
     end else begin
       marker_arrived <= marker_counted;
-      markers_seen <= markers_sum[8] ? 8'hff : markers_sum[7:0];
     end
   end
+
+  asb_top_register #(
+    .WIDTH    (STEP_BITS),
+    .HAS_RESET(1'b0)
+  ) u_arrived_step (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .load   (marker_counted),
+    .d      (marker_step),
+    .q      (arrived_step)
+  );
+
+  assign in_update = state == UPDATE || state == FINISH;
+  assign step_after = step_number + STEP_BITS'(1);
+  assign done_step = in_update ? step_previous : step_number;
+  assign kept_step = in_update ? step_number : step_after;
+  assign arrived_due = marker_arrived && arrived_step == done_step;
+  assign arrived_kept = marker_arrived && arrived_step == kept_step;
+  assign arrived_later = marker_arrived && in_update && arrived_step == step_after;
+
+  // At a step done the kept markers become those of the next one.
+  assign due_sum = finish ? 9'(markers_kept) + 9'(arrived_kept) : 9'(markers_due) + 9'(arrived_due);
+  assign kept_sum = finish ? 9'(arrived_later) : 9'(markers_kept) + 9'(arrived_kept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      markers_due <= '0;
+      markers_kept <= '0;
+      error_marker_step <= 1'b0;
+    end else begin
+      markers_due <= due_sum[8] ? 8'hff : due_sum[7:0];
+      markers_kept <= kept_sum[8] ? 8'hff : kept_sum[7:0];
+      error_marker_step <= marker_arrived && !arrived_due && !arrived_kept && !(finish && arrived_later);
+    end
+  end
+
+  assign done_rise = finish;
+  assign markers_seen = {markers_kept, markers_due};
 
   assign ports_open = (state == OPEN || state == UPDATE || state == FINISH || state == DONE) && !take_start;
   assign clearing = state == INIT;

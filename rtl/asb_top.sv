@@ -470,6 +470,8 @@ module asb_top
   logic                  inserting;
   logic                  marker_pending;
   logic                  marker_counted;
+  logic [STEP_BITS-1:0]  marker_step;
+  logic                  error_marker_step;
   logic                  update_end;
   logic [STEP_BITS-1:0]  step_number;
   logic [STEP_BITS-1:0]  step_previous;
@@ -477,7 +479,7 @@ module asb_top
   logic                  step_write;
   logic [STEP_BITS-1:0]  step_write_data;
   logic [3:0]            markers_expected;
-  logic [7:0]            markers_seen;
+  logic [15:0]           markers_seen;
   logic                  done_rise;
   logic [3:0]            status;
 
@@ -502,6 +504,8 @@ module asb_top
     .inserting       (inserting),
     .marker_pending  (marker_pending),
     .marker_counted  (marker_counted),
+    .marker_step     (marker_step),
+    .error_marker_step(error_marker_step),
     .update_end      (update_end),
     .step_number     (step_number),
     .step_previous   (step_previous),
@@ -557,6 +561,7 @@ module asb_top
     .inserting       (inserting),
     .marker_pending  (marker_pending),
     .marker_counted  (marker_counted),
+    .marker_step     (marker_step),
     .drop            (mig_drop),
     .error_overflow  (error_overflow),
     .error_step      (error_step),
@@ -602,7 +607,7 @@ module asb_top
     .mig_in_count    (mig_in_count),
     .mig_out_count   (mig_out_count),
     .error_overflow  (error_overflow),
-    .error_step      (error_step),
+    .error_step      (error_step || error_marker_step),
     .error_credit    (error_credit)
   );
 

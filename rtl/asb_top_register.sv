@@ -13,11 +13,16 @@ module asb_top_register #(
 );
 
   logic gated_clk;
+  logic enable;
 
-  // the gate opens during reset so that the bank sees the reset edge
+  // A bank with a reset opens its gate during reset to see the reset edge. One
+  // without a reset loads only on load, since data taken under a reset can land
+  // in a register that another domain still reads.
+  assign enable = HAS_RESET ? load || !rst_n : load;
+
   asb_clock_gate u_gate (
     .clk      (clk),
-    .enable   (load || !rst_n),
+    .enable   (enable),
     .scan_en  (scan_en),
     .gated_clk(gated_clk)
   );

@@ -44,13 +44,19 @@ reason = "the register map decodes 12 address bits and the fabric selects the bl
 # Clock-domain crossings of the register block and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.u_slave.request"]
-reason = "the AHB-Lite request and the core's acknowledge cross as toggles, each through a two-flop synchronizer"
+from = ["u_regs.u_slave.request"]
+reason = "the AHB-Lite request crosses as a toggle through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+stages = 3
+reason = "the core's acknowledge crosses as a toggle through three flops, one more than the slave's synchronizer of the core reset, so that an acknowledge during a core reset is never seen before that reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_slave.u_request.q"]
-reason = "address, write flag and write data of a request are held by the fabric side from the toggle until the acknowledge returns, and the core loads them only behind the synchronized request"
+reason = "address, write flag and write data of a request are loaded by the fabric side two cycles before the toggle and held until the acknowledge returns, never under a reset, and the core loads them only behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
