@@ -19,9 +19,11 @@ export LAYOUT_SETTINGS_TCL = $(TOOLS_DIR)/layout_settings.tcl
 # Clock tree
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 # A level that sets CTS_MAX_SKEW, in its SDC's time unit, gets the flow's own
-# options of the tree with that bound added.
+# options of the tree with that bound added, and with CTS_CLUSTER_SIZE the
+# most registers that one leaf buffer takes.
 ifneq ($(strip $(CTS_MAX_SKEW)),)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW) \
+  $(if $(strip $(CTS_CLUSTER_SIZE)),-sink_clustering_size $(CTS_CLUSTER_SIZE))
 endif
 
 # Equivalence of a stage's netlist with the RTL, from the reset and with scan
