@@ -1244,13 +1244,14 @@ logic.
 
 Rev A's 256 flops are removed with the inverter, buffers and hold cell on
 each of their write paths, and the new flops take their place in the scan
-chain. The clock gate (``u_mig.u_in_held.u_gate.u_icg``) and its ten leaves
-stay, as the frozen tree wants, and now clock nothing. Its enable was the OR
-of a transfer and the reset, so the gate would still open on every transfer
-and through every reset. The ECO replaces that OR with a tie-low cell on the
-same net, so the gate stays shut outside scan shift, where its test enable
-(``scan_en``) opens it. The gate, its pins and the tree's nets are not
-touched. On the workload the gate then draws only the internal power of its
+chain. Where repair took the chain's next scan input off a write path, with
+or without buffers of its own, that tap goes with the path. The clock gate (``u_mig.u_in_held.u_gate.u_icg``) and its ten leaves
+stay, as the frozen tree wants, and now clock nothing. Its enable is the
+transfer, so the gate would still open on every transfer. The ECO moves the
+gate's enable pin to a tie-low cell, so the gate stays shut outside scan
+shift, where its test enable (``scan_en``) opens it. The transfer's other
+loads keep their net. The gate's place, its clock pins and the tree's nets
+are not touched. On the workload the gate then draws only the internal power of its
 clock pin and the leaves only leakage (record asb_top_revb-06).
 
 The new flops join the ungated leaves of the north spine beside the
@@ -1258,9 +1259,11 @@ staging's west face, which the output stage shares. A leaf's frozen buffer
 keeps the clock slew under 60 ps at the typical corner only up to a number of
 registers. Trial 9 measured 45 to 52 ps on BUFx4 leaves with 31 to 34
 registers close by and 35 ps on a BUFx8 leaf with 35, so the ECO gives a
-BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. That leaves room for
-about 790 new flops on the 25 leaves near the mean, where the output stage
-and the input register need 771. The register's bits take the leaves with
+BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. Rev A's tree takes at
+most 8 registers a leaf, which leaves room for 842 new flops on the 24 leaves
+near the mean (run asb_top_revb-10), where the output stage and the input
+register need 771. Uncapped, the tree gathered up to 18 registers a leaf
+there and left room for 456. The register's bits take the leaves with
 room nearest their write pins, and the output stage then fills the leaves
 from west to east in the order of its pins.
 

@@ -9,82 +9,9 @@ reason = "the flops of the output stage and of the new input register are new si
 except = [
   "u_mig_out_stage.*",
   "u_mig.u_in_held.held_n*",
-  "_26129_",
-  "_26130_",
-  "_26131_",
-  "_26132_",
-  "_26133_",
-  "_26134_",
-  "_26135_",
-  "_26136_",
-  "_26137_",
-  "_26138_",
-  "_26139_",
-  "_26140_",
-  "_26141_",
-  "_26142_",
-  "_26143_",
-  "_26144_",
-  "_26145_",
-  "_26146_",
-  "_26147_",
-  "_26148_",
-  "_26149_",
-  "_26150_",
-  "_26151_",
-  "_26152_",
-  "_26153_",
-  "_26154_",
-  "_26155_",
-  "_26156_",
-  "_26157_",
-  "_26158_",
-  "_26159_",
-  "_26160_",
-  "_26161_",
-  "_26162_",
-  "_26163_",
-  "_26164_",
-  "_26165_",
-  "_26166_",
-  "_26167_",
-  "_26168_",
-  "_26169_",
-  "_26170_",
-  "_26171_",
-  "_26172_",
-  "_26173_",
-  "_26174_",
-  "_26175_",
-  "_26176_",
-  "_26177_",
-  "_26178_",
-  "_26179_",
-  "_26180_",
-  "_26181_",
-  "_26182_",
-  "_26183_",
-  "_26184_",
-  "_26185_",
-  "_26186_",
-  "_26187_",
-  "_26188_",
-  "_26189_",
-  "_26190_",
-  "_26191_",
-  "_26192_",
-  "_26193_",
-  "_26194_",
-  "_26195_",
-  "_26196_",
-  "_26197_",
-  "_26198_",
-  "_26199_",
-  "_26200_",
-  "_26201_",
-  "_26202_",
-  "_26203_",
-  "_26204_",
+  "_25562_",
+  "_25576_",
+  "_25580_",
   "_26205_",
   "_26206_",
   "_26207_",
@@ -265,592 +192,112 @@ except = [
   "_26382_",
   "_26383_",
   "_26384_",
-  "_26848_",
-  "hold46292",
-  "hold46293",
-  "hold46297",
-  "hold46298",
-  "hold46300",
-  "hold46302",
-  "hold46303",
-  "hold46304",
-  "hold46305",
-  "hold46307",
-  "hold46308",
-  "hold46309",
-  "hold46315",
-  "hold46322",
-  "hold46327",
-  "hold46332",
-  "hold46338",
-  "hold46339",
-  "hold46431",
-  "hold46432",
-  "hold46434",
-  "hold46437",
-  "hold46439",
-  "hold46440",
-  "hold46523",
-  "hold46524",
-  "hold46525",
-  "hold46526",
-  "hold46527",
-  "hold46528",
-  "hold46529",
-  "hold46530",
-  "hold46537",
-  "hold46538",
-  "hold46540",
-  "hold46541",
-  "hold46542",
-  "hold46544",
-  "hold46545",
-  "hold46546",
-  "hold46548",
-  "hold46549",
-  "hold46551",
-  "hold46557",
-  "hold46558",
-  "hold46587",
-  "hold46588",
-  "hold46589",
-  "hold46590",
-  "hold46591",
-  "hold46592",
-  "hold46593",
-  "hold46594",
-  "hold46595",
-  "hold46596",
-  "hold46597",
-  "hold46598",
-  "hold46599",
-  "hold46600",
-  "hold46601",
-  "hold46602",
-  "hold46603",
-  "hold46604",
-  "hold46605",
-  "hold46606",
-  "hold46607",
-  "hold46608",
-  "hold46609",
-  "hold46610",
-  "hold46611",
-  "hold46612",
-  "hold46613",
-  "hold46614",
-  "hold46615",
-  "hold46616",
-  "hold46617",
-  "hold46618",
-  "hold46619",
-  "hold46620",
-  "hold46621",
-  "hold46622",
-  "hold46623",
-  "hold46624",
-  "hold46625",
-  "hold46626",
-  "hold46627",
-  "hold46628",
-  "hold46629",
-  "hold46630",
-  "hold46631",
-  "hold46632",
-  "hold46633",
-  "hold46634",
-  "hold46635",
-  "hold46636",
-  "hold46637",
-  "hold46638",
-  "hold46639",
-  "hold46640",
-  "hold46641",
-  "hold46642",
-  "hold46643",
-  "hold46644",
-  "hold46645",
-  "hold46646",
-  "hold46647",
-  "hold46648",
-  "hold46649",
-  "hold46650",
-  "hold46651",
-  "hold46652",
-  "hold46653",
-  "hold46654",
-  "hold46655",
-  "hold46656",
-  "hold46657",
-  "hold46658",
-  "hold46659",
-  "hold46660",
-  "hold46661",
-  "hold46662",
-  "hold46663",
-  "hold46664",
-  "hold46665",
-  "hold46666",
-  "hold46667",
-  "hold46668",
-  "hold46669",
-  "hold46670",
-  "hold46671",
-  "hold46672",
-  "hold46673",
-  "hold46674",
-  "hold46675",
-  "hold46676",
-  "hold46677",
-  "hold46678",
-  "hold46679",
-  "hold46680",
-  "hold46681",
-  "hold46682",
-  "hold46683",
-  "hold46684",
-  "hold46685",
-  "hold46686",
-  "hold46687",
-  "hold46688",
-  "hold46689",
-  "hold46690",
-  "hold46691",
-  "hold46692",
-  "hold46693",
-  "hold46694",
-  "hold46695",
-  "hold46696",
-  "hold46697",
-  "hold46698",
-  "hold46699",
-  "hold46700",
-  "hold46701",
-  "hold46702",
-  "hold46703",
-  "hold46704",
-  "hold46705",
-  "hold46706",
-  "hold46707",
-  "hold46708",
-  "hold46709",
-  "hold46710",
-  "hold46711",
-  "hold46712",
-  "hold46713",
-  "hold46714",
-  "hold46715",
-  "hold46716",
-  "hold46717",
-  "hold46718",
-  "hold46719",
-  "hold46720",
-  "hold46721",
-  "hold46722",
-  "hold46723",
-  "hold46724",
-  "hold46725",
-  "hold46726",
-  "hold46727",
-  "hold46728",
-  "hold46729",
-  "hold46730",
-  "hold46731",
-  "hold46732",
-  "hold46733",
-  "hold46734",
-  "hold46735",
-  "hold46736",
-  "hold46737",
-  "hold46738",
-  "hold46739",
-  "hold46740",
-  "hold46741",
-  "hold46742",
-  "hold46743",
-  "hold46744",
-  "hold46745",
-  "hold46746",
-  "hold46747",
-  "hold46748",
-  "hold46749",
-  "hold46750",
-  "hold46751",
-  "hold46752",
-  "hold46753",
-  "hold46754",
-  "hold46755",
-  "hold46756",
-  "hold46757",
-  "hold46758",
-  "hold46759",
-  "hold46760",
-  "hold46761",
-  "hold46763",
-  "hold46764",
-  "hold46765",
-  "hold46766",
-  "hold46767",
-  "hold46768",
-  "hold46769",
-  "hold46770",
-  "hold46771",
-  "hold46772",
-  "hold46773",
-  "hold46774",
-  "hold46775",
-  "hold46776",
-  "hold46777",
-  "hold46778",
-  "hold46779",
-  "hold46780",
-  "hold46781",
-  "hold46782",
-  "hold46783",
-  "hold46784",
-  "hold46785",
-  "hold46786",
-  "hold46787",
-  "hold46788",
-  "hold46789",
-  "hold46790",
-  "hold46791",
-  "hold46792",
-  "hold46793",
-  "hold46794",
-  "hold46795",
-  "hold46796",
-  "hold46797",
-  "hold46798",
-  "hold46799",
-  "hold46801",
-  "hold46802",
-  "hold46804",
-  "hold46805",
-  "hold46806",
-  "hold46807",
-  "hold46808",
-  "hold46809",
-  "hold46810",
-  "hold46811",
-  "hold46812",
-  "hold46813",
-  "hold46814",
-  "hold46815",
-  "hold46816",
-  "hold46817",
-  "hold46818",
-  "hold46819",
-  "hold46820",
-  "hold46822",
-  "hold46823",
-  "hold46824",
-  "hold46825",
-  "hold46827",
-  "hold46828",
-  "hold46829",
-  "hold46830",
-  "hold46831",
-  "hold46832",
-  "hold46835",
-  "hold46838",
-  "hold46839",
-  "hold46840",
-  "hold46844",
-  "hold46845",
-  "hold46913",
-  "hold46914",
-  "hold46915",
-  "hold48561",
-  "hold48562",
-  "hold48563",
-  "hold48564",
-  "hold48565",
-  "hold48566",
-  "hold48569",
-  "hold48570",
-  "hold48571",
-  "hold48572",
-  "hold48573",
-  "hold48574",
-  "hold48575",
-  "hold48576",
-  "hold48577",
-  "hold48579",
-  "hold48581",
-  "hold48582",
-  "hold48584",
-  "hold48585",
-  "hold48586",
-  "hold48587",
-  "hold48588",
-  "hold48589",
-  "hold48590",
-  "hold48591",
-  "hold48592",
-  "hold48595",
-  "hold48598",
-  "hold48599",
-  "hold48601",
-  "hold48602",
-  "hold48603",
-  "hold48604",
-  "hold48605",
-  "hold48606",
-  "hold48608",
-  "hold48874",
-  "hold48876",
-  "hold48877",
-  "hold48878",
-  "hold48881",
-  "hold48883",
-  "hold48884",
-  "hold48886",
-  "hold48890",
-  "hold48891",
-  "hold48892",
-  "hold48893",
-  "hold49033",
-  "hold49039",
-  "hold49042",
-  "hold49046",
-  "hold49064",
-  "hold49068",
-  "hold49069",
-  "hold49070",
-  "hold49071",
-  "hold49072",
-  "hold49077",
-  "hold49178",
-  "hold49179",
-  "hold49180",
-  "hold49181",
-  "hold49182",
-  "hold49183",
-  "hold49184",
-  "hold49185",
-  "hold49186",
-  "hold49187",
-  "hold49188",
-  "hold49189",
-  "hold49190",
-  "hold49191",
-  "hold49192",
-  "hold49193",
-  "hold49194",
-  "hold49195",
-  "hold49196",
-  "hold49197",
-  "hold49198",
-  "hold49199",
-  "hold49200",
-  "hold49201",
-  "hold49202",
-  "hold49203",
-  "hold49204",
-  "hold49205",
-  "hold49206",
-  "hold49207",
-  "hold49208",
-  "hold49209",
-  "hold49210",
-  "hold49211",
-  "hold49212",
-  "hold49213",
-  "hold49214",
-  "hold49215",
-  "hold49216",
-  "hold49217",
-  "hold49218",
-  "hold49219",
-  "hold49220",
-  "hold49221",
-  "hold49222",
-  "hold49223",
-  "hold49224",
-  "hold49225",
-  "hold49226",
-  "hold49228",
-  "hold49229",
-  "hold49230",
-  "hold49231",
-  "hold49232",
-  "hold49233",
-  "hold49235",
-  "hold49236",
-  "hold49237",
-  "hold49238",
-  "hold49239",
-  "hold49240",
-  "hold49241",
-  "hold49242",
-  "hold49243",
-  "hold49244",
-  "hold49245",
-  "hold49249",
-  "hold49251",
-  "hold49252",
-  "hold49253",
-  "hold49254",
-  "hold49256",
-  "hold49257",
-  "hold49258",
-  "hold49262",
-  "hold49264",
-  "hold49267",
-  "hold49268",
-  "hold49269",
-  "hold49271",
-  "hold49272",
-  "hold49273",
-  "hold49274",
-  "hold49277",
-  "hold49278",
-  "hold49279",
-  "hold49280",
-  "hold49281",
-  "hold49282",
-  "hold49283",
-  "hold49284",
-  "hold49285",
-  "hold49287",
-  "hold49289",
-  "hold49290",
-  "hold49291",
-  "hold49293",
-  "hold49294",
-  "hold49295",
-  "hold49299",
-  "hold49300",
-  "hold49301",
-  "hold49304",
-  "hold49305",
-  "hold49306",
-  "hold49307",
-  "hold49308",
-  "hold49309",
-  "hold49310",
-  "hold49311",
-  "hold49312",
-  "hold49313",
-  "hold49314",
-  "hold49315",
-  "hold49316",
-  "hold49317",
-  "hold49318",
-  "hold49319",
-  "hold49320",
-  "hold49321",
-  "hold49322",
-  "hold49323",
-  "hold49324",
-  "hold49325",
-  "hold49326",
-  "hold49327",
-  "hold49328",
-  "hold49329",
-  "hold49330",
-  "hold49331",
-  "hold49332",
-  "hold49333",
-  "hold49334",
-  "hold49336",
-  "hold49337",
-  "hold49338",
-  "hold49339",
-  "hold49340",
-  "hold49341",
-  "hold49342",
-  "hold49343",
-  "hold49344",
-  "hold49345",
-  "hold49346",
-  "hold49364",
-  "hold49368",
-  "hold49369",
-  "hold49370",
-  "hold49371",
-  "hold49372",
-  "hold49373",
-  "hold49374",
-  "hold49375",
-  "hold49376",
-  "hold49377",
-  "hold49378",
-  "hold49379",
-  "hold49417",
-  "hold49418",
-  "hold49419",
-  "hold49420",
-  "hold49421",
-  "hold49422",
-  "hold49423",
-  "hold49424",
-  "hold49425",
-  "hold49426",
-  "hold49427",
-  "hold49428",
-  "hold49429",
-  "hold49430",
-  "hold49431",
-  "hold49432",
-  "hold49433",
-  "hold49434",
-  "hold49435",
-  "hold49436",
-  "hold49437",
-  "hold49439",
-  "hold49440",
-  "hold49441",
-  "hold49442",
-  "hold49443",
-  "hold49444",
-  "hold49445",
-  "hold49446",
-  "hold49447",
-  "hold49448",
-  "hold49449",
-  "hold49450",
-  "hold49451",
-  "hold49452",
-  "hold49453",
-  "hold49454",
-  "hold49455",
-  "hold49456",
-  "hold49457",
-  "hold49458",
-  "hold49459",
-  "hold49460",
-  "hold49461",
-  "hold49462",
-  "hold49463",
-  "hold49464",
-  "hold49466",
-  "hold49467",
-  "hold49468",
-  "hold49469",
-  "hold49470",
-  "hold49471",
-  "hold49472",
-  "hold49473",
-  "hold49475",
-  "hold49476",
-  "hold49482",
-  "hold49487",
-  "hold49488",
+  "_26385_",
+  "_26386_",
+  "_26387_",
+  "_26388_",
+  "_26389_",
+  "_26390_",
+  "_26391_",
+  "_26392_",
+  "_26393_",
+  "_26394_",
+  "_26395_",
+  "_26396_",
+  "_26397_",
+  "_26398_",
+  "_26399_",
+  "_26400_",
+  "_26401_",
+  "_26402_",
+  "_26403_",
+  "_26404_",
+  "_26405_",
+  "_26406_",
+  "_26407_",
+  "_26408_",
+  "_26409_",
+  "_26410_",
+  "_26411_",
+  "_26412_",
+  "_26413_",
+  "_26414_",
+  "_26415_",
+  "_26416_",
+  "_26417_",
+  "_26418_",
+  "_26419_",
+  "_26420_",
+  "_26421_",
+  "_26422_",
+  "_26423_",
+  "_26424_",
+  "_26425_",
+  "_26426_",
+  "_26427_",
+  "_26428_",
+  "_26429_",
+  "_26430_",
+  "_26431_",
+  "_26432_",
+  "_26433_",
+  "_26434_",
+  "_26435_",
+  "_26436_",
+  "_26437_",
+  "_26438_",
+  "_26439_",
+  "_26440_",
+  "_26441_",
+  "_26442_",
+  "_26443_",
+  "_26444_",
+  "_26445_",
+  "_26446_",
+  "_26447_",
+  "_26448_",
+  "_26449_",
+  "_26450_",
+  "_26451_",
+  "_26452_",
+  "_26453_",
+  "_26454_",
+  "_26455_",
+  "_26456_",
+  "_26457_",
+  "_26458_",
+  "_26459_",
+  "_26460_",
+  "hold49496",
+  "hold49497",
+  "hold49498",
+  "hold49499",
+  "hold49501",
+  "hold49502",
+  "hold49503",
+  "hold49504",
+  "hold49505",
+  "hold49506",
+  "hold49507",
+  "hold49508",
   "hold49511",
   "hold49512",
   "hold49513",
-  "hold49514",
-  "hold49515",
-  "hold49516",
-  "hold49517",
   "hold49518",
   "hold49519",
-  "hold49520",
-  "hold49521",
-  "hold49522",
-  "hold49523",
+  "hold49579",
+  "hold49580",
+  "hold49581",
+  "hold49582",
+  "hold49583",
+  "hold49584",
+  "hold49585",
+  "hold49586",
+  "hold49587",
+  "hold49588",
+  "hold49589",
+  "hold49590",
+  "hold49591",
   "hold49592",
   "hold49593",
   "hold49594",
@@ -882,10 +329,11 @@ except = [
   "hold49620",
   "hold49621",
   "hold49622",
+  "hold49623",
   "hold49624",
   "hold49625",
-  "hold49626",
   "hold49627",
+  "hold49628",
   "hold49629",
   "hold49630",
   "hold49631",
@@ -904,22 +352,44 @@ except = [
   "hold49644",
   "hold49645",
   "hold49646",
-  "hold49647",
   "hold49648",
   "hold49649",
   "hold49650",
   "hold49651",
   "hold49652",
-  "hold49653",
+  "hold49654",
   "hold49655",
   "hold49656",
   "hold49657",
   "hold49658",
   "hold49659",
-  "hold49660",
   "hold49661",
   "hold49662",
-  "hold49691",
+  "hold49663",
+  "hold49664",
+  "hold49665",
+  "hold49666",
+  "hold49667",
+  "hold49668",
+  "hold49669",
+  "hold49670",
+  "hold49672",
+  "hold49673",
+  "hold49674",
+  "hold49675",
+  "hold49676",
+  "hold49677",
+  "hold49678",
+  "hold49679",
+  "hold49680",
+  "hold49682",
+  "hold49683",
+  "hold49684",
+  "hold49686",
+  "hold49687",
+  "hold49688",
+  "hold49689",
+  "hold49690",
   "hold49692",
   "hold49693",
   "hold49694",
@@ -929,9 +399,576 @@ except = [
   "hold49698",
   "hold49699",
   "hold49700",
-  "hold49701",
   "hold49702",
   "hold49703",
+  "hold49704",
+  "hold49705",
+  "hold49706",
+  "hold49710",
+  "hold49781",
+  "hold49784",
+  "hold49785",
+  "hold49786",
+  "hold49787",
+  "hold49788",
+  "hold49789",
+  "hold49790",
+  "hold49792",
+  "hold49793",
+  "hold49794",
+  "hold49795",
+  "hold49796",
+  "hold49797",
+  "hold49798",
+  "hold49799",
+  "hold49800",
+  "hold49801",
+  "hold49803",
+  "hold49804",
+  "hold49805",
+  "hold49809",
+  "hold49810",
+  "hold49812",
+  "hold49814",
+  "hold49815",
+  "hold49816",
+  "hold49817",
+  "hold49818",
+  "hold49819",
+  "hold49822",
+  "hold49824",
+  "hold49825",
+  "hold49826",
+  "hold49828",
+  "hold49829",
+  "hold49830",
+  "hold49831",
+  "hold49832",
+  "hold49833",
+  "hold49834",
+  "hold49835",
+  "hold49837",
+  "hold49838",
+  "hold49839",
+  "hold49841",
+  "hold49845",
+  "hold49854",
+  "hold49880",
+  "hold49881",
+  "hold49882",
+  "hold49883",
+  "hold49884",
+  "hold49885",
+  "hold49886",
+  "hold49887",
+  "hold49888",
+  "hold49889",
+  "hold49890",
+  "hold49891",
+  "hold49892",
+  "hold49893",
+  "hold49894",
+  "hold49895",
+  "hold49896",
+  "hold49897",
+  "hold49898",
+  "hold49899",
+  "hold49900",
+  "hold49901",
+  "hold49902",
+  "hold49903",
+  "hold49904",
+  "hold49905",
+  "hold49906",
+  "hold49907",
+  "hold49908",
+  "hold49909",
+  "hold49910",
+  "hold49911",
+  "hold49912",
+  "hold49913",
+  "hold49914",
+  "hold49915",
+  "hold49916",
+  "hold49917",
+  "hold49918",
+  "hold49919",
+  "hold49920",
+  "hold49921",
+  "hold49922",
+  "hold49923",
+  "hold49924",
+  "hold49925",
+  "hold49926",
+  "hold49927",
+  "hold49928",
+  "hold49929",
+  "hold49930",
+  "hold49931",
+  "hold49932",
+  "hold49933",
+  "hold49934",
+  "hold49935",
+  "hold49936",
+  "hold49937",
+  "hold49938",
+  "hold49939",
+  "hold49940",
+  "hold49941",
+  "hold49942",
+  "hold49943",
+  "hold49944",
+  "hold49945",
+  "hold49946",
+  "hold49947",
+  "hold49948",
+  "hold49949",
+  "hold49950",
+  "hold49951",
+  "hold49952",
+  "hold49953",
+  "hold49954",
+  "hold49955",
+  "hold49956",
+  "hold49957",
+  "hold49958",
+  "hold49959",
+  "hold49960",
+  "hold49961",
+  "hold49962",
+  "hold49963",
+  "hold49964",
+  "hold49965",
+  "hold49966",
+  "hold49967",
+  "hold49968",
+  "hold49969",
+  "hold49970",
+  "hold49971",
+  "hold49972",
+  "hold49973",
+  "hold49974",
+  "hold49975",
+  "hold49976",
+  "hold49977",
+  "hold49978",
+  "hold49979",
+  "hold49980",
+  "hold49981",
+  "hold49982",
+  "hold49983",
+  "hold49984",
+  "hold49985",
+  "hold49986",
+  "hold49987",
+  "hold49988",
+  "hold49989",
+  "hold49990",
+  "hold49991",
+  "hold49992",
+  "hold49993",
+  "hold49994",
+  "hold49995",
+  "hold49996",
+  "hold49997",
+  "hold49998",
+  "hold49999",
+  "hold50000",
+  "hold50001",
+  "hold50002",
+  "hold50003",
+  "hold50004",
+  "hold50005",
+  "hold50006",
+  "hold50007",
+  "hold50008",
+  "hold50009",
+  "hold50010",
+  "hold50011",
+  "hold50012",
+  "hold50013",
+  "hold50014",
+  "hold50015",
+  "hold50016",
+  "hold50017",
+  "hold50018",
+  "hold50019",
+  "hold50020",
+  "hold50021",
+  "hold50022",
+  "hold50023",
+  "hold50024",
+  "hold50025",
+  "hold50026",
+  "hold50027",
+  "hold50028",
+  "hold50029",
+  "hold50030",
+  "hold50031",
+  "hold50032",
+  "hold50033",
+  "hold50034",
+  "hold50035",
+  "hold50036",
+  "hold50037",
+  "hold50038",
+  "hold50041",
+  "hold50042",
+  "hold50043",
+  "hold50044",
+  "hold50045",
+  "hold50046",
+  "hold50047",
+  "hold50048",
+  "hold50049",
+  "hold50050",
+  "hold50052",
+  "hold50053",
+  "hold50054",
+  "hold50055",
+  "hold50056",
+  "hold50057",
+  "hold50058",
+  "hold50059",
+  "hold50060",
+  "hold50061",
+  "hold50062",
+  "hold50063",
+  "hold50064",
+  "hold50065",
+  "hold50066",
+  "hold50067",
+  "hold50068",
+  "hold50070",
+  "hold50071",
+  "hold50072",
+  "hold50073",
+  "hold50074",
+  "hold50075",
+  "hold50076",
+  "hold50077",
+  "hold50078",
+  "hold50079",
+  "hold50080",
+  "hold50081",
+  "hold50082",
+  "hold50083",
+  "hold50084",
+  "hold50085",
+  "hold50086",
+  "hold50087",
+  "hold50088",
+  "hold50089",
+  "hold50092",
+  "hold50093",
+  "hold50094",
+  "hold50095",
+  "hold50096",
+  "hold50097",
+  "hold50099",
+  "hold50100",
+  "hold50101",
+  "hold50103",
+  "hold50104",
+  "hold50106",
+  "hold50107",
+  "hold50112",
+  "hold50114",
+  "hold52717",
+  "hold52718",
+  "hold52719",
+  "hold52720",
+  "hold52721",
+  "hold52722",
+  "hold52723",
+  "hold52724",
+  "hold52727",
+  "hold52728",
+  "hold52729",
+  "hold52730",
+  "hold52731",
+  "hold52732",
+  "hold52733",
+  "hold52734",
+  "hold52735",
+  "hold52736",
+  "hold52737",
+  "hold52738",
+  "hold52739",
+  "hold52740",
+  "hold52741",
+  "hold52742",
+  "hold52743",
+  "hold52746",
+  "hold52747",
+  "hold52748",
+  "hold52749",
+  "hold52750",
+  "hold52751",
+  "hold52752",
+  "hold52753",
+  "hold52754",
+  "hold52755",
+  "hold52756",
+  "hold52757",
+  "hold52758",
+  "hold52759",
+  "hold52760",
+  "hold52761",
+  "hold52762",
+  "hold52763",
+  "hold52764",
+  "hold52765",
+  "hold52766",
+  "hold52767",
+  "hold52768",
+  "hold52769",
+  "hold52770",
+  "hold52771",
+  "hold52772",
+  "hold52773",
+  "hold52774",
+  "hold52775",
+  "hold52776",
+  "hold52777",
+  "hold52778",
+  "hold52779",
+  "hold52780",
+  "hold52781",
+  "hold52782",
+  "hold52783",
+  "hold52784",
+  "hold52785",
+  "hold52786",
+  "hold52787",
+  "hold52788",
+  "hold52789",
+  "hold52790",
+  "hold52791",
+  "hold52792",
+  "hold52793",
+  "hold52794",
+  "hold52795",
+  "hold52796",
+  "hold52797",
+  "hold52798",
+  "hold52799",
+  "hold52800",
+  "hold52801",
+  "hold52802",
+  "hold52803",
+  "hold52804",
+  "hold52805",
+  "hold52806",
+  "hold52807",
+  "hold52808",
+  "hold52809",
+  "hold52810",
+  "hold52811",
+  "hold52812",
+  "hold52813",
+  "hold52814",
+  "hold52815",
+  "hold52816",
+  "hold52817",
+  "hold52818",
+  "hold52819",
+  "hold52820",
+  "hold52821",
+  "hold52822",
+  "hold52823",
+  "hold52824",
+  "hold52825",
+  "hold52826",
+  "hold52827",
+  "hold52828",
+  "hold52829",
+  "hold52830",
+  "hold52831",
+  "hold52832",
+  "hold52833",
+  "hold52834",
+  "hold52835",
+  "hold52836",
+  "hold52837",
+  "hold52838",
+  "hold52839",
+  "hold52840",
+  "hold52841",
+  "hold52842",
+  "hold52843",
+  "hold52846",
+  "hold52847",
+  "hold52848",
+  "hold52849",
+  "hold52850",
+  "hold52851",
+  "hold52852",
+  "hold52853",
+  "hold52854",
+  "hold52855",
+  "hold52856",
+  "hold52857",
+  "hold52858",
+  "hold52859",
+  "hold52860",
+  "hold52861",
+  "hold52862",
+  "hold52863",
+  "hold52864",
+  "hold52865",
+  "hold52866",
+  "hold52867",
+  "hold52868",
+  "hold52869",
+  "hold53185",
+  "hold53186",
+  "hold53187",
+  "hold53188",
+  "hold53189",
+  "hold53190",
+  "hold53191",
+  "hold53192",
+  "hold53193",
+  "hold53194",
+  "hold53195",
+  "hold53197",
+  "hold53198",
+  "hold53199",
+  "hold53200",
+  "hold53201",
+  "hold53202",
+  "hold53203",
+  "hold53204",
+  "hold53206",
+  "hold53207",
+  "hold53208",
+  "hold53209",
+  "hold53210",
+  "hold53212",
+  "hold53213",
+  "hold53214",
+  "hold53215",
+  "hold53216",
+  "hold53217",
+  "hold53218",
+  "hold53219",
+  "hold53220",
+  "hold53221",
+  "hold53222",
+  "hold53223",
+  "hold53224",
+  "hold53225",
+  "hold53226",
+  "hold53227",
+  "hold53228",
+  "hold53229",
+  "hold53230",
+  "hold53231",
+  "hold53232",
+  "hold53233",
+  "hold53234",
+  "hold53235",
+  "hold53236",
+  "hold53237",
+  "hold53238",
+  "hold53239",
+  "hold53240",
+  "hold53244",
+  "hold53245",
+  "hold53246",
+  "hold53247",
+  "hold53249",
+  "hold53250",
+  "hold53251",
+  "hold53252",
+  "hold53253",
+  "hold53254",
+  "hold53255",
+  "hold53256",
+  "hold53257",
+  "hold53258",
+  "hold53260",
+  "hold53421",
+  "hold53422",
+  "hold53423",
+  "hold53424",
+  "hold53425",
+  "hold53426",
+  "hold53427",
+  "hold53428",
+  "hold53429",
+  "hold53432",
+  "hold53433",
+  "hold53434",
+  "hold53436",
+  "hold53437",
+  "hold53438",
+  "hold53439",
+  "hold53441",
+  "hold53444",
+  "hold53447",
+  "hold53448",
+  "hold53449",
+  "hold53452",
+  "hold53453",
+  "hold53455",
+  "hold53456",
+  "hold53457",
+  "hold53458",
+  "hold53459",
+  "hold53460",
+  "hold53461",
+  "hold53463",
+  "hold53464",
+  "hold53465",
+  "hold53466",
+  "hold53467",
+  "hold53470",
+  "hold53471",
+  "hold53472",
+  "hold53473",
+  "hold53474",
+  "hold53475",
+  "hold53476",
+  "hold53478",
+  "hold53479",
+  "hold53480",
+  "hold53481",
+  "hold53482",
+  "hold53483",
+  "hold53484",
+  "hold53485",
+  "hold53486",
+  "hold53487",
+  "hold53488",
+  "hold53489",
+  "hold53491",
+  "hold53492",
+  "hold53493",
+  "hold53494",
+  "hold53495",
+  "hold53496",
+  "hold53497",
+  "hold53498",
+  "hold53499",
+  "hold53502",
+  "hold53503",
+  "hold53504",
+  "hold53506",
+  "hold53507",
+  "hold53508",
+  "hold53638",
+  "hold53639",
+  "hold53640",
+  "hold53641",
+  "hold53642",
+  "hold53643",
+  "hold53644",
+  "hold53645",
+  "hold53646",
+  "input562",
+  "input563",
   "input564",
   "input565",
   "input566",
@@ -1186,62 +1223,152 @@ except = [
   "input815",
   "input816",
   "input817",
-  "input818",
-  "input819",
-  "load_slew38775",
-  "load_slew38776",
-  "load_slew38777",
-  "load_slew38778",
-  "load_slew38779",
-  "load_slew38780",
-  "load_slew38781",
-  "load_slew38782",
-  "load_slew38783",
-  "load_slew38784",
-  "load_slew38785",
-  "load_slew38786",
-  "load_slew38787",
-  "load_slew38788",
-  "load_slew38789",
-  "load_slew38790",
-  "load_slew38791",
-  "load_slew39957",
-  "load_slew39958",
-  "load_slew39959",
-  "load_slew39960",
-  "load_slew39961",
-  "load_slew39962",
-  "load_slew39963",
-  "load_slew41298",
-  "load_slew41299",
-  "load_slew41300",
-  "load_slew41301",
-  "load_slew41302",
-  "load_slew41303",
-  "load_slew41304",
-  "load_slew41305",
-  "load_slew41306",
-  "load_slew41307",
-  "load_slew41308",
-  "load_slew41309",
-  "load_slew41310",
-  "load_slew41311",
-  "load_slew41312",
-  "load_slew41313",
-  "load_slew41314",
-  "load_slew41315",
-  "load_slew41316",
-  "load_slew41317",
-  "load_slew41318",
-  "load_slew41319",
-  "load_slew41320",
-  "load_slew41321",
-  "load_slew41322",
-  "load_slew41323",
-  "load_slew47307",
-  "load_slew47309",
-  "load_slew47310",
-  "load_slew47311",
+  "load_slew41463",
+  "load_slew41464",
+  "load_slew41465",
+  "load_slew41466",
+  "load_slew41467",
+  "load_slew41468",
+  "load_slew41469",
+  "load_slew41470",
+  "load_slew41471",
+  "load_slew41472",
+  "load_slew41473",
+  "load_slew41474",
+  "load_slew41475",
+  "load_slew42668",
+  "load_slew42669",
+  "load_slew42670",
+  "load_slew42671",
+  "load_slew42672",
+  "load_slew42673",
+  "load_slew42674",
+  "load_slew42675",
+  "load_slew44150",
+  "load_slew44151",
+  "load_slew44152",
+  "load_slew44153",
+  "load_slew44154",
+  "load_slew44155",
+  "load_slew44156",
+  "load_slew44157",
+  "load_slew44158",
+  "load_slew44159",
+  "load_slew44160",
+  "load_slew44161",
+  "load_slew44162",
+  "load_slew44163",
+  "load_slew44164",
+  "load_slew44165",
+  "load_slew44166",
+  "load_slew44167",
+  "load_slew44168",
+  "load_slew44169",
+  "load_slew44170",
+  "load_slew44171",
+  "load_slew44172",
+  "load_slew44173",
+  "load_slew44174",
+  "load_slew44175",
+  "load_slew44176",
+  "load_slew51318",
+  "load_slew51319",
+  "load_slew51320",
+  "load_slew51321",
+  "load_slew51322",
+  "load_slew51323",
+  "load_slew51324",
+  "load_slew51325",
+  "load_slew51326",
+  "load_slew51327",
+  "load_slew51328",
+  "load_slew51329",
+  "load_slew51330",
+  "load_slew51331",
+  "load_slew51332",
+  "load_slew51333",
+  "load_slew51334",
+  "load_slew51335",
+  "load_slew51336",
+  "load_slew51337",
+  "load_slew51338",
+  "load_slew51339",
+  "load_slew51340",
+  "load_slew51341",
+  "load_slew51342",
+  "load_slew51343",
+  "load_slew51344",
+  "load_slew51345",
+  "load_slew51346",
+  "load_slew51347",
+  "load_slew51348",
+  "load_slew51349",
+  "load_slew51350",
+  "load_slew51351",
+  "load_slew51352",
+  "load_slew51353",
+  "load_slew51354",
+  "load_slew51355",
+  "load_slew51356",
+  "load_slew51357",
+  "load_slew51358",
+  "load_slew51359",
+  "load_slew51360",
+  "load_slew51361",
+  "load_slew51362",
+  "load_slew51363",
+  "load_slew51364",
+  "load_slew51365",
+  "load_slew51366",
+  "load_slew51367",
+  "load_slew51368",
+  "load_slew51369",
+  "load_slew51370",
+  "load_slew51371",
+  "load_slew51372",
+  "load_slew51373",
+  "load_slew51374",
+  "load_slew51375",
+  "load_slew51376",
+  "load_slew51377",
+  "load_slew51378",
+  "load_slew51379",
+  "load_slew51380",
+  "load_slew51381",
+  "load_slew51382",
+  "load_slew51383",
+  "load_slew51384",
+  "load_slew51385",
+  "load_slew51386",
+  "load_slew51387",
+  "load_slew51388",
+  "load_slew51389",
+  "load_slew51390",
+  "load_slew51391",
+  "load_slew51392",
+  "load_slew51393",
+  "load_slew51394",
+  "load_slew51395",
+  "load_slew51396",
+  "load_slew51397",
+  "load_slew51398",
+  "load_slew51399",
+  "load_slew51400",
+  "load_slew51401",
+  "load_slew51402",
+  "load_slew51403",
+  "load_slew51404",
+  "load_slew51405",
+  "load_slew51406",
+  "load_slew51407",
+  "load_slew51408",
+  "load_slew51409",
+  "load_slew51475",
+  "load_slew51476",
+  "load_slew51477",
+  "load_slew51478",
+  "load_slew51479",
+  "load_slew51480",
   "output1000",
   "output1001",
   "output1002",
@@ -1374,8 +1501,10 @@ except = [
   "output1129",
   "output1130",
   "output1131",
-  "output1132",
-  "output1133",
+  "output873",
+  "output874",
+  "output875",
+  "output876",
   "output877",
   "output878",
   "output879",
@@ -1499,124 +1628,132 @@ except = [
   "output997",
   "output998",
   "output999",
-  "port_buffer49155",
-  "port_buffer49156",
-  "port_buffer49157",
-  "port_buffer49158",
-  "port_buffer49159",
-  "port_buffer49160",
-  "port_buffer49161",
-  "port_buffer49162",
-  "port_buffer49163",
-  "port_buffer49164",
-  "port_buffer49165",
-  "port_buffer49166",
-  "port_buffer49167",
-  "port_buffer49168",
-  "port_buffer49169",
-  "port_buffer49170",
-  "port_buffer49171",
-  "port_buffer49172",
-  "port_buffer49173",
-  "port_buffer49174",
-  "port_buffer49175",
-  "port_buffer49176",
-  "rebuffer42123",
-  "rebuffer42124",
-  "rebuffer42127",
-  "rebuffer42128",
-  "rebuffer42129",
-  "rebuffer42130",
-  "rebuffer42131",
-  "rebuffer42132",
-  "rebuffer42133",
-  "rebuffer42134",
-  "rebuffer42135",
-  "rebuffer42136",
-  "rebuffer42137",
-  "rebuffer42140",
-  "rebuffer42141",
-  "rebuffer42142",
-  "rebuffer42145",
-  "rebuffer42146",
-  "rebuffer42147",
-  "rebuffer42148",
-  "rebuffer42149",
-  "rebuffer42150",
-  "rebuffer42151",
-  "rebuffer42152",
-  "rebuffer42153",
-  "rebuffer42154",
-  "rebuffer42155",
-  "rebuffer42162",
-  "rebuffer42163",
-  "rebuffer42166",
-  "rebuffer42167",
-  "rebuffer42168",
-  "rebuffer42169",
-  "rebuffer42170",
-  "rebuffer42171",
-  "rebuffer42172",
-  "rebuffer42173",
-  "rebuffer42174",
-  "rebuffer42175",
-  "rebuffer42176",
-  "rebuffer42177",
-  "rebuffer42178",
-  "rebuffer42179",
-  "rebuffer42180",
-  "rebuffer42181",
-  "rebuffer42182",
-  "rebuffer42183",
-  "rebuffer42186",
-  "rebuffer42187",
-  "rebuffer42188",
-  "rebuffer42189",
-  "rebuffer42190",
-  "rebuffer42191",
-  "rebuffer44100",
-  "rebuffer44644",
-  "rebuffer44645",
-  "rebuffer44646",
-  "rebuffer44647",
-  "rebuffer44648",
-  "rebuffer44649",
-  "rebuffer44650",
-  "rebuffer44651",
-  "rebuffer44652",
-  "rebuffer44653",
-  "rebuffer44654",
-  "rebuffer44655",
-  "rebuffer44656",
-  "rebuffer44657",
-  "rebuffer44658",
-  "rebuffer44659",
-  "rebuffer44660",
-  "rebuffer44661",
-  "rebuffer44662",
-  "rebuffer44663",
-  "rebuffer44664",
-  "rebuffer44665",
-  "rebuffer44666",
-  "rebuffer44667",
-  "rebuffer44668",
-  "rebuffer44971",
-  "rebuffer44972",
-  "rebuffer44973",
-  "rebuffer44975",
-  "rebuffer44976",
-  "rebuffer44977",
-  "rebuffer45516",
-  "rebuffer45517",
-  "rebuffer45518",
-  "rebuffer45519",
-  "rebuffer45520",
-  "rebuffer45521",
-  "rebuffer45522",
-  "rebuffer45523",
-  "remap45505",
-  "remap46189",
-  "remap46190",
+  "port_buffer53606",
+  "port_buffer53607",
+  "port_buffer53608",
+  "port_buffer53609",
+  "port_buffer53610",
+  "port_buffer53611",
+  "port_buffer53612",
+  "port_buffer53613",
+  "port_buffer53614",
+  "port_buffer53615",
+  "port_buffer53616",
+  "port_buffer53617",
+  "port_buffer53618",
+  "port_buffer53619",
+  "port_buffer53620",
+  "port_buffer53621",
+  "port_buffer53622",
+  "port_buffer53623",
+  "port_buffer53624",
+  "port_buffer53625",
+  "port_buffer53626",
+  "port_buffer53627",
+  "port_buffer53628",
+  "port_buffer53629",
+  "port_buffer53630",
+  "port_buffer53631",
+  "port_buffer53632",
+  "port_buffer53633",
+  "port_buffer53634",
+  "port_buffer53635",
+  "port_buffer53636",
+  "rebuffer45034",
+  "rebuffer45035",
+  "rebuffer45036",
+  "rebuffer45037",
+  "rebuffer45038",
+  "rebuffer45039",
+  "rebuffer45040",
+  "rebuffer45041",
+  "rebuffer45042",
+  "rebuffer45043",
+  "rebuffer45044",
+  "rebuffer45045",
+  "rebuffer45046",
+  "rebuffer45047",
+  "rebuffer45048",
+  "rebuffer45049",
+  "rebuffer45050",
+  "rebuffer45051",
+  "rebuffer45052",
+  "rebuffer45053",
+  "rebuffer45054",
+  "rebuffer45055",
+  "rebuffer45056",
+  "rebuffer45057",
+  "rebuffer45058",
+  "rebuffer45059",
+  "rebuffer45060",
+  "rebuffer45061",
+  "rebuffer45062",
+  "rebuffer45063",
+  "rebuffer45066",
+  "rebuffer45067",
+  "rebuffer45068",
+  "rebuffer45069",
+  "rebuffer45070",
+  "rebuffer45071",
+  "rebuffer45072",
+  "rebuffer45073",
+  "rebuffer45074",
+  "rebuffer45075",
+  "rebuffer45076",
+  "rebuffer45077",
+  "rebuffer45078",
+  "rebuffer45079",
+  "rebuffer45080",
+  "rebuffer45081",
+  "rebuffer45082",
+  "rebuffer45083",
+  "rebuffer45084",
+  "rebuffer45085",
+  "rebuffer45086",
+  "rebuffer45087",
+  "rebuffer45088",
+  "rebuffer45089",
+  "rebuffer45090",
+  "rebuffer45091",
+  "rebuffer45092",
+  "rebuffer45093",
+  "rebuffer45094",
+  "rebuffer45095",
+  "rebuffer45098",
+  "rebuffer45101",
+  "rebuffer45102",
+  "rebuffer45103",
+  "rebuffer45104",
+  "rebuffer45105",
+  "rebuffer45106",
+  "rebuffer45107",
+  "rebuffer47000",
+  "rebuffer47001",
+  "rebuffer47002",
+  "rebuffer47822",
+  "rebuffer47823",
+  "rebuffer47824",
+  "rebuffer47825",
+  "rebuffer47826",
+  "rebuffer47827",
+  "rebuffer47828",
+  "rebuffer47829",
+  "rebuffer47830",
+  "rebuffer47831",
+  "rebuffer47832",
+  "rebuffer47833",
+  "rebuffer47834",
+  "rebuffer47835",
+  "rebuffer47836",
+  "rebuffer47837",
+  "rebuffer47838",
+  "rebuffer47839",
+  "rebuffer47840",
+  "rebuffer47841",
+  "rebuffer47842",
+  "rebuffer48675",
+  "rebuffer48676",
+  "rebuffer48677",
   "u_mig.u_in_held.q\\[0\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[100\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[101\\]$_DFF_P_",
@@ -1873,17 +2010,38 @@ except = [
   "u_mig.u_in_held.q\\[98\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[99\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[9\\]$_DFF_P_",
-  "wire47920",
-  "clkbuf_0__12148_",
-  "clkbuf_leaf_0__12148_",
-  "clkbuf_leaf_1__12148_",
-  "clkbuf_leaf_2__12148_",
-  "clkbuf_leaf_3__12148_",
-  "clkbuf_leaf_4__12148_",
-  "clkbuf_leaf_5__12148_",
-  "clkbuf_leaf_6__12148_",
-  "clkbuf_leaf_7__12148_",
-  "clkbuf_leaf_8__12148_",
-  "clkbuf_leaf_9__12148_",
+  "clkbuf_0__12190_",
+  "clkbuf_leaf_0__12190_",
+  "clkbuf_leaf_10__12190_",
+  "clkbuf_leaf_11__12190_",
+  "clkbuf_leaf_12__12190_",
+  "clkbuf_leaf_13__12190_",
+  "clkbuf_leaf_14__12190_",
+  "clkbuf_leaf_15__12190_",
+  "clkbuf_leaf_16__12190_",
+  "clkbuf_leaf_17__12190_",
+  "clkbuf_leaf_18__12190_",
+  "clkbuf_leaf_19__12190_",
+  "clkbuf_leaf_1__12190_",
+  "clkbuf_leaf_20__12190_",
+  "clkbuf_leaf_21__12190_",
+  "clkbuf_leaf_22__12190_",
+  "clkbuf_leaf_23__12190_",
+  "clkbuf_leaf_24__12190_",
+  "clkbuf_leaf_25__12190_",
+  "clkbuf_leaf_26__12190_",
+  "clkbuf_leaf_27__12190_",
+  "clkbuf_leaf_28__12190_",
+  "clkbuf_leaf_29__12190_",
+  "clkbuf_leaf_2__12190_",
+  "clkbuf_leaf_30__12190_",
+  "clkbuf_leaf_31__12190_",
+  "clkbuf_leaf_3__12190_",
+  "clkbuf_leaf_4__12190_",
+  "clkbuf_leaf_5__12190_",
+  "clkbuf_leaf_6__12190_",
+  "clkbuf_leaf_7__12190_",
+  "clkbuf_leaf_8__12190_",
+  "clkbuf_leaf_9__12190_",
   "u_mig.u_in_held.u_gate.u_icg",
 ]

@@ -6,6 +6,8 @@ TOP_1125_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(TOP_1125_FLOW)/../asb_top/config.mk
 export ASB_TOP_FLOW
 export DESIGN_NICKNAME = asb_top_1125
+# No ECO hangs flops on the grade's leaves, so its tree takes no cap.
+export CTS_CLUSTER_SIZE =
 
 # Sources and constraints
 # Rev B's patched copy of the RTL; the slice stays a black box.

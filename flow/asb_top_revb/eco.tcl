@@ -551,6 +551,31 @@ if {$staging eq "NULL"} {
   utl::error FLW 975 "no input staging macro u_mig.u_in_staging.u_macro"
 }
 
+# Scan inputs and ports behind a net, through buffers alone
+proc scan_taps {net skip} {
+  set pins {}
+  set ports [$net getBTerms]
+  set cells {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal] || [$pin getInst] eq $skip} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      lappend pins $pin
+      continue
+    }
+    if {![buffer_like $inst]} {
+      error "[$inst getName] is no scan input"
+    }
+    lassign [scan_taps [[output_pin $inst] getNet] ""] more_pins more_ports more_cells
+    lappend pins {*}$more_pins
+    lappend ports {*}$more_ports
+    lappend cells $inst {*}$more_cells
+  }
+  return [list $pins $ports $cells]
+}
+
 set old_register {}
 foreach inst [$block getInsts] {
   if {[string match {u_mig.u_in_held.q\\\[*} [$inst getName]]} {
@@ -576,11 +601,21 @@ dict for {name flop} $old_register {
     utl::error FLW 978 "$name reaches [[$macro_pin getMTerm] getName] of the staging"
   }
   dict set write_pins $bit $macro_pin
+  # Repair can tap the chain's next scan input off the write path, directly
+  # or through buffers of its own, and that tap leaves with the path like one
+  # at the flop.
+  set side_pins {}
+  set side_ports {}
+  set side_cells {}
   foreach inst [lrange $cells 1 end] {
     set previous [[$inst findITerm A] getNet]
-    if {[llength [lmap pin [$previous getITerms] { if {![$pin isInputSignal]} continue; set pin }]] != 1} {
+    if {[catch {scan_taps $previous $inst} taps]} {
       utl::error FLW 979 "[$previous getName] on the write path of $name has other loads"
     }
+    lassign $taps pins ports side
+    lappend side_pins {*}$pins
+    lappend side_ports {*}$ports
+    lappend side_cells {*}$side
   }
   set written [[output_pin [lindex $cells end]] getNet]
   if {[llength [lmap pin [$written getITerms] { if {![$pin isInputSignal]} continue; set pin }]] != 1
@@ -605,7 +640,14 @@ dict for {name flop} $old_register {
       lappend chain_exits [list iterm $pin]
     }
   }
-  foreach port [$output getBTerms] {
+  foreach pin $side_pins {
+    $pin disconnect
+    $pin connect $scan_in
+    if {![dict exists $old_register [[$pin getInst] getName]]} {
+      lappend chain_exits [list iterm $pin]
+    }
+  }
+  foreach port [concat [$output getBTerms] $side_ports] {
     $port disconnect
     $port connect $scan_in
     lappend chain_exits [list bterm $port]
@@ -614,7 +656,7 @@ dict for {name flop} $old_register {
 
   # the flop and its write path
   $macro_pin disconnect
-  foreach inst $cells {
+  foreach inst [concat $side_cells $cells] {
     set out [[output_pin $inst] getNet]
     lappend removed_names [$inst getName]
     odb::dbInst_destroy $inst
@@ -715,11 +757,12 @@ puts $report "input register: [expr {2 * [dict size $hold_in]}] $::env(ECO_HOLD_
 
 # The old register's clock gate
 # The gate and its ten leaves stay, as the frozen tree wants, but nothing
-# needs its clock. Its enable came from Rev A's load term (a transfer, or the
-# reset), which would still open it on every transfer. The enable net's
-# driver gives way to a tie-low cell in its place, and logic left without
-# loads goes with it, so that the gate stays shut outside scan shift. The
-# gate, its pins and the tree's nets are not touched.
+# needs its clock. Its enable came from Rev A's load term (a transfer), which
+# would still open it on every transfer. The gate's enable pin moves to a
+# tie-low cell placed at the enable's driver, and logic left without loads
+# goes, so that the gate stays shut outside scan shift. Other loads of the
+# transfer keep their net. The gate's place, its clock pins and the tree's
+# nets are not touched.
 proc sweep_logic {net} {
   global removed_names block
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0
@@ -758,19 +801,17 @@ if {$enable_driver eq "NULL"} {
 set enable_driver [$enable_driver getInst]
 lassign [$enable_driver getLocation] tie_x tie_y
 set driver_text "[$enable_driver getName] ([[$enable_driver getMaster] getName])"
-set enable_inputs [lmap pin [$enable_driver getITerms] { if {![$pin isInputSignal]} continue; $pin getNet }]
-lappend removed_names [$enable_driver getName]
-odb::dbInst_destroy $enable_driver
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] u_mig.u_in_held.gate_off]
-[$tie findITerm L] connect $enable
+set tie_net [odb::dbNet_create $block u_mig.u_in_held.gate_off_net]
+[$tie findITerm L] connect $tie_net
+set enable_pin [$idle_gate findITerm ENA]
+$enable_pin disconnect
+$enable_pin connect $tie_net
 $tie setLocation $tie_x $tie_y
 $tie setPlacementStatus PLACED
-lappend touched_nets [$enable getName]
-set gate_swept 0
-foreach input [lsort -unique $enable_inputs] {
-  incr gate_swept [sweep_logic $input]
-}
-puts $report "old input register's clock gate: enable [$enable getName] from $driver_text now tied low, $gate_swept cells left without loads removed"
+lappend touched_nets [$enable getName] [$tie_net getName]
+set gate_swept [sweep_logic $enable]
+puts $report "old input register's clock gate: enable [$enable getName] from $driver_text replaced by a tie-low, $gate_swept cells left without loads removed"
 
 # First places
 # The new cells and the mask of mig_out_valid start at the mean of the pins
