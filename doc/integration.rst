@@ -187,14 +187,20 @@ The credits are local to the link between the ASB and its adjoining
 migration router, not end to end. After a core reset the router holds 64
 credits for our input staging, and every record or marker that it sends us
 spends one. ``mig_in_credit`` returns one per pulse, when a record is inserted,
-when a marker is counted, or when software drops a record. In the other
+when a marker is taken, or when software drops a record. In the other
 direction the ASB holds 64 credits for the router and spends one per record or
 marker, so the router must have room for 64 records from us.
 
 Many neighbours can send to one tile, and the router merges them onto our
 link. It copies each of our end-of-step markers to every neighbour that we
 send to. MARKERS_EXPECTED must be set to the number of neighbours that send to
-this tile. The details are in the ASB interface, section Migration ports.
+this tile. Each marker counts for the step that its STEP names, so the tiles
+need not keep in step: a neighbour may run a step ahead of another, and its
+marker of the next step is kept for the step done after. The records and
+markers of a neighbour two or more steps ahead set ERR.MIG_STEP, as a record
+of such a step always did. A neighbour that waits for our markers is never
+more than one step ahead. The
+details are in the ASB interface, section Migration ports.
 
 What the chip must guarantee
 ============================
