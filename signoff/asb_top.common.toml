@@ -79,11 +79,6 @@ workload = "test=workload"
 
 # Coverage exclusions
 [[coverage.exclude]]
-module = "asb_ahb_slave"
-text = ["default: state_next = IDLE"]
-reason = "the slave's state register holds one of its six named states from reset on, so the default arm, which serves the two unused codes, is never taken"
-
-[[coverage.exclude]]
 module = "asb_step_sched"
 text = ["default: state_next = INIT"]
 reason = "the scheduler's state register holds one of its six named states from reset on, so the default arm, which serves the two unused codes, is never taken"
