@@ -1247,11 +1247,12 @@ each of their write paths, and the new flops take their place in the scan
 chain. Where repair took the chain's next scan input off a write path, with
 or without buffers of its own, that tap goes with the path. The clock gate (``u_mig.u_in_held.u_gate.u_icg``) and its ten leaves
 stay, as the frozen tree wants, and now clock nothing. Its enable is the
-transfer, so the gate would still open on every transfer. The ECO moves the
-gate's enable pin to a tie-low cell, so the gate stays shut outside scan
-shift, where its test enable (``scan_en``) opens it. The transfer's other
-loads keep their net. The gate's place, its clock pins and the tree's nets
-are not touched. On the workload the gate then draws only the internal power of its
+transfer, so the gate would still open on every transfer. The ECO ties the
+enable's net low with a tie-low cell at its driver's place, so the gate stays
+shut outside scan shift, where its test enable (``scan_en``) opens it. The
+transfer's driver and its other loads move to a net of their own
+(``u_mig.u_in_held.transfer``), so that every pin of the gate keeps its net.
+The gate's place, its clock pins and the tree's nets are not touched. On the workload the gate then draws only the internal power of its
 clock pin and the leaves only leakage (record asb_top_revb-06).
 
 The new flops join the ungated leaves of the north spine beside the

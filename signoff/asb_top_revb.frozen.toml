@@ -967,6 +967,7 @@ except = [
   "hold53644",
   "hold53645",
   "hold53646",
+  "input561",
   "input562",
   "input563",
   "input564",

@@ -48,6 +48,10 @@ export ECO_INPUT_LEAF_AREA = 115 228 140 278
 # Delay cell on each input and write pin of the input register, for hold
 export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
+# Paths under this slack in ps after routing lose buffers that drive only
+# another buffer
+export ECO_CHAIN_SLACK = 6
+
 # The core chain that takes the output stage
 export ECO_OUTPUT_STAGE_CHAIN = 8
 

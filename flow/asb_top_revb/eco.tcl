@@ -758,11 +758,11 @@ puts $report "input register: [expr {2 * [dict size $hold_in]}] $::env(ECO_HOLD_
 # The old register's clock gate
 # The gate and its ten leaves stay, as the frozen tree wants, but nothing
 # needs its clock. Its enable came from Rev A's load term (a transfer), which
-# would still open it on every transfer. The gate's enable pin moves to a
-# tie-low cell placed at the enable's driver, and logic left without loads
-# goes, so that the gate stays shut outside scan shift. Other loads of the
-# transfer keep their net. The gate's place, its clock pins and the tree's
-# nets are not touched.
+# would still open it on every transfer. The enable net gets a tie-low cell
+# at its driver's place, so that the gate stays shut outside scan shift.
+# Where the transfer also feeds other logic, the driver and those loads move
+# to a net of their own; otherwise the driver and logic left without loads
+# go. The gate, its pins and the tree's nets are not touched.
 proc sweep_logic {net} {
   global removed_names block
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0
@@ -798,20 +798,39 @@ set enable_driver [$enable getFirstOutput]
 if {$enable_driver eq "NULL"} {
   utl::error FLW 993 "the enable of u_mig.u_in_held.u_gate.u_icg has no driver"
 }
+set driver_pin $enable_driver
 set enable_driver [$enable_driver getInst]
 lassign [$enable_driver getLocation] tie_x tie_y
 set driver_text "[$enable_driver getName] ([[$enable_driver getMaster] getName])"
+set other_loads [lmap pin [$enable getITerms] {
+  if {![$pin isInputSignal] || [$pin getInst] eq $idle_gate} continue
+  set pin
+}]
+set gate_swept 0
+if {[llength $other_loads] > 0} {
+  set transfer [odb::dbNet_create $block u_mig.u_in_held.transfer]
+  $driver_pin disconnect
+  $driver_pin connect $transfer
+  foreach pin $other_loads {
+    $pin disconnect
+    $pin connect $transfer
+  }
+  lappend touched_nets [$transfer getName]
+  set driver_text "$driver_text, whose other loads move to [$transfer getName]"
+} else {
+  set enable_inputs [lmap pin [$enable_driver getITerms] { if {![$pin isInputSignal]} continue; $pin getNet }]
+  lappend removed_names [$enable_driver getName]
+  odb::dbInst_destroy $enable_driver
+  foreach input [lsort -unique $enable_inputs] {
+    incr gate_swept [sweep_logic $input]
+  }
+}
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] u_mig.u_in_held.gate_off]
-set tie_net [odb::dbNet_create $block u_mig.u_in_held.gate_off_net]
-[$tie findITerm L] connect $tie_net
-set enable_pin [$idle_gate findITerm ENA]
-$enable_pin disconnect
-$enable_pin connect $tie_net
+[$tie findITerm L] connect $enable
 $tie setLocation $tie_x $tie_y
 $tie setPlacementStatus PLACED
-lappend touched_nets [$enable getName] [$tie_net getName]
-set gate_swept [sweep_logic $enable]
-puts $report "old input register's clock gate: enable [$enable getName] from $driver_text replaced by a tie-low, $gate_swept cells left without loads removed"
+lappend touched_nets [$enable getName]
+puts $report "old input register's clock gate: enable [$enable getName] from $driver_text now tied low, $gate_swept cells left without loads removed"
 
 # First places
 # The new cells and the mask of mig_out_valid start at the mean of the pins
@@ -1279,6 +1298,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# by name, since later steps may remove some of them
+set locked_names [lmap inst $locked { $inst getName }]
 set tree_cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -1424,10 +1445,16 @@ if {[info exists ::env(ECO_STOP_AT_GLOBAL_ROUTE)]} {
 }
 
 # Detailed routing and the last repair on extracted wires
+# The routed setup repair aims 8 ps past zero, since sign-off read the worst
+# path 4 ps slower than this session, and changes a few cells at a time: left
+# free, it once strung 501 buffers on a 2 ps miss, more than the ECO's share
+# of cells allows. The swaps to SLVT and the removal of buffers in series
+# below close what is left.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 8 \
   -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
-  -repair_args {-skip_cell_moves -skip_last_gasp} -hold_args {-skip_cell_moves}
+  -repair_args {-skip_cell_moves -skip_last_gasp -few_cells} -hold_args {-skip_cell_moves}
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
 
 # Timing as a fresh session reads it
 # The routed repair leaves the timer on its own working parasitics, which
@@ -1481,14 +1508,87 @@ puts $report "cells of missing paths swapped to SLVT after routing: [dict size $
 if {[dict size $swapped]} {
   extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES) -for_timing
 }
+
+# Buffers in series on near misses
+# Where a path still lies under ECO_CHAIN_SLACK, a buffer whose only load is
+# a second buffer drives that buffer's loads itself, and the second goes. On
+# frc2_valid the routed repair put a buffer beside the pin ahead of Rev A's
+# input buffer, which then drove only a few microns of wire for 24 ps.
+# Sign-off read that path 4 ps slower than this session. Delay cells and
+# the clock tree are left alone.
+proc plain_buffer {inst} {
+  expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+set series_paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -slack_max $::env(ECO_CHAIN_SLACK)]
+set series_removed {}
+set series_nets {}
+global_route -start_incremental
+foreach path $series_paths {
+  set path_insts {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      lappend path_insts [get_full_name $cell]
+    }
+  }
+  foreach first_name [lrange $path_insts 0 end-1] second_name [lrange $path_insts 1 end] {
+    set first [$block findInst $first_name]
+    set second [$block findInst $second_name]
+    if {$first eq "NULL" || $second eq "NULL" || ![plain_buffer $first] || ![plain_buffer $second]} {
+      continue
+    }
+    set between [[output_pin $first] getNet]
+    set loads [lmap pin [$between getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+    set after [[output_pin $second] getNet]
+    if {[llength $loads] != 1 || [[lindex $loads 0] getInst] ne $second
+        || [llength [$between getBTerms]] > 0 || [llength [$after getBTerms]] > 0} {
+      continue
+    }
+    foreach pin [$after getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $between
+      }
+    }
+    lappend series_removed $second_name
+    lappend removed_names $second_name
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $after
+    lappend series_nets [$between getName]
+    puts $report "buffer $second_name after $first_name removed on the path to [get_full_name [get_property [lindex [get_property $path points] end] pin]]"
+  }
+}
+foreach name [lsort -unique $series_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts $report "buffers in series removed on paths under $::env(ECO_CHAIN_SLACK) ps: [llength $series_removed]"
+if {[llength $series_removed]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_series_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $::env(ROUTED_RCX_RULES) -for_timing
+  set removed_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
+  puts $removed_file [join [concat $removed_names $bypassed] \n]
+  close $removed_file
+}
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 set timing_report_name eco_timing.txt
 source $::env(ASB_ROOT)/flow/asb_top_revb/timing_report.tcl
 
 # Fill, supplies and the saved stage
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
