@@ -361,7 +361,7 @@ runs that followed.
        used up to three. The total could exceed 3%.
      - medium
      - One stage, synthesized at 5 cells a bit (1,299 cells), and the ECO's
-       own count of added and moved cells against 3,715.
+       own count of added and moved cells against 3% of Rev A's placed cells.
      - disturbance check
    * - B4
      - The gates that force ``mig_out_valid``, ``mig_in_ready`` and

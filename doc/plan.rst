@@ -1245,7 +1245,7 @@ logic.
 Rev A's 256 flops are removed with the inverter, buffers and hold cell on
 each of their write paths, and the new flops take their place in the scan
 chain. Where repair took the chain's next scan input off a write path, with
-or without buffers of its own, that tap goes with the path. The clock gate (``u_mig.u_in_held.u_gate.u_icg``) and its ten leaves
+or without buffers of its own, that tap goes with the path. The clock gate (``u_mig.u_in_held.u_gate.u_icg``) and its 32 leaves
 stay, as the frozen tree wants, and now clock nothing. Its enable is the
 transfer, so the gate would still open on every transfer. The ECO ties the
 enable's net low with a tie-low cell at its driver's place, so the gate stays
@@ -1260,8 +1260,10 @@ staging's west face, which the output stage shares. A leaf's frozen buffer
 keeps the clock slew under 60 ps at the typical corner only up to a number of
 registers. Trial 9 measured 45 to 52 ps on BUFx4 leaves with 31 to 34
 registers close by and 35 ps on a BUFx8 leaf with 35, so the ECO gives a
-BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. Rev A's tree takes at
-most 8 registers a leaf, which leaves room for 842 new flops on the 24 leaves
+BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. One leaf at the staging macro's
+west face (``clknet_leaf_83_core_clk``) routed its wires on M2 and M3 and
+read 67 ps with 35 registers, so it takes at most 24 (45 ps in sign-off). Rev A's tree takes at
+most 8 registers a leaf, which leaves room for 831 new flops on the 24 leaves
 near the mean (run asb_top_revb-10), where the output stage and the input
 register need 771. Uncapped, the tree gathered up to 18 registers a leaf
 there and left room for 456. The register's bits take the leaves with
@@ -1376,8 +1378,8 @@ nearly empty west of x = 80 um.
 Disturbance estimate
 --------------------
 
-Rev A has 123,848 placed standard cells without taps (four slices of 22,480
-and the top's 33,928), and 134,618 with them, so 3% allows 3,715 cells
+Rev A has 125,368 placed standard cells without taps (four slices of 22,480
+and the top's 35,448), and 136,138 with them, so 3% allows 3,761 cells
 counted without taps. We count against that figure.
 
 .. list-table::
@@ -1398,7 +1400,7 @@ counted without taps. We count against that figure.
    * - masks of the three migration controls with their output buffers
      - 10 moved
    * - total
-     - up to 3,337, or 90% of the allowance
+     - up to 3,337, or 89% of the allowance
 
 Rev A's input register is removed, with its write paths and the buffers
 behind its input pins (about 1,600 cells). Removed cells are counted apart.
@@ -1411,12 +1413,13 @@ Results
 
 The ECO trials are recorded in asb_top_revb-01 (the output stage, and why the
 input register cannot stay in the east or on its own gated leaves) and
-asb_top_revb-03 (the rebuilt input register and the repairs). The committed
-ECO adds 3,083 cells and moves 3, 2.49% of the block's 123,848 placed cells,
-and removes 1,861 (Rev A's input register, its write paths and the old pin
-buffers). Its clock network is Rev A's cell for cell, with 771 new flops on
-25 leaves and 256 removed flops off the old register's ten gated leaves.
-Sign-off's figures for it are in the README and in runs/signoff.csv.
+asb_top_revb-03 (the rebuilt input register and the repairs), and the ECO
+on Rev A's present layout in asb_top-15. That ECO adds 3,295 cells and moves
+6, 2.63% of the block's 125,368 placed cells, and removes 1,996 (Rev A's
+input register, its write paths and the old pin buffers). Its clock network
+is Rev A's cell for cell, with 771 new flops on 22 leaves and 256 removed
+flops off the old register's 32 gated leaves. Sign-off's figures for it are
+in the README and in runs/signoff.csv.
 
 Speed grade 1.125 GHz
 =====================

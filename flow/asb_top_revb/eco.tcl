@@ -756,7 +756,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
 puts $report "input register: [expr {2 * [dict size $hold_in]}] $::env(ECO_HOLD_CELL) on its inputs and write pins"
 
 # The old register's clock gate
-# The gate and its ten leaves stay, as the frozen tree wants, but nothing
+# The gate and its leaves stay, as the frozen tree wants, but nothing
 # needs its clock. Its enable came from Rev A's load term (a transfer), which
 # would still open it on every transfer. The enable net gets a tie-low cell
 # at its driver's place, so that the gate stays shut outside scan shift.
@@ -916,6 +916,7 @@ dict for {name part} $placing {
 # arrival lies near the mean of the top's registers. A leaf's frozen buffer
 # keeps the clock's slew under the limit with at most ECO_LEAF_MAX_SINKS
 # registers (by its master), which sets how many new flops each leaf takes.
+# ECO_LEAF_SINK_LIMITS gives a lower count for a leaf whose wires run long.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -937,6 +938,7 @@ proc clock_leaves {net} {
   return $leaves
 }
 set max_sinks $::env(ECO_LEAF_MAX_SINKS)
+set leaf_limits [expr {[info exists ::env(ECO_LEAF_SINK_LIMITS)] ? $::env(ECO_LEAF_SINK_LIMITS) : {}}]
 set leaf_room {}
 set leaf_point {}
 set areas [lmap value $::env(ECO_LEAF_AREAS) { expr {round($value * $dbu)} }]
@@ -949,7 +951,11 @@ foreach leaf [clock_leaves [[$block findBTerm core_clk] getNet]] {
     if {$lx >= $west && $lx <= $east && $ly >= $south && $ly <= $north
         && [dict exists $max_sinks $drive]} {
       set lx [expr {$lx + [$master getWidth] / 2}]
-      dict set leaf_room [$net getName] [expr {[dict get $max_sinks $drive] - $sinks}]
+      set limit [dict get $max_sinks $drive]
+      if {[dict exists $leaf_limits [$net getName]]} {
+        set limit [dict get $leaf_limits [$net getName]]
+      }
+      dict set leaf_room [$net getName] [expr {$limit - $sinks}]
       dict set leaf_point [$net getName] [list $lx $ly]
       dict set leaf_arrival [$net getName] [get_property [get_pins "[[[$net getFirstOutput] getInst] getName]/Y"] arrival_max_rise]
       puts $report [format "clock leaf %s: %s at (%.1f, %.1f) um, %d sinks, room for %d" [$net getName] \
