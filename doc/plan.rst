@@ -1264,7 +1264,7 @@ BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. One leaf at the staging mac
 west face (``clknet_leaf_83_core_clk``) routed its wires on M2 and M3 and
 read 67 ps with 35 registers, so it takes at most 24 (45 ps in sign-off). Rev A's tree takes at
 most 8 registers a leaf, which leaves room for 831 new flops on the 24 leaves
-near the mean (run asb_top_revb-10), where the output stage and the input
+near the mean (run asb_top_revb-12), where the output stage and the input
 register need 771. Uncapped, the tree gathered up to 18 registers a leaf
 there and left room for 456. The register's bits take the leaves with
 room nearest their write pins, and the output stage then fills the leaves
@@ -1414,10 +1414,10 @@ Results
 The ECO trials are recorded in asb_top_revb-01 (the output stage, and why the
 input register cannot stay in the east or on its own gated leaves) and
 asb_top_revb-03 (the rebuilt input register and the repairs), and the ECO
-on Rev A's present layout in asb_top-15. That ECO adds 3,295 cells and moves
+on Rev A's present layout in asb_top-15. That ECO adds 3,297 cells and moves
 6, 2.63% of the block's 125,368 placed cells, and removes 1,996 (Rev A's
 input register, its write paths and the old pin buffers). Its clock network
-is Rev A's cell for cell, with 771 new flops on 22 leaves and 256 removed
+is Rev A's cell for cell, with 771 new flops on 23 leaves and 256 removed
 flops off the old register's 32 gated leaves. Sign-off's figures for it are
 in the README and in runs/signoff.csv.
 

@@ -65,3 +65,10 @@ asb_slice_1125-03,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,491fe69-dirty,the 
 asb_top_1125-04,asb_top_1125,signoff,6.7,0,13.0,,0,6446.1,491fe69-dirty,routed with the released top flow and the grade settings; --record after asb_slice_1125-03: SIGNOFF PASS with 29 checks; lock and levels passed; port skew 31.7 ps (limit 44.4); IR 1.10%; 30 of 30 and 16 of 20 mutants (93 94 103 108 survive as in Rev B)
 asb_slice_1125-04,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,fd9b24f,clean clone beside the checkout; make signoff-1125 with --release; SIGNOFF PASS with 29 checks; lock and record passed; netlists and DEF as asb_slice_1125-03; main bench 98.89/98.58 and 28 of 30 / 18 of 20
 asb_top_1125-05,asb_top_1125,signoff,6.7,0,13.0,,0,6446.1,fd9b24f,clean clone; --release; SIGNOFF PASS with 30 checks; lock levels and record passed; netlists and DEF as asb_top_1125-04; main bench 99.59/99.01 and 30 of 30 / 15 of 20
+asb_top_revb-10,asb_top_revb,signoff,-4.1,-4.1,6.4,,,,47315ae-dirty,ECO on the mended Rev A with the routed repair at -few_cells and an aim of 8 ps; --only slack: frc2_valid to port 2's entry gate misses by 4.05 ps (router read -0.06); record asb_top-15
+asb_top_revb-11,asb_top_revb,signoff,11.3,0,6.4,,,,47315ae,buffer input561 behind the pin's new buffer removed on the near miss; --only slack passed; a whole run then failed clocks: 67.2 ps of slew at TT on the 35 registers of clknet_leaf_83 (record asb_top-15)
+asb_slice-16,asb_slice,signoff,22.2,0,9.4,,0,3955.3,49e4336,same layout as asb_slice-12 rebuilt from synthesis; bench with the AHB-Lite wait bound and the full export queue; --record: SIGNOFF PASS with 28 checks; lock passed; 29 of 30 and 19 of 20 mutants (record asb_top-15)
+asb_slice_1125-05,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,49e4336,same layout as asb_slice_1125-03; --record: SIGNOFF PASS with 28 checks; lock passed; 29 of 30 and 19 of 20 mutants (record asb_top-15)
+asb_top-15,asb_top,signoff,35.7,0,10.0,,0,6184.3,49e4336,mended RTL laid out again with the tree capped at 8 registers a leaf; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 16 of 20 mutants (93 104 108 109 survive) (record asb_top-15)
+asb_top_revb-12,asb_top_revb,signoff,11.6,0,10.0,,0,6488.7,49e4336,ECO on asb_top-15 with leaf 83 capped at 24 registers; --record: SIGNOFF PASS with 30 checks; lock frozen and levels passed; clock slew 57.9 ps; disturbance 3303 (2.63%) (record asb_top-15)
+asb_top_1125-06,asb_top_1125,signoff,14.4,0,12.5,,0,6549.9,49e4336,grade's top laid out again from the mended RTL; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 16 of 20 mutants (record asb_top-15)

@@ -9,13 +9,13 @@ asb_slice,excepted_endpoints,0
 asb_slice,exceptions,2
 asb_slice,hold_slack_ns,0.009431
 asb_slice,period_ns,0.941
-asb_slice,power_mw,68.1296
+asb_slice,power_mw,67.9739
 asb_slice,setup_slack_ns,0.022168
 asb_slice,synth_cells,18076
 asb_slice,timed_endpoints,28038
 asb_slice,wire_length_um,196889
 asb_slice_1125,bench_flits_per_kcycle,3000
-asb_slice_1125,bench_single_class_flits_per_kcycle,2497
+asb_slice_1125,bench_single_class_flits_per_kcycle,2505
 asb_slice_1125,bench_update_cycles,545
 asb_slice_1125,cell_area_um2,4041.08
 asb_slice_1125,core_area_um2,13782.6
@@ -24,7 +24,7 @@ asb_slice_1125,excepted_endpoints,0
 asb_slice_1125,exceptions,2
 asb_slice_1125,hold_slack_ns,0.005354
 asb_slice_1125,period_ns,0.888
-asb_slice_1125,power_mw,72.1165
+asb_slice_1125,power_mw,71.9207
 asb_slice_1125,setup_slack_ns,0.013846
 asb_slice_1125,synth_cells,18281
 asb_slice_1125,timed_endpoints,28038
@@ -32,51 +32,51 @@ asb_slice_1125,wire_length_um,196232
 asb_top,bench_flits_per_kcycle,3000
 asb_top,bench_single_class_flits_per_kcycle,2526
 asb_top,bench_update_cycles,545
-asb_top,cell_area_um2,6030.94
+asb_top,cell_area_um2,6184.31
 asb_top,core_area_um2,95700.8
 asb_top,die_area_um2,97050.3
-asb_top,excepted_endpoints,9927
+asb_top,excepted_endpoints,9745
 asb_top,exceptions,38
-asb_top,hold_slack_ns,0.01327
+asb_top,hold_slack_ns,0.009992
 asb_top,max_delays_ns,13.441
 asb_top,multicycles,9
 asb_top,period_ns,0.941
-asb_top,power_mw,294.351
-asb_top,setup_slack_ns,0.073568
-asb_top,synth_cells,23441
-asb_top,timed_endpoints,48302
-asb_top,wire_length_um,785475
+asb_top,power_mw,293.55
+asb_top,setup_slack_ns,0.035685
+asb_top,synth_cells,23520
+asb_top,timed_endpoints,48474
+asb_top,wire_length_um,810213
 asb_top_1125,bench_flits_per_kcycle,3000
-asb_top_1125,bench_single_class_flits_per_kcycle,2497
+asb_top_1125,bench_single_class_flits_per_kcycle,2505
 asb_top_1125,bench_update_cycles,545
-asb_top_1125,cell_area_um2,6446.08
+asb_top_1125,cell_area_um2,6549.89
 asb_top_1125,core_area_um2,95700.8
 asb_top_1125,die_area_um2,97050.3
-asb_top_1125,excepted_endpoints,14301
+asb_top_1125,excepted_endpoints,14121
 asb_top_1125,exceptions,62
-asb_top_1125,hold_slack_ns,0.013014
+asb_top_1125,hold_slack_ns,0.012542
 asb_top_1125,max_delays_ns,13.388
 asb_top_1125,multicycles,9
 asb_top_1125,period_ns,0.888
-asb_top_1125,power_mw,313.157
-asb_top_1125,setup_slack_ns,0.006742
-asb_top_1125,synth_cells,24924
-asb_top_1125,timed_endpoints,50360
-asb_top_1125,wire_length_um,769259
+asb_top_1125,power_mw,312.008
+asb_top_1125,setup_slack_ns,0.01442
+asb_top_1125,synth_cells,25627
+asb_top_1125,timed_endpoints,50532
+asb_top_1125,wire_length_um,787258
 asb_top_revb,bench_flits_per_kcycle,3000
 asb_top_revb,bench_single_class_flits_per_kcycle,2526
 asb_top_revb,bench_update_cycles,545
-asb_top_revb,cell_area_um2,6386.16
+asb_top_revb,cell_area_um2,6488.65
 asb_top_revb,core_area_um2,95700.8
 asb_top_revb,die_area_um2,97050.3
-asb_top_revb,excepted_endpoints,11565
+asb_top_revb,excepted_endpoints,11385
 asb_top_revb,exceptions,46
-asb_top_revb,hold_slack_ns,0.01327
+asb_top_revb,hold_slack_ns,0.009989
 asb_top_revb,max_delays_ns,13.441
 asb_top_revb,multicycles,9
 asb_top_revb,period_ns,0.941
-asb_top_revb,power_mw,295.747
-asb_top_revb,setup_slack_ns,0.003293
-asb_top_revb,synth_cells,25006
-asb_top_revb,timed_endpoints,50360
-asb_top_revb,wire_length_um,809047
+asb_top_revb,power_mw,294.833
+asb_top_revb,setup_slack_ns,0.011648
+asb_top_revb,synth_cells,25426
+asb_top_revb,timed_endpoints,50532
+asb_top_revb,wire_length_um,824829
