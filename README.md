@@ -130,8 +130,9 @@ The test command of CI is
 
 It runs three parts side by side, each with its log in `build/ci`: the
 sign-off command's lock, design, bench, mutants and coverage checks of both
-levels and the lock, design and bench checks of Rev B, the four-state check
-of the RTL, and the bad cases of the project's own checks; the slice placed,
+levels and the lock, design and bench checks of Rev B, the AHB-Lite slave's
+skewed-reset bench, the four-state check of the RTL, and the bad cases of
+the project's own checks; the slice placed,
 gated at global placement, proved equal to the RTL, held to the floorplan
 targets, and the early sign-off of both levels; and for the 1.125 GHz grade
 the lock and design checks of both levels, its slice placed and held to the
