@@ -172,7 +172,8 @@ set_false_path -hold -from [get_ports fab_rst_n]
 # The register block crosses by a request and acknowledge handshake through
 # synchronizers of two flops (request) and three (acknowledge), and the
 # address, write data and read data stay unchanged until the far side has
-# taken them. The request's data are taken two fabric cycles before its toggle. We bound every path between the
+# taken them. The slave's copy of the core reset crosses back to the core
+# side through two flops. The request's data are taken two fabric cycles before its toggle. We bound every path between the
 # clocks to one core period, well inside the two synchronizer cycles, and
 # check no hold across the handshake because its data never change while
 # they are sampled.

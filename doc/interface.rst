@@ -66,10 +66,11 @@ What each reset alone does:
        map, staging, credits, step number, tables and counters. The atom store
        is emptied. Output credits return to 64.
      - Keeps running. An access that is waiting for the core domain ends with
-       an ERROR response. Every access that starts while the core reset is
-       asserted gets ERROR. A transfer taken at the first to fourth rising
-       edge of ``fab_clk`` after ``core_rst_n`` rises gets ERROR, and one
-       taken at the fifth or later is served.
+       an ERROR response, unless the core performed it before the fall
+       (`AHB-Lite during a reset`_). Every access that starts while the core
+       reset is asserted gets ERROR. A transfer taken at the first to fourth
+       rising edge of ``fab_clk`` after ``core_rst_n`` rises gets ERROR, and
+       one taken at the fifth or later is served.
    * - ``fab_rst_n`` alone
      - Keeps every register, atom and transfer. A register write that was in
        mid-crossing when the fabric reset was asserted either takes effect or
@@ -420,7 +421,10 @@ While the core domain is in reset, a transfer gets ERROR and is not
 performed. The slave takes the fall of ``core_rst_n`` through a synchronizer,
 so a transfer taken at the first or second rising edge of ``fab_clk`` after
 it can wait up to three cycles before its ERROR response. An access already
-waiting for the core ends with ERROR in the same way. A transfer taken at the
+waiting for the core ends with ERROR in the same way. One that the core
+performed before ``core_rst_n`` fell can still end OKAY, its response cycle
+beginning at the first or second rising edge of ``fab_clk`` after the fall, a
+read with the value read. A transfer taken at the
 first to fourth rising edge of ``fab_clk`` after ``core_rst_n`` rises gets
 ERROR, and one taken at the fifth or later is served.
 
@@ -579,7 +583,8 @@ Where requests meet
    * - a write to STEP during a step
      - ignored
    * - AHB access and core reset
-     - ERROR, the access is not performed
+     - ERROR, the access is not performed, unless the core performed it
+       before the fall (`AHB-Lite during a reset`_)
    * - AHB access and fabric reset
      - ERROR for an access taken during the reset. A write caught in
        mid-crossing either takes effect or not (`AHB-Lite during a reset`_).

@@ -359,9 +359,10 @@ The slave checks size, alignment and address and holds the access in its data
 phase. At the first edge of the data phase it takes the address, write flag
 and write data into the request register, and two edges later it sends the
 access as a toggle of the request, which crosses through a two-flop
-synchronizer. The core side performs the access, leaves the read data stable
-and copies the toggle back as the acknowledge, which crosses through three
-flops. An access takes 7 or 8 fabric cycles.
+synchronizer. The core side performs the access, loads the read data into a
+register without a reset and copies the toggle back as the acknowledge, which
+crosses through three flops. The read data then stay as read until the next
+read, through a core reset too. An access takes 7 or 8 fabric cycles.
 
 Both resets fall without regard to ``fab_clk``, and a fall that reached
 several flops of the slave directly could be seen at one edge by some and at
@@ -375,10 +376,22 @@ performed whole with its own data or not started, and after the reset the
 slave waits until the acknowledge matches the request before it sends another
 access. The core side's acknowledge follows the request through a core
 reset, which drops the access, so neither reset alone clears the toggle. Both
-together, as at power-up, clear it. The acknowledge's third flop makes sure
-that an acknowledge that comes during a core reset is never seen before the
-slave's copy of the core reset has fallen, so the waiting access ends with
-ERROR.
+together, as at power-up, clear it.
+
+The slave sees the core reset's release up to four fabric edges after the core
+side has left its reset, and a fabric reset in those edges clears the toggle
+while the core side is running. The core side therefore takes no access while
+the slave's copy of the core reset is low, and it absorbs such a clear into
+its acknowledge. It follows that copy through two flops when it falls, ahead
+of any clear, and four when it rises, after the last one. The first access
+after a core reset is sent four fabric edges (10 ns) after the copy rises at
+the earliest, and the core side opens within six core edges (5.6 ns).
+
+The acknowledge's third flop makes sure that an acknowledge that comes during
+a core reset is never seen before the slave's copy of the core reset has
+fallen, so the waiting access ends with ERROR. An access that the core
+performed before the fall can still be answered at the first or second fabric
+edge after it, and it then ends OKAY, a read with the value read.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +415,11 @@ ERROR.
      - fabric
      - a second ``asb_reset_sync`` clocked by ``fab_clk``, whose fall the
        slave takes through ``asb_sync2`` before it acts on it
+   * - slave's copy of the core reset
+     - fabric
+     - core
+     - ``asb_sync2``, and two more flops for its rise, opens the core side
+       to accesses
    * - each reset
      - its pin
      - its own domain

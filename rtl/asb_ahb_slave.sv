@@ -26,6 +26,7 @@ module asb_ahb_slave (
   output logic        hresp,
 
   output logic        request,
+  output logic        core_up,
   output logic [9:0]  request_address,
   output logic        request_write,
   output logic [31:0] request_data,
@@ -60,7 +61,6 @@ module asb_ahb_slave (
   // the crossing, it comes through a synchronizer of its own first, so that
   // every flop that acts on it sees the same edge. The core reset's copy also
   // holds off new accesses for two cycles past its release.
-  logic core_up;
   logic fabric_up;
 
   asb_sync2 u_core_release (
@@ -142,7 +142,9 @@ module asb_ahb_slave (
 
   // The toggle is cleared only when both resets are asserted, as at power-up.
   // The core side follows it through its own reset, so neither reset alone
-  // ever has to clear it.
+  // ever has to clear it. A clear can come after the core domain has left its
+  // reset, since core_up lags that release, so the core side takes no access
+  // until it has seen core_up high for a while, and it absorbs the clear.
   always_ff @(posedge clk) begin
     if (!rst_n && !core_up) begin
       request <= 1'b0;
@@ -170,7 +172,7 @@ module asb_ahb_slave (
     .clk    (clk),
     .rst_n  (rst_n),
     .scan_en(scan_en),
-    .load   (answered),
+    .load   (answered && !request_write),
     .d      (response_data),
     .q      (hrdata)
   );

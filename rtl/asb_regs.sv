@@ -75,6 +75,7 @@ module asb_regs
 
   // fabric half
   logic        request;
+  logic        slave_core_up;
   logic [9:0]  request_address;
   logic        request_write;
   logic [31:0] request_data;
@@ -97,6 +98,7 @@ module asb_regs
     .hrdata         (ahb_hrdata),
     .hresp          (ahb_hresp),
     .request        (request),
+    .core_up        (slave_core_up),
     .request_address(request_address),
     .request_write  (request_write),
     .request_data   (request_data),
@@ -121,7 +123,31 @@ module asb_regs
     .data_out(request_synced)
   );
 
-  assign access = request_synced != acknowledge;
+  // Accesses are open only while the slave sees the core domain up
+  // The slave clears its toggle only while it sees the core reset, and it
+  // sees the release up to four fabric edges after this side is out of reset,
+  // so such a clear must be absorbed here rather than taken as an access.
+  // Closing follows the slave's copy through two flops, ahead of any clear,
+  // which comes a fabric cycle later at least. Opening waits two more core
+  // edges, since a last clear can leave the slave at the very edge at which
+  // its copy rises, and then reaches here two or three edges later.
+  logic       core_up_synced;
+  logic [1:0] core_up_held;
+  logic       accesses_open;
+
+  asb_sync2 u_core_up_sync (
+    .clk     (core_clk),
+    .rst_n   (1'b1),
+    .data_in (slave_core_up),
+    .data_out(core_up_synced)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_up_held <= {core_up_held[0], core_up_synced};
+  end
+
+  assign accesses_open = core_up_synced && &core_up_held;
+  assign access = accesses_open && request_synced != acknowledge;
   assign write = access && request_write;
   assign read = access && !request_write;
 
@@ -435,8 +461,11 @@ module asb_regs
     endcase
   end
 
+  // The read data stay as read until the next read, through a core reset
+  // too, because an acknowledge may already be crossing when the reset falls.
   asb_top_register #(
-    .WIDTH(32)
+    .WIDTH    (32),
+    .HAS_RESET(1'b0)
   ) u_response (
     .clk    (core_clk),
     .rst_n  (core_rst_n),

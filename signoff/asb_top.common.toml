@@ -54,6 +54,11 @@ stages = 3
 reason = "the core's acknowledge crosses as a toggle through three flops, one more than the slave's synchronizer of the core reset, so that an acknowledge during a core reset is never seen before that reset"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_slave.u_core_release.stage2"]
+reason = "the slave's copy of the core reset crosses back through a two-flop synchronizer and opens the core side to accesses only while it is high"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_slave.u_request.q"]
 reason = "address, write flag and write data of a request are loaded by the fabric side two cycles before the toggle and held until the acknowledge returns, never under a reset, and the core loads them only behind the synchronized request"
@@ -61,7 +66,7 @@ reason = "address, write flag and write data of a request are loaded by the fabr
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_response.q"]
-reason = "the read data is held by the core from its acknowledge until the next request, and the fabric side loads it only behind the synchronized acknowledge"
+reason = "the read data is held by the core from its acknowledge until the next read, through a core reset too, and the fabric side loads it only behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
