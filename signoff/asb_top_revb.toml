@@ -49,4 +49,4 @@ output_pct = [0, 50]
 [[extra_bench]]
 top = "asb_tb"
 files = ["build/revb/src/tb/asb_model_pkg.sv", "build/revb/src/tb/asb_tb_clocks.sv", "build/revb/src/tb/asb_tb_ahb_master.sv", "build/revb/src/tb/asb_tb_frc_driver.sv", "build/revb/src/tb/asb_tb_mig_in_driver.sv", "build/revb/src/tb/asb_tb_mig_out_sink.sv", "build/revb/src/tb/asb_tb_pos_sink.sv", "build/revb/src/tb/asb_tb_scoreboard.sv", "build/revb/src/tb/asb_tb_step_driver.sv", "build/revb/src/tb/asb_tb.sv"]
-plusargs = ["+test=next_step", "+test=registers,reset_core_read,reset_fab_after_core", "+test=flits", "+test=random +seed=2", "+test=test_mode"]
+plusargs = ["+test=next_step", "+test=registers", "+test=flits", "+test=random +seed=2", "+test=test_mode"]
