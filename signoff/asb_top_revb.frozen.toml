@@ -9,125 +9,9 @@ reason = "the flops of the output stage and of the new input register are new si
 except = [
   "u_mig_out_stage.*",
   "u_mig.u_in_held.held_n*",
-  "_25562_",
-  "_25576_",
-  "_25580_",
-  "_26205_",
-  "_26206_",
-  "_26207_",
-  "_26208_",
-  "_26209_",
-  "_26210_",
-  "_26211_",
-  "_26212_",
-  "_26213_",
-  "_26214_",
-  "_26215_",
-  "_26216_",
-  "_26217_",
-  "_26218_",
-  "_26219_",
-  "_26220_",
-  "_26221_",
-  "_26222_",
-  "_26223_",
-  "_26224_",
-  "_26225_",
-  "_26226_",
-  "_26227_",
-  "_26228_",
-  "_26229_",
-  "_26230_",
-  "_26231_",
-  "_26232_",
-  "_26233_",
-  "_26234_",
-  "_26235_",
-  "_26236_",
-  "_26237_",
-  "_26238_",
-  "_26239_",
-  "_26240_",
-  "_26241_",
-  "_26242_",
-  "_26243_",
-  "_26244_",
-  "_26245_",
-  "_26246_",
-  "_26247_",
-  "_26248_",
-  "_26249_",
-  "_26250_",
-  "_26251_",
-  "_26252_",
-  "_26253_",
-  "_26254_",
-  "_26255_",
-  "_26256_",
-  "_26257_",
-  "_26258_",
-  "_26259_",
-  "_26260_",
-  "_26261_",
-  "_26262_",
-  "_26263_",
-  "_26264_",
-  "_26265_",
-  "_26266_",
-  "_26267_",
-  "_26268_",
-  "_26269_",
-  "_26270_",
-  "_26271_",
-  "_26272_",
-  "_26273_",
-  "_26274_",
-  "_26275_",
-  "_26276_",
-  "_26277_",
-  "_26278_",
-  "_26279_",
-  "_26280_",
-  "_26281_",
-  "_26282_",
-  "_26283_",
-  "_26284_",
-  "_26285_",
-  "_26286_",
-  "_26287_",
-  "_26288_",
-  "_26289_",
-  "_26290_",
-  "_26291_",
-  "_26292_",
-  "_26293_",
-  "_26294_",
-  "_26295_",
-  "_26296_",
-  "_26297_",
-  "_26298_",
-  "_26299_",
-  "_26300_",
-  "_26301_",
-  "_26302_",
-  "_26303_",
-  "_26304_",
-  "_26305_",
-  "_26306_",
-  "_26307_",
-  "_26308_",
-  "_26309_",
-  "_26310_",
-  "_26311_",
-  "_26312_",
-  "_26313_",
-  "_26314_",
-  "_26315_",
-  "_26316_",
-  "_26317_",
-  "_26318_",
-  "_26319_",
-  "_26320_",
+  "_25683_",
+  "_25697_",
+  "_25701_",
   "_26321_",
   "_26322_",
   "_26323_",
@@ -268,706 +152,811 @@ except = [
   "_26458_",
   "_26459_",
   "_26460_",
-  "hold49496",
-  "hold49497",
-  "hold49498",
-  "hold49499",
-  "hold49501",
-  "hold49502",
-  "hold49503",
-  "hold49504",
-  "hold49505",
-  "hold49506",
-  "hold49507",
-  "hold49508",
-  "hold49511",
-  "hold49512",
-  "hold49513",
-  "hold49518",
-  "hold49519",
-  "hold49579",
-  "hold49580",
-  "hold49581",
-  "hold49582",
-  "hold49583",
-  "hold49584",
-  "hold49585",
-  "hold49586",
-  "hold49587",
-  "hold49588",
-  "hold49589",
-  "hold49590",
-  "hold49591",
-  "hold49592",
-  "hold49593",
-  "hold49594",
-  "hold49595",
-  "hold49596",
-  "hold49597",
-  "hold49598",
-  "hold49599",
-  "hold49600",
-  "hold49601",
-  "hold49602",
-  "hold49603",
-  "hold49604",
-  "hold49605",
-  "hold49606",
-  "hold49607",
-  "hold49608",
-  "hold49609",
-  "hold49610",
-  "hold49611",
-  "hold49612",
-  "hold49613",
-  "hold49614",
-  "hold49615",
-  "hold49616",
-  "hold49617",
-  "hold49618",
-  "hold49619",
-  "hold49620",
-  "hold49621",
-  "hold49622",
-  "hold49623",
-  "hold49624",
-  "hold49625",
-  "hold49627",
-  "hold49628",
-  "hold49629",
-  "hold49630",
-  "hold49631",
-  "hold49632",
-  "hold49633",
-  "hold49634",
-  "hold49635",
-  "hold49636",
-  "hold49637",
-  "hold49638",
-  "hold49639",
-  "hold49640",
-  "hold49641",
-  "hold49642",
-  "hold49643",
-  "hold49644",
-  "hold49645",
-  "hold49646",
-  "hold49648",
-  "hold49649",
-  "hold49650",
-  "hold49651",
-  "hold49652",
-  "hold49654",
-  "hold49655",
-  "hold49656",
-  "hold49657",
-  "hold49658",
-  "hold49659",
-  "hold49661",
-  "hold49662",
-  "hold49663",
-  "hold49664",
-  "hold49665",
-  "hold49666",
-  "hold49667",
-  "hold49668",
-  "hold49669",
-  "hold49670",
-  "hold49672",
-  "hold49673",
-  "hold49674",
-  "hold49675",
-  "hold49676",
-  "hold49677",
-  "hold49678",
-  "hold49679",
-  "hold49680",
-  "hold49682",
-  "hold49683",
-  "hold49684",
-  "hold49686",
-  "hold49687",
-  "hold49688",
-  "hold49689",
-  "hold49690",
-  "hold49692",
-  "hold49693",
-  "hold49694",
-  "hold49695",
-  "hold49696",
-  "hold49697",
-  "hold49698",
-  "hold49699",
-  "hold49700",
-  "hold49702",
-  "hold49703",
-  "hold49704",
-  "hold49705",
-  "hold49706",
-  "hold49710",
-  "hold49781",
-  "hold49784",
-  "hold49785",
-  "hold49786",
-  "hold49787",
-  "hold49788",
-  "hold49789",
-  "hold49790",
-  "hold49792",
-  "hold49793",
-  "hold49794",
-  "hold49795",
-  "hold49796",
-  "hold49797",
-  "hold49798",
-  "hold49799",
-  "hold49800",
-  "hold49801",
-  "hold49803",
-  "hold49804",
-  "hold49805",
-  "hold49809",
-  "hold49810",
-  "hold49812",
-  "hold49814",
-  "hold49815",
-  "hold49816",
-  "hold49817",
-  "hold49818",
-  "hold49819",
-  "hold49822",
-  "hold49824",
-  "hold49825",
-  "hold49826",
-  "hold49828",
-  "hold49829",
-  "hold49830",
-  "hold49831",
-  "hold49832",
-  "hold49833",
-  "hold49834",
-  "hold49835",
-  "hold49837",
-  "hold49838",
-  "hold49839",
-  "hold49841",
-  "hold49845",
-  "hold49854",
-  "hold49880",
-  "hold49881",
-  "hold49882",
-  "hold49883",
-  "hold49884",
-  "hold49885",
-  "hold49886",
-  "hold49887",
-  "hold49888",
-  "hold49889",
-  "hold49890",
-  "hold49891",
-  "hold49892",
-  "hold49893",
-  "hold49894",
-  "hold49895",
-  "hold49896",
-  "hold49897",
-  "hold49898",
-  "hold49899",
-  "hold49900",
-  "hold49901",
-  "hold49902",
-  "hold49903",
-  "hold49904",
-  "hold49905",
-  "hold49906",
-  "hold49907",
-  "hold49908",
-  "hold49909",
-  "hold49910",
-  "hold49911",
-  "hold49912",
-  "hold49913",
-  "hold49914",
-  "hold49915",
-  "hold49916",
-  "hold49917",
-  "hold49918",
-  "hold49919",
-  "hold49920",
-  "hold49921",
-  "hold49922",
-  "hold49923",
-  "hold49924",
-  "hold49925",
-  "hold49926",
-  "hold49927",
-  "hold49928",
-  "hold49929",
-  "hold49930",
-  "hold49931",
-  "hold49932",
-  "hold49933",
-  "hold49934",
-  "hold49935",
-  "hold49936",
-  "hold49937",
-  "hold49938",
-  "hold49939",
-  "hold49940",
-  "hold49941",
-  "hold49942",
-  "hold49943",
-  "hold49944",
-  "hold49945",
-  "hold49946",
-  "hold49947",
-  "hold49948",
-  "hold49949",
-  "hold49950",
-  "hold49951",
-  "hold49952",
-  "hold49953",
-  "hold49954",
-  "hold49955",
-  "hold49956",
-  "hold49957",
-  "hold49958",
-  "hold49959",
-  "hold49960",
-  "hold49961",
-  "hold49962",
-  "hold49963",
-  "hold49964",
-  "hold49965",
-  "hold49966",
-  "hold49967",
-  "hold49968",
-  "hold49969",
-  "hold49970",
-  "hold49971",
-  "hold49972",
-  "hold49973",
-  "hold49974",
-  "hold49975",
-  "hold49976",
-  "hold49977",
-  "hold49978",
-  "hold49979",
-  "hold49980",
-  "hold49981",
-  "hold49982",
-  "hold49983",
-  "hold49984",
-  "hold49985",
-  "hold49986",
-  "hold49987",
-  "hold49988",
-  "hold49989",
-  "hold49990",
-  "hold49991",
-  "hold49992",
-  "hold49993",
-  "hold49994",
-  "hold49995",
-  "hold49996",
-  "hold49997",
-  "hold49998",
-  "hold49999",
-  "hold50000",
-  "hold50001",
-  "hold50002",
-  "hold50003",
-  "hold50004",
-  "hold50005",
-  "hold50006",
-  "hold50007",
-  "hold50008",
-  "hold50009",
-  "hold50010",
-  "hold50011",
-  "hold50012",
-  "hold50013",
-  "hold50014",
-  "hold50015",
-  "hold50016",
-  "hold50017",
-  "hold50018",
-  "hold50019",
-  "hold50020",
-  "hold50021",
-  "hold50022",
-  "hold50023",
-  "hold50024",
-  "hold50025",
-  "hold50026",
-  "hold50027",
-  "hold50028",
-  "hold50029",
-  "hold50030",
-  "hold50031",
-  "hold50032",
-  "hold50033",
-  "hold50034",
-  "hold50035",
-  "hold50036",
-  "hold50037",
-  "hold50038",
-  "hold50041",
-  "hold50042",
-  "hold50043",
-  "hold50044",
-  "hold50045",
-  "hold50046",
-  "hold50047",
-  "hold50048",
-  "hold50049",
-  "hold50050",
-  "hold50052",
-  "hold50053",
-  "hold50054",
-  "hold50055",
-  "hold50056",
-  "hold50057",
-  "hold50058",
-  "hold50059",
-  "hold50060",
-  "hold50061",
-  "hold50062",
-  "hold50063",
-  "hold50064",
-  "hold50065",
-  "hold50066",
-  "hold50067",
-  "hold50068",
-  "hold50070",
-  "hold50071",
-  "hold50072",
-  "hold50073",
-  "hold50074",
-  "hold50075",
-  "hold50076",
-  "hold50077",
-  "hold50078",
-  "hold50079",
-  "hold50080",
-  "hold50081",
-  "hold50082",
-  "hold50083",
-  "hold50084",
-  "hold50085",
-  "hold50086",
-  "hold50087",
-  "hold50088",
-  "hold50089",
-  "hold50092",
-  "hold50093",
-  "hold50094",
-  "hold50095",
-  "hold50096",
-  "hold50097",
-  "hold50099",
-  "hold50100",
-  "hold50101",
-  "hold50103",
-  "hold50104",
-  "hold50106",
-  "hold50107",
-  "hold50112",
-  "hold50114",
-  "hold52717",
-  "hold52718",
-  "hold52719",
-  "hold52720",
-  "hold52721",
-  "hold52722",
-  "hold52723",
-  "hold52724",
-  "hold52727",
-  "hold52728",
-  "hold52729",
-  "hold52730",
-  "hold52731",
-  "hold52732",
-  "hold52733",
-  "hold52734",
-  "hold52735",
-  "hold52736",
-  "hold52737",
-  "hold52738",
-  "hold52739",
-  "hold52740",
-  "hold52741",
-  "hold52742",
-  "hold52743",
-  "hold52746",
-  "hold52747",
-  "hold52748",
-  "hold52749",
-  "hold52750",
-  "hold52751",
-  "hold52752",
-  "hold52753",
-  "hold52754",
-  "hold52755",
-  "hold52756",
-  "hold52757",
-  "hold52758",
-  "hold52759",
-  "hold52760",
-  "hold52761",
-  "hold52762",
-  "hold52763",
-  "hold52764",
-  "hold52765",
-  "hold52766",
-  "hold52767",
-  "hold52768",
-  "hold52769",
-  "hold52770",
-  "hold52771",
-  "hold52772",
-  "hold52773",
-  "hold52774",
-  "hold52775",
-  "hold52776",
-  "hold52777",
-  "hold52778",
-  "hold52779",
-  "hold52780",
-  "hold52781",
-  "hold52782",
-  "hold52783",
-  "hold52784",
-  "hold52785",
-  "hold52786",
-  "hold52787",
-  "hold52788",
-  "hold52789",
-  "hold52790",
-  "hold52791",
-  "hold52792",
-  "hold52793",
-  "hold52794",
-  "hold52795",
-  "hold52796",
-  "hold52797",
-  "hold52798",
-  "hold52799",
-  "hold52800",
-  "hold52801",
-  "hold52802",
-  "hold52803",
-  "hold52804",
-  "hold52805",
-  "hold52806",
-  "hold52807",
-  "hold52808",
-  "hold52809",
-  "hold52810",
+  "_26461_",
+  "_26462_",
+  "_26463_",
+  "_26464_",
+  "_26465_",
+  "_26466_",
+  "_26467_",
+  "_26468_",
+  "_26469_",
+  "_26470_",
+  "_26471_",
+  "_26472_",
+  "_26473_",
+  "_26474_",
+  "_26475_",
+  "_26476_",
+  "_26477_",
+  "_26478_",
+  "_26479_",
+  "_26480_",
+  "_26481_",
+  "_26482_",
+  "_26483_",
+  "_26484_",
+  "_26485_",
+  "_26486_",
+  "_26487_",
+  "_26488_",
+  "_26489_",
+  "_26490_",
+  "_26491_",
+  "_26492_",
+  "_26493_",
+  "_26494_",
+  "_26495_",
+  "_26496_",
+  "_26497_",
+  "_26498_",
+  "_26499_",
+  "_26500_",
+  "_26501_",
+  "_26502_",
+  "_26503_",
+  "_26504_",
+  "_26505_",
+  "_26506_",
+  "_26507_",
+  "_26508_",
+  "_26509_",
+  "_26510_",
+  "_26511_",
+  "_26512_",
+  "_26513_",
+  "_26514_",
+  "_26515_",
+  "_26516_",
+  "_26517_",
+  "_26518_",
+  "_26519_",
+  "_26520_",
+  "_26521_",
+  "_26522_",
+  "_26523_",
+  "_26524_",
+  "_26525_",
+  "_26526_",
+  "_26527_",
+  "_26528_",
+  "_26529_",
+  "_26530_",
+  "_26531_",
+  "_26532_",
+  "_26533_",
+  "_26534_",
+  "_26535_",
+  "_26536_",
+  "_26537_",
+  "_26538_",
+  "_26539_",
+  "_26540_",
+  "_26541_",
+  "_26542_",
+  "_26543_",
+  "_26544_",
+  "_26545_",
+  "_26546_",
+  "_26547_",
+  "_26548_",
+  "_26549_",
+  "_26550_",
+  "_26551_",
+  "_26552_",
+  "_26553_",
+  "_26554_",
+  "_26555_",
+  "_26556_",
+  "_26557_",
+  "_26558_",
+  "_26559_",
+  "_26560_",
+  "_26561_",
+  "_26562_",
+  "_26563_",
+  "_26564_",
+  "_26565_",
+  "_26566_",
+  "_26567_",
+  "_26568_",
+  "_26569_",
+  "_26570_",
+  "_26571_",
+  "_26572_",
+  "_26573_",
+  "_26574_",
+  "_26575_",
+  "_26576_",
+  "hold47887",
+  "hold47891",
+  "hold47984",
+  "hold47985",
+  "hold47986",
+  "hold47987",
+  "hold47990",
+  "hold47991",
+  "hold47992",
+  "hold48090",
+  "hold48109",
+  "hold48121",
+  "hold48122",
+  "hold48124",
+  "hold48129",
+  "hold48130",
+  "hold48191",
+  "hold48192",
+  "hold48201",
+  "hold48202",
+  "hold48203",
+  "hold48204",
+  "hold48205",
+  "hold48206",
+  "hold48207",
+  "hold48208",
+  "hold48209",
+  "hold48210",
+  "hold48211",
+  "hold48212",
+  "hold48213",
+  "hold48214",
+  "hold48215",
+  "hold48216",
+  "hold48217",
+  "hold48218",
+  "hold48219",
+  "hold48220",
+  "hold48221",
+  "hold48222",
+  "hold48223",
+  "hold48224",
+  "hold48225",
+  "hold48226",
+  "hold48227",
+  "hold48228",
+  "hold48229",
+  "hold48230",
+  "hold48231",
+  "hold48232",
+  "hold48233",
+  "hold48234",
+  "hold48235",
+  "hold48236",
+  "hold48237",
+  "hold48238",
+  "hold48239",
+  "hold48240",
+  "hold48241",
+  "hold48242",
+  "hold48243",
+  "hold48244",
+  "hold48245",
+  "hold48246",
+  "hold48247",
+  "hold48248",
+  "hold48249",
+  "hold48250",
+  "hold48251",
+  "hold48252",
+  "hold48254",
+  "hold48255",
+  "hold48256",
+  "hold48257",
+  "hold48258",
+  "hold48259",
+  "hold48260",
+  "hold48261",
+  "hold48262",
+  "hold48263",
+  "hold48264",
+  "hold48265",
+  "hold48266",
+  "hold48267",
+  "hold48268",
+  "hold48269",
+  "hold48270",
+  "hold48271",
+  "hold48272",
+  "hold48273",
+  "hold48274",
+  "hold48275",
+  "hold48276",
+  "hold48277",
+  "hold48278",
+  "hold48279",
+  "hold48280",
+  "hold48281",
+  "hold48282",
+  "hold48283",
+  "hold48284",
+  "hold48285",
+  "hold48286",
+  "hold48287",
+  "hold48288",
+  "hold48289",
+  "hold48290",
+  "hold48291",
+  "hold48292",
+  "hold48293",
+  "hold48294",
+  "hold48295",
+  "hold48296",
+  "hold48297",
+  "hold48299",
+  "hold48300",
+  "hold48301",
+  "hold48302",
+  "hold48303",
+  "hold48304",
+  "hold48305",
+  "hold48306",
+  "hold48307",
+  "hold48309",
+  "hold48310",
+  "hold48311",
+  "hold48312",
+  "hold48314",
+  "hold48315",
+  "hold48317",
+  "hold48318",
+  "hold48319",
+  "hold48320",
+  "hold48321",
+  "hold48322",
+  "hold48323",
+  "hold48324",
+  "hold48325",
+  "hold48326",
+  "hold48327",
+  "hold48328",
+  "hold48331",
+  "hold48333",
+  "hold48334",
+  "hold48335",
+  "hold48336",
+  "hold48337",
+  "hold48341",
+  "hold48342",
+  "hold48345",
+  "hold48346",
+  "hold48347",
+  "hold48349",
+  "hold48351",
+  "hold48354",
+  "hold48355",
+  "hold48357",
+  "hold48358",
+  "hold48361",
+  "hold48362",
+  "hold48365",
+  "hold48368",
+  "hold48369",
+  "hold48371",
+  "hold48373",
+  "hold48375",
+  "hold48376",
+  "hold48379",
+  "hold48382",
+  "hold48391",
+  "hold48392",
+  "hold48395",
+  "hold48401",
+  "hold48402",
+  "hold48403",
+  "hold48408",
+  "hold48409",
+  "hold48410",
+  "hold48414",
+  "hold48423",
+  "hold48428",
+  "hold48431",
+  "hold48434",
+  "hold48435",
+  "hold48437",
+  "hold48439",
+  "hold48440",
+  "hold48443",
+  "hold48444",
+  "hold48450",
+  "hold48453",
+  "hold48456",
+  "hold48457",
+  "hold48463",
+  "hold48466",
+  "hold48468",
+  "hold48478",
+  "hold48500",
+  "hold48504",
+  "hold48507",
+  "hold48508",
+  "hold48511",
+  "hold48525",
+  "hold48722",
+  "hold51465",
+  "hold51466",
+  "hold51467",
+  "hold51468",
+  "hold51469",
+  "hold51470",
+  "hold51471",
+  "hold51472",
+  "hold51473",
+  "hold51474",
+  "hold51475",
+  "hold51476",
+  "hold51477",
+  "hold51478",
+  "hold51479",
+  "hold51480",
+  "hold51481",
+  "hold51482",
+  "hold51485",
+  "hold51486",
+  "hold51487",
+  "hold51488",
+  "hold51489",
+  "hold51490",
+  "hold51491",
+  "hold51492",
+  "hold51493",
+  "hold51494",
+  "hold51495",
+  "hold51496",
+  "hold51497",
+  "hold51498",
+  "hold51499",
+  "hold51500",
+  "hold51501",
+  "hold51502",
+  "hold51503",
+  "hold51504",
+  "hold51505",
+  "hold51506",
+  "hold51507",
+  "hold51508",
+  "hold51509",
+  "hold51510",
+  "hold51511",
+  "hold51512",
+  "hold51517",
+  "hold51518",
+  "hold51519",
+  "hold51520",
+  "hold51521",
+  "hold51522",
+  "hold51523",
+  "hold51524",
+  "hold51525",
+  "hold51526",
+  "hold51527",
+  "hold51528",
+  "hold51531",
+  "hold51532",
+  "hold51537",
+  "hold51538",
+  "hold51539",
+  "hold51540",
+  "hold51541",
+  "hold51542",
+  "hold51543",
+  "hold51544",
+  "hold51545",
+  "hold51546",
+  "hold51549",
+  "hold51550",
+  "hold51551",
+  "hold51552",
+  "hold51553",
+  "hold51554",
+  "hold51557",
+  "hold51558",
+  "hold51561",
+  "hold51562",
+  "hold51563",
+  "hold51564",
+  "hold51565",
+  "hold51566",
+  "hold51567",
+  "hold51568",
+  "hold51569",
+  "hold51570",
+  "hold51571",
+  "hold51572",
+  "hold51573",
+  "hold51574",
+  "hold51575",
+  "hold51576",
+  "hold51577",
+  "hold51578",
+  "hold51579",
+  "hold51580",
+  "hold51581",
+  "hold51582",
+  "hold51583",
+  "hold51584",
+  "hold51585",
+  "hold51586",
+  "hold51587",
+  "hold51588",
+  "hold51589",
+  "hold51590",
+  "hold51591",
+  "hold51592",
+  "hold51594",
+  "hold51595",
+  "hold51596",
+  "hold51597",
+  "hold51598",
+  "hold51599",
+  "hold51601",
+  "hold51602",
+  "hold51603",
+  "hold51604",
+  "hold51605",
+  "hold51606",
+  "hold51607",
+  "hold51608",
+  "hold51609",
+  "hold51610",
+  "hold51611",
+  "hold51612",
+  "hold51613",
+  "hold51614",
+  "hold51615",
+  "hold51616",
+  "hold51619",
+  "hold51620",
+  "hold51621",
+  "hold51622",
+  "hold51630",
+  "hold51632",
+  "hold51633",
+  "hold51634",
+  "hold51635",
+  "hold51636",
+  "hold51637",
+  "hold51638",
+  "hold51639",
+  "hold51640",
+  "hold51641",
+  "hold51642",
+  "hold51643",
+  "hold51644",
+  "hold51645",
+  "hold51647",
+  "hold51648",
+  "hold51650",
+  "hold51651",
+  "hold51652",
+  "hold51653",
+  "hold51654",
+  "hold51655",
+  "hold51657",
+  "hold51658",
+  "hold51659",
+  "hold51660",
+  "hold51661",
+  "hold51662",
+  "hold51663",
+  "hold51664",
+  "hold51665",
+  "hold51666",
+  "hold51667",
+  "hold51668",
+  "hold51669",
+  "hold51670",
+  "hold51672",
+  "hold51673",
+  "hold51674",
+  "hold51675",
+  "hold51676",
+  "hold51677",
+  "hold51678",
+  "hold51679",
+  "hold51682",
+  "hold51683",
+  "hold51684",
+  "hold51685",
+  "hold51686",
+  "hold51687",
+  "hold51688",
+  "hold51689",
+  "hold51690",
+  "hold51691",
+  "hold51692",
+  "hold51693",
+  "hold51694",
+  "hold51695",
+  "hold51697",
+  "hold51698",
+  "hold51699",
+  "hold51700",
+  "hold51701",
+  "hold51703",
+  "hold51704",
+  "hold51706",
+  "hold51707",
+  "hold51708",
+  "hold51709",
+  "hold51710",
+  "hold51711",
+  "hold51712",
+  "hold51714",
+  "hold51718",
+  "hold51719",
+  "hold51721",
+  "hold51722",
+  "hold51726",
+  "hold51727",
+  "hold51728",
+  "hold51729",
+  "hold51730",
+  "hold51731",
+  "hold51732",
+  "hold51733",
+  "hold51734",
+  "hold51737",
+  "hold51738",
+  "hold51741",
+  "hold51744",
+  "hold51746",
+  "hold51747",
+  "hold51750",
+  "hold51752",
+  "hold51753",
+  "hold51755",
+  "hold51756",
+  "hold51764",
+  "hold51768",
+  "hold51769",
+  "hold51771",
+  "hold51773",
+  "hold51775",
+  "hold51779",
+  "hold51800",
+  "hold51807",
+  "hold51808",
+  "hold51811",
+  "hold51813",
+  "hold51818",
+  "hold51821",
+  "hold51827",
+  "hold51828",
+  "hold51829",
+  "hold51833",
+  "hold51834",
+  "hold51840",
+  "hold51844",
+  "hold51845",
+  "hold51847",
+  "hold51851",
+  "hold51852",
+  "hold51854",
+  "hold51855",
+  "hold51857",
+  "hold51858",
+  "hold51863",
+  "hold51869",
+  "hold51877",
+  "hold51879",
+  "hold51886",
+  "hold51887",
+  "hold51888",
+  "hold51889",
+  "hold51890",
+  "hold51891",
+  "hold52378",
+  "hold52381",
+  "hold52383",
+  "hold52384",
+  "hold52385",
+  "hold52386",
+  "hold52387",
+  "hold52388",
+  "hold52389",
+  "hold52390",
+  "hold52391",
+  "hold52392",
+  "hold52393",
+  "hold52394",
+  "hold52395",
+  "hold52396",
+  "hold52397",
+  "hold52400",
+  "hold52401",
+  "hold52402",
+  "hold52403",
+  "hold52405",
+  "hold52407",
+  "hold52408",
+  "hold52409",
+  "hold52410",
+  "hold52411",
+  "hold52412",
+  "hold52413",
+  "hold52414",
+  "hold52415",
+  "hold52417",
+  "hold52418",
+  "hold52419",
+  "hold52420",
+  "hold52421",
+  "hold52422",
+  "hold52423",
+  "hold52424",
+  "hold52425",
+  "hold52426",
+  "hold52427",
+  "hold52428",
+  "hold52429",
+  "hold52431",
+  "hold52432",
+  "hold52439",
+  "hold52442",
+  "hold52443",
+  "hold52445",
+  "hold52446",
+  "hold52447",
+  "hold52448",
+  "hold52449",
+  "hold52450",
+  "hold52452",
+  "hold52454",
+  "hold52456",
+  "hold52457",
+  "hold52458",
+  "hold52459",
+  "hold52460",
+  "hold52462",
+  "hold52463",
+  "hold52464",
+  "hold52465",
+  "hold52468",
+  "hold52469",
+  "hold52471",
+  "hold52473",
+  "hold52474",
+  "hold52475",
+  "hold52476",
+  "hold52477",
+  "hold52478",
+  "hold52479",
+  "hold52482",
+  "hold52483",
+  "hold52484",
+  "hold52485",
+  "hold52486",
+  "hold52487",
+  "hold52489",
+  "hold52491",
+  "hold52492",
+  "hold52493",
+  "hold52494",
+  "hold52496",
+  "hold52497",
+  "hold52498",
+  "hold52502",
+  "hold52505",
+  "hold52506",
+  "hold52507",
+  "hold52509",
+  "hold52510",
+  "hold52511",
+  "hold52512",
+  "hold52517",
+  "hold52520",
+  "hold52521",
+  "hold52522",
   "hold52811",
   "hold52812",
   "hold52813",
-  "hold52814",
-  "hold52815",
   "hold52816",
-  "hold52817",
-  "hold52818",
-  "hold52819",
-  "hold52820",
-  "hold52821",
-  "hold52822",
   "hold52823",
   "hold52824",
-  "hold52825",
-  "hold52826",
   "hold52827",
   "hold52828",
-  "hold52829",
   "hold52830",
-  "hold52831",
   "hold52832",
   "hold52833",
-  "hold52834",
-  "hold52835",
   "hold52836",
-  "hold52837",
   "hold52838",
   "hold52839",
-  "hold52840",
   "hold52841",
-  "hold52842",
-  "hold52843",
+  "hold52844",
   "hold52846",
   "hold52847",
-  "hold52848",
   "hold52849",
-  "hold52850",
-  "hold52851",
-  "hold52852",
-  "hold52853",
-  "hold52854",
   "hold52855",
-  "hold52856",
   "hold52857",
-  "hold52858",
-  "hold52859",
-  "hold52860",
   "hold52861",
   "hold52862",
   "hold52863",
   "hold52864",
   "hold52865",
-  "hold52866",
-  "hold52867",
-  "hold52868",
-  "hold52869",
-  "hold53185",
-  "hold53186",
-  "hold53187",
-  "hold53188",
-  "hold53189",
-  "hold53190",
-  "hold53191",
-  "hold53192",
-  "hold53193",
-  "hold53194",
-  "hold53195",
-  "hold53197",
-  "hold53198",
-  "hold53199",
-  "hold53200",
-  "hold53201",
-  "hold53202",
-  "hold53203",
-  "hold53204",
-  "hold53206",
-  "hold53207",
-  "hold53208",
-  "hold53209",
-  "hold53210",
-  "hold53212",
-  "hold53213",
-  "hold53214",
-  "hold53215",
-  "hold53216",
-  "hold53217",
-  "hold53218",
-  "hold53219",
-  "hold53220",
-  "hold53221",
-  "hold53222",
-  "hold53223",
-  "hold53224",
-  "hold53225",
-  "hold53226",
-  "hold53227",
-  "hold53228",
-  "hold53229",
-  "hold53230",
-  "hold53231",
-  "hold53232",
-  "hold53233",
-  "hold53234",
-  "hold53235",
-  "hold53236",
-  "hold53237",
-  "hold53238",
-  "hold53239",
-  "hold53240",
-  "hold53244",
-  "hold53245",
-  "hold53246",
-  "hold53247",
-  "hold53249",
-  "hold53250",
-  "hold53251",
-  "hold53252",
-  "hold53253",
-  "hold53254",
-  "hold53255",
-  "hold53256",
-  "hold53257",
-  "hold53258",
-  "hold53260",
-  "hold53421",
-  "hold53422",
-  "hold53423",
-  "hold53424",
-  "hold53425",
-  "hold53426",
-  "hold53427",
-  "hold53428",
-  "hold53429",
-  "hold53432",
-  "hold53433",
-  "hold53434",
-  "hold53436",
-  "hold53437",
-  "hold53438",
-  "hold53439",
-  "hold53441",
-  "hold53444",
-  "hold53447",
-  "hold53448",
-  "hold53449",
-  "hold53452",
-  "hold53453",
-  "hold53455",
-  "hold53456",
-  "hold53457",
-  "hold53458",
-  "hold53459",
-  "hold53460",
-  "hold53461",
-  "hold53463",
-  "hold53464",
-  "hold53465",
-  "hold53466",
-  "hold53467",
-  "hold53470",
-  "hold53471",
-  "hold53472",
-  "hold53473",
-  "hold53474",
-  "hold53475",
-  "hold53476",
-  "hold53478",
-  "hold53479",
-  "hold53480",
-  "hold53481",
-  "hold53482",
-  "hold53483",
-  "hold53484",
-  "hold53485",
-  "hold53486",
-  "hold53487",
-  "hold53488",
-  "hold53489",
-  "hold53491",
-  "hold53492",
-  "hold53493",
-  "hold53494",
-  "hold53495",
-  "hold53496",
-  "hold53497",
-  "hold53498",
-  "hold53499",
-  "hold53502",
-  "hold53503",
-  "hold53504",
-  "hold53506",
-  "hold53507",
-  "hold53508",
-  "hold53638",
-  "hold53639",
-  "hold53640",
-  "hold53641",
-  "hold53642",
-  "hold53643",
-  "hold53644",
-  "hold53645",
-  "hold53646",
-  "input561",
+  "hold52870",
+  "hold52871",
+  "hold52875",
+  "hold52878",
+  "hold52879",
+  "hold52880",
+  "hold52881",
+  "hold52883",
+  "hold52885",
+  "hold52894",
+  "hold52895",
+  "hold52896",
+  "hold52898",
+  "hold52899",
+  "hold52901",
+  "hold52902",
+  "hold52904",
+  "hold52905",
+  "hold52907",
+  "hold52908",
+  "hold52909",
+  "hold52914",
+  "hold52915",
+  "hold52918",
+  "hold52920",
+  "hold52925",
+  "hold52926",
+  "hold52928",
+  "hold52929",
+  "hold52930",
+  "hold52931",
+  "hold52933",
+  "hold52934",
+  "hold52938",
+  "hold52940",
+  "hold52941",
+  "hold52942",
+  "hold52945",
+  "hold52946",
+  "hold52947",
+  "hold52948",
+  "hold52952",
+  "hold52954",
+  "hold52956",
+  "hold52959",
+  "hold52961",
+  "hold52962",
+  "hold52963",
+  "hold52965",
+  "hold52966",
+  "hold52967",
+  "hold52968",
+  "hold52971",
+  "hold52972",
+  "hold52973",
+  "hold52975",
+  "hold52976",
+  "hold52977",
+  "hold52983",
+  "hold52985",
+  "hold52987",
+  "hold52988",
+  "hold52989",
+  "hold52991",
+  "hold52993",
+  "hold52997",
+  "hold52998",
+  "hold52999",
+  "hold53000",
+  "hold53001",
+  "hold53002",
+  "hold53003",
+  "hold53004",
+  "hold53105",
+  "hold53106",
+  "hold53107",
+  "hold53108",
+  "hold53109",
+  "hold53110",
+  "hold53111",
+  "hold53112",
+  "hold53113",
+  "hold53114",
+  "hold53115",
   "input562",
   "input563",
   "input564",
@@ -1224,152 +1213,68 @@ except = [
   "input815",
   "input816",
   "input817",
-  "load_slew41463",
-  "load_slew41464",
-  "load_slew41465",
-  "load_slew41466",
-  "load_slew41467",
-  "load_slew41468",
-  "load_slew41469",
-  "load_slew41470",
-  "load_slew41471",
-  "load_slew41472",
-  "load_slew41473",
-  "load_slew41474",
-  "load_slew41475",
-  "load_slew42668",
-  "load_slew42669",
-  "load_slew42670",
-  "load_slew42671",
-  "load_slew42672",
-  "load_slew42673",
-  "load_slew42674",
-  "load_slew42675",
-  "load_slew44150",
-  "load_slew44151",
-  "load_slew44152",
-  "load_slew44153",
-  "load_slew44154",
-  "load_slew44155",
-  "load_slew44156",
-  "load_slew44157",
-  "load_slew44158",
-  "load_slew44159",
-  "load_slew44160",
-  "load_slew44161",
-  "load_slew44162",
-  "load_slew44163",
-  "load_slew44164",
-  "load_slew44165",
-  "load_slew44166",
-  "load_slew44167",
-  "load_slew44168",
-  "load_slew44169",
-  "load_slew44170",
-  "load_slew44171",
-  "load_slew44172",
-  "load_slew44173",
-  "load_slew44174",
-  "load_slew44175",
-  "load_slew44176",
-  "load_slew51318",
-  "load_slew51319",
-  "load_slew51320",
-  "load_slew51321",
-  "load_slew51322",
-  "load_slew51323",
-  "load_slew51324",
-  "load_slew51325",
-  "load_slew51326",
-  "load_slew51327",
-  "load_slew51328",
-  "load_slew51329",
-  "load_slew51330",
-  "load_slew51331",
-  "load_slew51332",
-  "load_slew51333",
-  "load_slew51334",
-  "load_slew51335",
-  "load_slew51336",
-  "load_slew51337",
-  "load_slew51338",
-  "load_slew51339",
-  "load_slew51340",
-  "load_slew51341",
-  "load_slew51342",
-  "load_slew51343",
-  "load_slew51344",
-  "load_slew51345",
-  "load_slew51346",
-  "load_slew51347",
-  "load_slew51348",
-  "load_slew51349",
-  "load_slew51350",
-  "load_slew51351",
-  "load_slew51352",
-  "load_slew51353",
-  "load_slew51354",
-  "load_slew51355",
-  "load_slew51356",
-  "load_slew51357",
-  "load_slew51358",
-  "load_slew51359",
-  "load_slew51360",
-  "load_slew51361",
-  "load_slew51362",
-  "load_slew51363",
-  "load_slew51364",
-  "load_slew51365",
-  "load_slew51366",
-  "load_slew51367",
-  "load_slew51368",
-  "load_slew51369",
-  "load_slew51370",
-  "load_slew51371",
-  "load_slew51372",
-  "load_slew51373",
-  "load_slew51374",
-  "load_slew51375",
-  "load_slew51376",
-  "load_slew51377",
-  "load_slew51378",
-  "load_slew51379",
-  "load_slew51380",
-  "load_slew51381",
-  "load_slew51382",
-  "load_slew51383",
-  "load_slew51384",
-  "load_slew51385",
-  "load_slew51386",
-  "load_slew51387",
-  "load_slew51388",
-  "load_slew51389",
-  "load_slew51390",
-  "load_slew51391",
-  "load_slew51392",
-  "load_slew51393",
-  "load_slew51394",
-  "load_slew51395",
-  "load_slew51396",
-  "load_slew51397",
-  "load_slew51398",
-  "load_slew51399",
-  "load_slew51400",
-  "load_slew51401",
-  "load_slew51402",
-  "load_slew51403",
-  "load_slew51404",
-  "load_slew51405",
-  "load_slew51406",
-  "load_slew51407",
-  "load_slew51408",
-  "load_slew51409",
-  "load_slew51475",
-  "load_slew51476",
-  "load_slew51477",
-  "load_slew51478",
-  "load_slew51479",
-  "load_slew51480",
+  "input821",
+  "load_slew40438",
+  "load_slew40439",
+  "load_slew40440",
+  "load_slew40441",
+  "load_slew40442",
+  "load_slew40443",
+  "load_slew40444",
+  "load_slew40445",
+  "load_slew40446",
+  "load_slew40447",
+  "load_slew40448",
+  "load_slew40449",
+  "load_slew40450",
+  "load_slew40451",
+  "load_slew40452",
+  "load_slew40453",
+  "load_slew40454",
+  "load_slew40455",
+  "load_slew40456",
+  "load_slew40457",
+  "load_slew40458",
+  "load_slew41586",
+  "load_slew41587",
+  "load_slew41588",
+  "load_slew41589",
+  "load_slew41590",
+  "load_slew41591",
+  "load_slew41592",
+  "load_slew41593",
+  "load_slew41594",
+  "load_slew41595",
+  "load_slew41596",
+  "load_slew41597",
+  "load_slew41598",
+  "load_slew41599",
+  "load_slew43014",
+  "load_slew43015",
+  "load_slew43016",
+  "load_slew43017",
+  "load_slew43018",
+  "load_slew43019",
+  "load_slew43020",
+  "load_slew43021",
+  "load_slew43022",
+  "load_slew43023",
+  "load_slew43024",
+  "load_slew43025",
+  "load_slew43026",
+  "load_slew43027",
+  "load_slew43028",
+  "load_slew43029",
+  "load_slew43030",
+  "load_slew43031",
+  "load_slew43032",
+  "load_slew43033",
+  "load_slew43034",
+  "load_slew43035",
+  "load_slew43036",
+  "load_slew43267",
+  "load_slew49408",
+  "load_slew49440",
   "output1000",
   "output1001",
   "output1002",
@@ -1629,132 +1534,151 @@ except = [
   "output997",
   "output998",
   "output999",
-  "port_buffer53606",
-  "port_buffer53607",
-  "port_buffer53608",
-  "port_buffer53609",
-  "port_buffer53610",
-  "port_buffer53611",
-  "port_buffer53612",
-  "port_buffer53613",
-  "port_buffer53614",
-  "port_buffer53615",
-  "port_buffer53616",
-  "port_buffer53617",
-  "port_buffer53618",
-  "port_buffer53619",
-  "port_buffer53620",
-  "port_buffer53621",
-  "port_buffer53622",
-  "port_buffer53623",
-  "port_buffer53624",
-  "port_buffer53625",
-  "port_buffer53626",
-  "port_buffer53627",
-  "port_buffer53628",
-  "port_buffer53629",
-  "port_buffer53630",
-  "port_buffer53631",
-  "port_buffer53632",
-  "port_buffer53633",
-  "port_buffer53634",
-  "port_buffer53635",
-  "port_buffer53636",
-  "rebuffer45034",
-  "rebuffer45035",
-  "rebuffer45036",
-  "rebuffer45037",
-  "rebuffer45038",
-  "rebuffer45039",
-  "rebuffer45040",
-  "rebuffer45041",
-  "rebuffer45042",
-  "rebuffer45043",
-  "rebuffer45044",
-  "rebuffer45045",
-  "rebuffer45046",
-  "rebuffer45047",
-  "rebuffer45048",
-  "rebuffer45049",
-  "rebuffer45050",
-  "rebuffer45051",
-  "rebuffer45052",
-  "rebuffer45053",
-  "rebuffer45054",
-  "rebuffer45055",
-  "rebuffer45056",
-  "rebuffer45057",
-  "rebuffer45058",
-  "rebuffer45059",
-  "rebuffer45060",
-  "rebuffer45061",
-  "rebuffer45062",
-  "rebuffer45063",
-  "rebuffer45066",
-  "rebuffer45067",
-  "rebuffer45068",
-  "rebuffer45069",
-  "rebuffer45070",
-  "rebuffer45071",
-  "rebuffer45072",
-  "rebuffer45073",
-  "rebuffer45074",
-  "rebuffer45075",
-  "rebuffer45076",
-  "rebuffer45077",
-  "rebuffer45078",
-  "rebuffer45079",
-  "rebuffer45080",
-  "rebuffer45081",
-  "rebuffer45082",
-  "rebuffer45083",
-  "rebuffer45084",
-  "rebuffer45085",
-  "rebuffer45086",
-  "rebuffer45087",
-  "rebuffer45088",
-  "rebuffer45089",
-  "rebuffer45090",
-  "rebuffer45091",
-  "rebuffer45092",
-  "rebuffer45093",
-  "rebuffer45094",
-  "rebuffer45095",
-  "rebuffer45098",
-  "rebuffer45101",
-  "rebuffer45102",
-  "rebuffer45103",
-  "rebuffer45104",
-  "rebuffer45105",
-  "rebuffer45106",
-  "rebuffer45107",
-  "rebuffer47000",
-  "rebuffer47001",
-  "rebuffer47002",
-  "rebuffer47822",
-  "rebuffer47823",
-  "rebuffer47824",
-  "rebuffer47825",
-  "rebuffer47826",
-  "rebuffer47827",
-  "rebuffer47828",
-  "rebuffer47829",
-  "rebuffer47830",
-  "rebuffer47831",
-  "rebuffer47832",
-  "rebuffer47833",
-  "rebuffer47834",
-  "rebuffer47835",
-  "rebuffer47836",
-  "rebuffer47837",
-  "rebuffer47838",
-  "rebuffer47839",
-  "rebuffer47840",
-  "rebuffer47841",
-  "rebuffer47842",
-  "rebuffer48675",
-  "rebuffer48676",
-  "rebuffer48677",
+  "port_buffer53068",
+  "port_buffer53069",
+  "port_buffer53070",
+  "port_buffer53071",
+  "port_buffer53072",
+  "port_buffer53073",
+  "port_buffer53074",
+  "port_buffer53075",
+  "port_buffer53076",
+  "port_buffer53077",
+  "port_buffer53078",
+  "port_buffer53079",
+  "port_buffer53080",
+  "port_buffer53081",
+  "port_buffer53082",
+  "port_buffer53083",
+  "port_buffer53084",
+  "port_buffer53085",
+  "port_buffer53086",
+  "port_buffer53087",
+  "port_buffer53088",
+  "port_buffer53089",
+  "port_buffer53090",
+  "port_buffer53091",
+  "port_buffer53092",
+  "port_buffer53093",
+  "port_buffer53094",
+  "port_buffer53095",
+  "port_buffer53096",
+  "port_buffer53097",
+  "port_buffer53098",
+  "port_buffer53099",
+  "port_buffer53100",
+  "port_buffer53101",
+  "port_buffer53102",
+  "rebuffer43893",
+  "rebuffer43894",
+  "rebuffer43895",
+  "rebuffer43896",
+  "rebuffer43897",
+  "rebuffer43898",
+  "rebuffer43899",
+  "rebuffer43900",
+  "rebuffer43901",
+  "rebuffer43902",
+  "rebuffer43903",
+  "rebuffer43904",
+  "rebuffer43905",
+  "rebuffer43906",
+  "rebuffer43907",
+  "rebuffer43908",
+  "rebuffer43909",
+  "rebuffer43910",
+  "rebuffer43911",
+  "rebuffer43912",
+  "rebuffer43913",
+  "rebuffer43914",
+  "rebuffer43915",
+  "rebuffer43916",
+  "rebuffer43917",
+  "rebuffer43918",
+  "rebuffer43919",
+  "rebuffer43920",
+  "rebuffer43921",
+  "rebuffer43922",
+  "rebuffer43923",
+  "rebuffer43924",
+  "rebuffer43925",
+  "rebuffer43926",
+  "rebuffer43927",
+  "rebuffer43928",
+  "rebuffer43929",
+  "rebuffer43930",
+  "rebuffer43931",
+  "rebuffer43932",
+  "rebuffer43933",
+  "rebuffer43934",
+  "rebuffer43935",
+  "rebuffer43936",
+  "rebuffer43937",
+  "rebuffer43938",
+  "rebuffer43939",
+  "rebuffer43940",
+  "rebuffer43941",
+  "rebuffer43942",
+  "rebuffer43943",
+  "rebuffer43944",
+  "rebuffer43945",
+  "rebuffer43946",
+  "rebuffer43947",
+  "rebuffer43948",
+  "rebuffer43949",
+  "rebuffer43950",
+  "rebuffer43951",
+  "rebuffer43952",
+  "rebuffer43953",
+  "rebuffer43954",
+  "rebuffer43955",
+  "rebuffer43956",
+  "rebuffer43957",
+  "rebuffer43958",
+  "rebuffer43959",
+  "rebuffer43960",
+  "rebuffer43961",
+  "rebuffer43962",
+  "rebuffer43963",
+  "rebuffer43964",
+  "rebuffer43965",
+  "rebuffer43966",
+  "rebuffer43967",
+  "rebuffer43968",
+  "rebuffer45650",
+  "rebuffer45651",
+  "rebuffer45652",
+  "rebuffer45660",
+  "rebuffer46611",
+  "rebuffer46612",
+  "rebuffer46613",
+  "rebuffer46614",
+  "rebuffer46615",
+  "rebuffer46616",
+  "rebuffer46617",
+  "rebuffer46618",
+  "rebuffer46619",
+  "rebuffer46620",
+  "rebuffer46621",
+  "rebuffer46622",
+  "rebuffer46623",
+  "rebuffer46624",
+  "rebuffer46625",
+  "rebuffer46626",
+  "rebuffer46627",
+  "rebuffer46628",
+  "rebuffer46629",
+  "rebuffer46630",
+  "rebuffer46631",
+  "rebuffer46632",
+  "rebuffer46633",
+  "rebuffer46634",
+  "rebuffer46635",
+  "rebuffer46636",
+  "rebuffer46637",
+  "rebuffer46638",
+  "rebuffer46639",
+  "rebuffer46640",
   "u_mig.u_in_held.q\\[0\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[100\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[101\\]$_DFF_P_",
@@ -2011,38 +1935,38 @@ except = [
   "u_mig.u_in_held.q\\[98\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[99\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[9\\]$_DFF_P_",
-  "clkbuf_0__12190_",
-  "clkbuf_leaf_0__12190_",
-  "clkbuf_leaf_10__12190_",
-  "clkbuf_leaf_11__12190_",
-  "clkbuf_leaf_12__12190_",
-  "clkbuf_leaf_13__12190_",
-  "clkbuf_leaf_14__12190_",
-  "clkbuf_leaf_15__12190_",
-  "clkbuf_leaf_16__12190_",
-  "clkbuf_leaf_17__12190_",
-  "clkbuf_leaf_18__12190_",
-  "clkbuf_leaf_19__12190_",
-  "clkbuf_leaf_1__12190_",
-  "clkbuf_leaf_20__12190_",
-  "clkbuf_leaf_21__12190_",
-  "clkbuf_leaf_22__12190_",
-  "clkbuf_leaf_23__12190_",
-  "clkbuf_leaf_24__12190_",
-  "clkbuf_leaf_25__12190_",
-  "clkbuf_leaf_26__12190_",
-  "clkbuf_leaf_27__12190_",
-  "clkbuf_leaf_28__12190_",
-  "clkbuf_leaf_29__12190_",
-  "clkbuf_leaf_2__12190_",
-  "clkbuf_leaf_30__12190_",
-  "clkbuf_leaf_31__12190_",
-  "clkbuf_leaf_3__12190_",
-  "clkbuf_leaf_4__12190_",
-  "clkbuf_leaf_5__12190_",
-  "clkbuf_leaf_6__12190_",
-  "clkbuf_leaf_7__12190_",
-  "clkbuf_leaf_8__12190_",
-  "clkbuf_leaf_9__12190_",
+  "clkbuf_0__12194_",
+  "clkbuf_leaf_0__12194_",
+  "clkbuf_leaf_10__12194_",
+  "clkbuf_leaf_11__12194_",
+  "clkbuf_leaf_12__12194_",
+  "clkbuf_leaf_13__12194_",
+  "clkbuf_leaf_14__12194_",
+  "clkbuf_leaf_15__12194_",
+  "clkbuf_leaf_16__12194_",
+  "clkbuf_leaf_17__12194_",
+  "clkbuf_leaf_18__12194_",
+  "clkbuf_leaf_19__12194_",
+  "clkbuf_leaf_1__12194_",
+  "clkbuf_leaf_20__12194_",
+  "clkbuf_leaf_21__12194_",
+  "clkbuf_leaf_22__12194_",
+  "clkbuf_leaf_23__12194_",
+  "clkbuf_leaf_24__12194_",
+  "clkbuf_leaf_25__12194_",
+  "clkbuf_leaf_26__12194_",
+  "clkbuf_leaf_27__12194_",
+  "clkbuf_leaf_28__12194_",
+  "clkbuf_leaf_29__12194_",
+  "clkbuf_leaf_2__12194_",
+  "clkbuf_leaf_30__12194_",
+  "clkbuf_leaf_31__12194_",
+  "clkbuf_leaf_3__12194_",
+  "clkbuf_leaf_4__12194_",
+  "clkbuf_leaf_5__12194_",
+  "clkbuf_leaf_6__12194_",
+  "clkbuf_leaf_7__12194_",
+  "clkbuf_leaf_8__12194_",
+  "clkbuf_leaf_9__12194_",
   "u_mig.u_in_held.u_gate.u_icg",
 ]
