@@ -1162,13 +1162,18 @@ input or output delay of exactly its Rev B share (52, 50, 45 and 35% of the
 core period, 45% of 2.5 ns for AHB-Lite) on its clock. On Rev A's
 constraints it fails on the 568 force-return and export ports.
 
+Rev A's layout is repaired to Rev B's force-return and export budgets from
+the clock tree on, so that the ECO, which may add few cells, finds those
+paths met. Only their setup bounds are tighter than Rev A's, and Rev A's
+sign-off holds it to its own.
+
 Budgets at Rev B
 ----------------
 
 The inside part of each path is the period less the outside share and the
-setup uncertainty of 28.3 ps. The last column is Rev A's routed top timed at
-the Rev B budgets with sign-off's parasitics at the slow corner, before any
-change.
+setup uncertainty of 28.3 ps. The last column is the first Rev A top
+(record asb_top_revb-01) timed at the Rev B budgets with sign-off's
+parasitics at the slow corner, before any change.
 
 .. list-table::
    :header-rows: 1

@@ -268,695 +268,656 @@ except = [
   "_26574_",
   "_26575_",
   "_26576_",
-  "hold47887",
-  "hold47891",
-  "hold47984",
-  "hold47985",
-  "hold47986",
-  "hold47987",
-  "hold47990",
-  "hold47991",
-  "hold47992",
-  "hold48090",
-  "hold48109",
-  "hold48121",
-  "hold48122",
-  "hold48124",
+  "hold48034",
+  "hold48036",
+  "hold48126",
+  "hold48127",
+  "hold48128",
   "hold48129",
   "hold48130",
-  "hold48191",
-  "hold48192",
-  "hold48201",
-  "hold48202",
-  "hold48203",
-  "hold48204",
-  "hold48205",
-  "hold48206",
-  "hold48207",
-  "hold48208",
-  "hold48209",
-  "hold48210",
-  "hold48211",
-  "hold48212",
-  "hold48213",
-  "hold48214",
-  "hold48215",
-  "hold48216",
-  "hold48217",
-  "hold48218",
-  "hold48219",
-  "hold48220",
-  "hold48221",
-  "hold48222",
-  "hold48223",
-  "hold48224",
-  "hold48225",
-  "hold48226",
-  "hold48227",
-  "hold48228",
-  "hold48229",
-  "hold48230",
-  "hold48231",
-  "hold48232",
-  "hold48233",
-  "hold48234",
+  "hold48131",
+  "hold48134",
+  "hold48135",
+  "hold48136",
+  "hold48137",
   "hold48235",
-  "hold48236",
-  "hold48237",
-  "hold48238",
-  "hold48239",
-  "hold48240",
-  "hold48241",
-  "hold48242",
-  "hold48243",
-  "hold48244",
-  "hold48245",
-  "hold48246",
-  "hold48247",
-  "hold48248",
-  "hold48249",
-  "hold48250",
-  "hold48251",
-  "hold48252",
   "hold48254",
-  "hold48255",
   "hold48256",
-  "hold48257",
-  "hold48258",
-  "hold48259",
-  "hold48260",
-  "hold48261",
-  "hold48262",
-  "hold48263",
   "hold48264",
   "hold48265",
-  "hold48266",
   "hold48267",
-  "hold48268",
-  "hold48269",
-  "hold48270",
-  "hold48271",
-  "hold48272",
-  "hold48273",
   "hold48274",
   "hold48275",
-  "hold48276",
-  "hold48277",
-  "hold48278",
-  "hold48279",
-  "hold48280",
-  "hold48281",
-  "hold48282",
-  "hold48283",
-  "hold48284",
-  "hold48285",
-  "hold48286",
-  "hold48287",
-  "hold48288",
-  "hold48289",
-  "hold48290",
-  "hold48291",
-  "hold48292",
-  "hold48293",
-  "hold48294",
-  "hold48295",
-  "hold48296",
-  "hold48297",
-  "hold48299",
-  "hold48300",
-  "hold48301",
-  "hold48302",
-  "hold48303",
-  "hold48304",
-  "hold48305",
-  "hold48306",
-  "hold48307",
-  "hold48309",
-  "hold48310",
-  "hold48311",
-  "hold48312",
-  "hold48314",
-  "hold48315",
-  "hold48317",
-  "hold48318",
-  "hold48319",
-  "hold48320",
-  "hold48321",
-  "hold48322",
-  "hold48323",
-  "hold48324",
-  "hold48325",
-  "hold48326",
-  "hold48327",
-  "hold48328",
-  "hold48331",
-  "hold48333",
   "hold48334",
   "hold48335",
-  "hold48336",
-  "hold48337",
-  "hold48341",
-  "hold48342",
+  "hold48343",
+  "hold48344",
   "hold48345",
   "hold48346",
   "hold48347",
+  "hold48348",
   "hold48349",
+  "hold48350",
   "hold48351",
+  "hold48352",
+  "hold48353",
   "hold48354",
   "hold48355",
+  "hold48356",
   "hold48357",
   "hold48358",
+  "hold48359",
+  "hold48360",
   "hold48361",
   "hold48362",
+  "hold48363",
+  "hold48364",
   "hold48365",
+  "hold48366",
+  "hold48367",
   "hold48368",
   "hold48369",
+  "hold48370",
   "hold48371",
+  "hold48372",
   "hold48373",
+  "hold48374",
   "hold48375",
   "hold48376",
+  "hold48377",
+  "hold48378",
   "hold48379",
+  "hold48380",
+  "hold48381",
   "hold48382",
+  "hold48383",
+  "hold48384",
+  "hold48385",
+  "hold48386",
+  "hold48387",
+  "hold48388",
+  "hold48389",
+  "hold48390",
   "hold48391",
   "hold48392",
-  "hold48395",
+  "hold48393",
+  "hold48394",
+  "hold48396",
+  "hold48397",
+  "hold48398",
+  "hold48399",
+  "hold48400",
   "hold48401",
   "hold48402",
   "hold48403",
+  "hold48404",
+  "hold48405",
+  "hold48406",
+  "hold48407",
   "hold48408",
   "hold48409",
   "hold48410",
+  "hold48411",
+  "hold48412",
+  "hold48413",
   "hold48414",
+  "hold48415",
+  "hold48416",
+  "hold48417",
+  "hold48418",
+  "hold48419",
+  "hold48420",
+  "hold48421",
+  "hold48422",
   "hold48423",
+  "hold48424",
+  "hold48425",
+  "hold48426",
+  "hold48427",
   "hold48428",
+  "hold48429",
+  "hold48430",
   "hold48431",
+  "hold48432",
+  "hold48433",
   "hold48434",
   "hold48435",
+  "hold48436",
   "hold48437",
+  "hold48438",
   "hold48439",
-  "hold48440",
+  "hold48441",
+  "hold48442",
   "hold48443",
   "hold48444",
-  "hold48450",
+  "hold48445",
+  "hold48446",
+  "hold48447",
+  "hold48448",
+  "hold48449",
+  "hold48451",
+  "hold48452",
   "hold48453",
+  "hold48454",
   "hold48456",
   "hold48457",
+  "hold48459",
+  "hold48460",
+  "hold48461",
+  "hold48462",
   "hold48463",
+  "hold48464",
+  "hold48465",
   "hold48466",
+  "hold48467",
   "hold48468",
+  "hold48469",
+  "hold48470",
+  "hold48473",
+  "hold48475",
+  "hold48476",
+  "hold48477",
   "hold48478",
+  "hold48479",
+  "hold48483",
+  "hold48484",
+  "hold48487",
+  "hold48488",
+  "hold48489",
+  "hold48491",
+  "hold48493",
+  "hold48496",
+  "hold48497",
+  "hold48499",
   "hold48500",
+  "hold48503",
   "hold48504",
   "hold48507",
-  "hold48508",
+  "hold48510",
   "hold48511",
-  "hold48525",
-  "hold48722",
-  "hold51465",
-  "hold51466",
-  "hold51467",
-  "hold51468",
-  "hold51469",
-  "hold51470",
-  "hold51471",
-  "hold51472",
-  "hold51473",
-  "hold51474",
-  "hold51475",
-  "hold51476",
-  "hold51477",
-  "hold51478",
-  "hold51479",
-  "hold51480",
-  "hold51481",
-  "hold51482",
-  "hold51485",
-  "hold51486",
-  "hold51487",
-  "hold51488",
-  "hold51489",
-  "hold51490",
-  "hold51491",
-  "hold51492",
-  "hold51493",
-  "hold51494",
-  "hold51495",
-  "hold51496",
-  "hold51497",
-  "hold51498",
-  "hold51499",
-  "hold51500",
-  "hold51501",
-  "hold51502",
-  "hold51503",
-  "hold51504",
-  "hold51505",
-  "hold51506",
-  "hold51507",
-  "hold51508",
-  "hold51509",
-  "hold51510",
-  "hold51511",
-  "hold51512",
-  "hold51517",
-  "hold51518",
-  "hold51519",
-  "hold51520",
-  "hold51521",
-  "hold51522",
-  "hold51523",
-  "hold51524",
-  "hold51525",
-  "hold51526",
-  "hold51527",
-  "hold51528",
-  "hold51531",
-  "hold51532",
-  "hold51537",
-  "hold51538",
-  "hold51539",
-  "hold51540",
-  "hold51541",
-  "hold51542",
-  "hold51543",
-  "hold51544",
-  "hold51545",
-  "hold51546",
-  "hold51549",
-  "hold51550",
-  "hold51551",
-  "hold51552",
-  "hold51553",
-  "hold51554",
-  "hold51557",
-  "hold51558",
-  "hold51561",
-  "hold51562",
-  "hold51563",
-  "hold51564",
-  "hold51565",
-  "hold51566",
-  "hold51567",
-  "hold51568",
-  "hold51569",
-  "hold51570",
-  "hold51571",
-  "hold51572",
-  "hold51573",
-  "hold51574",
-  "hold51575",
-  "hold51576",
-  "hold51577",
-  "hold51578",
-  "hold51579",
-  "hold51580",
-  "hold51581",
-  "hold51582",
-  "hold51583",
-  "hold51584",
-  "hold51585",
-  "hold51586",
-  "hold51587",
-  "hold51588",
-  "hold51589",
-  "hold51590",
-  "hold51591",
-  "hold51592",
-  "hold51594",
-  "hold51595",
-  "hold51596",
-  "hold51597",
-  "hold51598",
-  "hold51599",
-  "hold51601",
-  "hold51602",
-  "hold51603",
-  "hold51604",
-  "hold51605",
-  "hold51606",
-  "hold51607",
-  "hold51608",
-  "hold51609",
-  "hold51610",
-  "hold51611",
-  "hold51612",
-  "hold51613",
-  "hold51614",
-  "hold51615",
-  "hold51616",
-  "hold51619",
-  "hold51620",
-  "hold51621",
-  "hold51622",
-  "hold51630",
-  "hold51632",
-  "hold51633",
-  "hold51634",
-  "hold51635",
-  "hold51636",
-  "hold51637",
-  "hold51638",
-  "hold51639",
-  "hold51640",
-  "hold51641",
-  "hold51642",
-  "hold51643",
-  "hold51644",
-  "hold51645",
-  "hold51647",
-  "hold51648",
-  "hold51650",
-  "hold51651",
-  "hold51652",
-  "hold51653",
-  "hold51654",
-  "hold51655",
-  "hold51657",
-  "hold51658",
-  "hold51659",
-  "hold51660",
-  "hold51661",
-  "hold51662",
-  "hold51663",
-  "hold51664",
-  "hold51665",
-  "hold51666",
-  "hold51667",
-  "hold51668",
-  "hold51669",
-  "hold51670",
-  "hold51672",
-  "hold51673",
-  "hold51674",
-  "hold51675",
-  "hold51676",
-  "hold51677",
-  "hold51678",
-  "hold51679",
-  "hold51682",
-  "hold51683",
-  "hold51684",
-  "hold51685",
-  "hold51686",
-  "hold51687",
-  "hold51688",
-  "hold51689",
-  "hold51690",
-  "hold51691",
-  "hold51692",
-  "hold51693",
-  "hold51694",
-  "hold51695",
-  "hold51697",
-  "hold51698",
-  "hold51699",
-  "hold51700",
-  "hold51701",
-  "hold51703",
-  "hold51704",
-  "hold51706",
-  "hold51707",
-  "hold51708",
-  "hold51709",
-  "hold51710",
-  "hold51711",
-  "hold51712",
-  "hold51714",
-  "hold51718",
-  "hold51719",
-  "hold51721",
-  "hold51722",
-  "hold51726",
-  "hold51727",
-  "hold51728",
-  "hold51729",
-  "hold51730",
-  "hold51731",
-  "hold51732",
-  "hold51733",
-  "hold51734",
-  "hold51737",
-  "hold51738",
-  "hold51741",
-  "hold51744",
-  "hold51746",
-  "hold51747",
-  "hold51750",
-  "hold51752",
-  "hold51753",
-  "hold51755",
-  "hold51756",
-  "hold51764",
-  "hold51768",
-  "hold51769",
-  "hold51771",
-  "hold51773",
-  "hold51775",
-  "hold51779",
-  "hold51800",
-  "hold51807",
-  "hold51808",
-  "hold51811",
-  "hold51813",
-  "hold51818",
-  "hold51821",
-  "hold51827",
-  "hold51828",
-  "hold51829",
-  "hold51833",
-  "hold51834",
-  "hold51840",
-  "hold51844",
-  "hold51845",
-  "hold51847",
-  "hold51851",
-  "hold51852",
-  "hold51854",
-  "hold51855",
-  "hold51857",
-  "hold51858",
-  "hold51863",
-  "hold51869",
-  "hold51877",
-  "hold51879",
-  "hold51886",
-  "hold51887",
-  "hold51888",
-  "hold51889",
-  "hold51890",
-  "hold51891",
-  "hold52378",
+  "hold48513",
+  "hold48516",
+  "hold48517",
+  "hold48519",
+  "hold48521",
+  "hold48524",
+  "hold48533",
+  "hold48534",
+  "hold48537",
+  "hold48543",
+  "hold48544",
+  "hold48545",
+  "hold48550",
+  "hold48551",
+  "hold48552",
+  "hold48556",
+  "hold48565",
+  "hold48570",
+  "hold48572",
+  "hold48575",
+  "hold48576",
+  "hold48578",
+  "hold48580",
+  "hold48581",
+  "hold48583",
+  "hold48585",
+  "hold48590",
+  "hold48593",
+  "hold48596",
+  "hold48597",
+  "hold48603",
+  "hold48606",
+  "hold48608",
+  "hold48617",
+  "hold48641",
+  "hold48644",
+  "hold48647",
+  "hold48648",
+  "hold48651",
+  "hold48665",
+  "hold48861",
+  "hold51982",
+  "hold51996",
+  "hold51997",
+  "hold52004",
+  "hold52005",
+  "hold52012",
+  "hold52013",
+  "hold52014",
+  "hold52015",
+  "hold52016",
+  "hold52017",
+  "hold52020",
+  "hold52021",
+  "hold52022",
+  "hold52023",
+  "hold52024",
+  "hold52025",
+  "hold52030",
+  "hold52031",
+  "hold52032",
+  "hold52033",
+  "hold52036",
+  "hold52037",
+  "hold52040",
+  "hold52041",
+  "hold52042",
+  "hold52043",
+  "hold52048",
+  "hold52049",
+  "hold52050",
+  "hold52051",
+  "hold52054",
+  "hold52055",
+  "hold52056",
+  "hold52057",
+  "hold52058",
+  "hold52059",
+  "hold52062",
+  "hold52063",
+  "hold52066",
+  "hold52067",
+  "hold52070",
+  "hold52071",
+  "hold52072",
+  "hold52073",
+  "hold52076",
+  "hold52077",
+  "hold52078",
+  "hold52079",
+  "hold52080",
+  "hold52081",
+  "hold52088",
+  "hold52089",
+  "hold52092",
+  "hold52093",
+  "hold52096",
+  "hold52097",
+  "hold52098",
+  "hold52099",
+  "hold52102",
+  "hold52103",
+  "hold52104",
+  "hold52105",
+  "hold52106",
+  "hold52107",
+  "hold52110",
+  "hold52111",
+  "hold52112",
+  "hold52113",
+  "hold52114",
+  "hold52115",
+  "hold52116",
+  "hold52117",
+  "hold52122",
+  "hold52123",
+  "hold52128",
+  "hold52129",
+  "hold52130",
+  "hold52131",
+  "hold52132",
+  "hold52133",
+  "hold52134",
+  "hold52135",
+  "hold52136",
+  "hold52137",
+  "hold52138",
+  "hold52139",
+  "hold52140",
+  "hold52141",
+  "hold52147",
+  "hold52148",
+  "hold52149",
+  "hold52150",
+  "hold52151",
+  "hold52152",
+  "hold52153",
+  "hold52154",
+  "hold52157",
+  "hold52158",
+  "hold52161",
+  "hold52162",
+  "hold52163",
+  "hold52164",
+  "hold52165",
+  "hold52166",
+  "hold52167",
+  "hold52168",
+  "hold52169",
+  "hold52170",
+  "hold52171",
+  "hold52172",
+  "hold52173",
+  "hold52174",
+  "hold52175",
+  "hold52176",
+  "hold52177",
+  "hold52178",
+  "hold52179",
+  "hold52180",
+  "hold52181",
+  "hold52182",
+  "hold52183",
+  "hold52184",
+  "hold52185",
+  "hold52186",
+  "hold52187",
+  "hold52188",
+  "hold52189",
+  "hold52191",
+  "hold52192",
+  "hold52194",
+  "hold52195",
+  "hold52196",
+  "hold52197",
+  "hold52198",
+  "hold52199",
+  "hold52200",
+  "hold52201",
+  "hold52202",
+  "hold52203",
+  "hold52204",
+  "hold52205",
+  "hold52209",
+  "hold52210",
+  "hold52216",
+  "hold52217",
+  "hold52218",
+  "hold52219",
+  "hold52220",
+  "hold52221",
+  "hold52222",
+  "hold52223",
+  "hold52225",
+  "hold52226",
+  "hold52228",
+  "hold52229",
+  "hold52230",
+  "hold52231",
+  "hold52232",
+  "hold52233",
+  "hold52234",
+  "hold52235",
+  "hold52237",
+  "hold52238",
+  "hold52240",
+  "hold52243",
+  "hold52245",
+  "hold52246",
+  "hold52247",
+  "hold52248",
+  "hold52249",
+  "hold52250",
+  "hold52251",
+  "hold52252",
+  "hold52255",
+  "hold52256",
+  "hold52258",
+  "hold52260",
+  "hold52261",
+  "hold52263",
+  "hold52265",
+  "hold52268",
+  "hold52269",
+  "hold52270",
+  "hold52271",
+  "hold52272",
+  "hold52274",
+  "hold52275",
+  "hold52277",
+  "hold52278",
+  "hold52279",
+  "hold52280",
+  "hold52281",
+  "hold52282",
+  "hold52283",
+  "hold52287",
+  "hold52290",
+  "hold52293",
+  "hold52294",
+  "hold52295",
+  "hold52296",
+  "hold52297",
+  "hold52298",
+  "hold52299",
+  "hold52300",
+  "hold52302",
+  "hold52306",
+  "hold52310",
+  "hold52313",
+  "hold52314",
+  "hold52315",
+  "hold52317",
+  "hold52318",
+  "hold52321",
+  "hold52322",
+  "hold52326",
+  "hold52327",
+  "hold52328",
+  "hold52329",
+  "hold52330",
+  "hold52331",
+  "hold52332",
+  "hold52335",
+  "hold52339",
+  "hold52341",
+  "hold52343",
+  "hold52345",
+  "hold52349",
+  "hold52350",
+  "hold52351",
+  "hold52352",
+  "hold52353",
+  "hold52354",
+  "hold52357",
+  "hold52358",
+  "hold52359",
+  "hold52361",
+  "hold52367",
+  "hold52368",
+  "hold52370",
+  "hold52371",
+  "hold52372",
+  "hold52377",
   "hold52381",
-  "hold52383",
-  "hold52384",
-  "hold52385",
-  "hold52386",
-  "hold52387",
-  "hold52388",
-  "hold52389",
-  "hold52390",
-  "hold52391",
-  "hold52392",
-  "hold52393",
-  "hold52394",
-  "hold52395",
+  "hold52382",
   "hold52396",
-  "hold52397",
-  "hold52400",
   "hold52401",
-  "hold52402",
   "hold52403",
-  "hold52405",
-  "hold52407",
-  "hold52408",
-  "hold52409",
-  "hold52410",
+  "hold52406",
   "hold52411",
   "hold52412",
   "hold52413",
-  "hold52414",
-  "hold52415",
-  "hold52417",
-  "hold52418",
-  "hold52419",
-  "hold52420",
-  "hold52421",
-  "hold52422",
-  "hold52423",
-  "hold52424",
-  "hold52425",
-  "hold52426",
-  "hold52427",
-  "hold52428",
-  "hold52429",
-  "hold52431",
-  "hold52432",
-  "hold52439",
-  "hold52442",
-  "hold52443",
-  "hold52445",
-  "hold52446",
-  "hold52447",
-  "hold52448",
-  "hold52449",
-  "hold52450",
-  "hold52452",
-  "hold52454",
-  "hold52456",
-  "hold52457",
-  "hold52458",
-  "hold52459",
-  "hold52460",
-  "hold52462",
-  "hold52463",
-  "hold52464",
-  "hold52465",
-  "hold52468",
-  "hold52469",
-  "hold52471",
-  "hold52473",
-  "hold52474",
-  "hold52475",
-  "hold52476",
-  "hold52477",
-  "hold52478",
-  "hold52479",
-  "hold52482",
-  "hold52483",
-  "hold52484",
-  "hold52485",
-  "hold52486",
-  "hold52487",
-  "hold52489",
-  "hold52491",
-  "hold52492",
-  "hold52493",
-  "hold52494",
-  "hold52496",
-  "hold52497",
-  "hold52498",
-  "hold52502",
-  "hold52505",
-  "hold52506",
-  "hold52507",
-  "hold52509",
-  "hold52510",
-  "hold52511",
-  "hold52512",
-  "hold52517",
-  "hold52520",
-  "hold52521",
-  "hold52522",
-  "hold52811",
-  "hold52812",
-  "hold52813",
-  "hold52816",
-  "hold52823",
-  "hold52824",
-  "hold52827",
-  "hold52828",
-  "hold52830",
-  "hold52832",
-  "hold52833",
-  "hold52836",
-  "hold52838",
-  "hold52839",
-  "hold52841",
-  "hold52844",
-  "hold52846",
-  "hold52847",
-  "hold52849",
-  "hold52855",
-  "hold52857",
-  "hold52861",
-  "hold52862",
-  "hold52863",
-  "hold52864",
-  "hold52865",
-  "hold52870",
-  "hold52871",
-  "hold52875",
+  "hold52876",
+  "hold52877",
   "hold52878",
   "hold52879",
   "hold52880",
   "hold52881",
   "hold52883",
+  "hold52884",
   "hold52885",
+  "hold52886",
+  "hold52887",
+  "hold52890",
+  "hold52892",
+  "hold52893",
   "hold52894",
   "hold52895",
-  "hold52896",
-  "hold52898",
   "hold52899",
   "hold52901",
   "hold52902",
+  "hold52903",
   "hold52904",
   "hold52905",
-  "hold52907",
   "hold52908",
   "hold52909",
+  "hold52911",
+  "hold52912",
+  "hold52913",
   "hold52914",
   "hold52915",
   "hold52918",
-  "hold52920",
+  "hold52921",
+  "hold52922",
+  "hold52923",
+  "hold52924",
   "hold52925",
   "hold52926",
+  "hold52927",
   "hold52928",
-  "hold52929",
-  "hold52930",
   "hold52931",
-  "hold52933",
   "hold52934",
+  "hold52935",
   "hold52938",
-  "hold52940",
   "hold52941",
   "hold52942",
-  "hold52945",
+  "hold52943",
+  "hold52944",
   "hold52946",
   "hold52947",
   "hold52948",
-  "hold52952",
+  "hold52950",
+  "hold52953",
   "hold52954",
-  "hold52956",
+  "hold52955",
+  "hold52958",
   "hold52959",
-  "hold52961",
   "hold52962",
-  "hold52963",
-  "hold52965",
+  "hold52964",
   "hold52966",
-  "hold52967",
-  "hold52968",
-  "hold52971",
-  "hold52972",
+  "hold52969",
+  "hold52970",
   "hold52973",
-  "hold52975",
+  "hold52974",
   "hold52976",
   "hold52977",
-  "hold52983",
-  "hold52985",
+  "hold52979",
+  "hold52981",
+  "hold52986",
   "hold52987",
   "hold52988",
-  "hold52989",
   "hold52991",
+  "hold52992",
   "hold52993",
+  "hold52996",
   "hold52997",
   "hold52998",
   "hold52999",
-  "hold53000",
   "hold53001",
   "hold53002",
-  "hold53003",
   "hold53004",
-  "hold53105",
-  "hold53106",
-  "hold53107",
-  "hold53108",
-  "hold53109",
-  "hold53110",
-  "hold53111",
-  "hold53112",
-  "hold53113",
-  "hold53114",
-  "hold53115",
+  "hold53005",
+  "hold53006",
+  "hold53007",
+  "hold53008",
+  "hold53009",
+  "hold53010",
+  "hold53011",
+  "hold53012",
+  "hold53013",
+  "hold53014",
+  "hold53019",
+  "hold53021",
+  "hold53023",
+  "hold53025",
+  "hold53028",
+  "hold53029",
+  "hold53030",
+  "hold53033",
+  "hold53036",
+  "hold53043",
+  "hold53044",
+  "hold53045",
+  "hold53046",
+  "hold53047",
+  "hold53048",
+  "hold53294",
+  "hold53305",
+  "hold53312",
+  "hold53313",
+  "hold53314",
+  "hold53316",
+  "hold53319",
+  "hold53321",
+  "hold53322",
+  "hold53325",
+  "hold53326",
+  "hold53327",
+  "hold53329",
+  "hold53332",
+  "hold53334",
+  "hold53335",
+  "hold53337",
+  "hold53339",
+  "hold53340",
+  "hold53342",
+  "hold53344",
+  "hold53345",
+  "hold53346",
+  "hold53348",
+  "hold53349",
+  "hold53353",
+  "hold53354",
+  "hold53359",
+  "hold53361",
+  "hold53362",
+  "hold53363",
+  "hold53366",
+  "hold53368",
+  "hold53369",
+  "hold53370",
+  "hold53371",
+  "hold53372",
+  "hold53374",
+  "hold53375",
+  "hold53378",
+  "hold53379",
+  "hold53380",
+  "hold53382",
+  "hold53384",
+  "hold53385",
+  "hold53390",
+  "hold53391",
+  "hold53393",
+  "hold53397",
+  "hold53400",
+  "hold53401",
+  "hold53403",
+  "hold53405",
+  "hold53406",
+  "hold53407",
+  "hold53408",
+  "hold53409",
+  "hold53410",
+  "hold53416",
+  "hold53418",
+  "hold53420",
+  "hold53421",
+  "hold53423",
+  "hold53429",
+  "hold53433",
+  "hold53440",
+  "hold53441",
+  "hold53442",
+  "hold53443",
+  "hold53444",
+  "hold53445",
+  "hold53446",
+  "hold53447",
+  "hold53569",
+  "hold53570",
+  "hold53571",
+  "hold53572",
+  "hold53573",
+  "hold53574",
+  "hold53575",
+  "hold53576",
+  "hold53577",
+  "hold53579",
+  "hold53580",
+  "hold53581",
+  "hold53582",
   "input562",
   "input563",
   "input564",
@@ -965,7 +926,6 @@ except = [
   "input567",
   "input568",
   "input569",
-  "input570",
   "input571",
   "input572",
   "input573",
@@ -978,7 +938,6 @@ except = [
   "input580",
   "input581",
   "input582",
-  "input583",
   "input584",
   "input585",
   "input586",
@@ -993,7 +952,6 @@ except = [
   "input595",
   "input596",
   "input597",
-  "input598",
   "input599",
   "input600",
   "input601",
@@ -1019,7 +977,6 @@ except = [
   "input621",
   "input622",
   "input623",
-  "input624",
   "input625",
   "input626",
   "input627",
@@ -1047,7 +1004,6 @@ except = [
   "input649",
   "input650",
   "input651",
-  "input652",
   "input653",
   "input654",
   "input655",
@@ -1151,7 +1107,6 @@ except = [
   "input753",
   "input754",
   "input755",
-  "input756",
   "input757",
   "input758",
   "input759",
@@ -1165,8 +1120,6 @@ except = [
   "input767",
   "input768",
   "input769",
-  "input770",
-  "input771",
   "input772",
   "input773",
   "input774",
@@ -1213,7 +1166,6 @@ except = [
   "input815",
   "input816",
   "input817",
-  "input821",
   "load_slew40438",
   "load_slew40439",
   "load_slew40440",
@@ -1273,8 +1225,6 @@ except = [
   "load_slew43035",
   "load_slew43036",
   "load_slew43267",
-  "load_slew49408",
-  "load_slew49440",
   "output1000",
   "output1001",
   "output1002",
@@ -1534,60 +1484,51 @@ except = [
   "output997",
   "output998",
   "output999",
-  "port_buffer53068",
-  "port_buffer53069",
-  "port_buffer53070",
-  "port_buffer53071",
-  "port_buffer53072",
-  "port_buffer53073",
-  "port_buffer53074",
-  "port_buffer53075",
-  "port_buffer53076",
-  "port_buffer53077",
-  "port_buffer53078",
-  "port_buffer53079",
-  "port_buffer53080",
-  "port_buffer53081",
-  "port_buffer53082",
-  "port_buffer53083",
-  "port_buffer53084",
-  "port_buffer53085",
-  "port_buffer53086",
-  "port_buffer53087",
-  "port_buffer53088",
-  "port_buffer53089",
-  "port_buffer53090",
-  "port_buffer53091",
-  "port_buffer53092",
-  "port_buffer53093",
-  "port_buffer53094",
-  "port_buffer53095",
-  "port_buffer53096",
-  "port_buffer53097",
-  "port_buffer53098",
-  "port_buffer53099",
-  "port_buffer53100",
-  "port_buffer53101",
-  "port_buffer53102",
-  "rebuffer43893",
-  "rebuffer43894",
+  "port_buffer53531",
+  "port_buffer53532",
+  "port_buffer53533",
+  "port_buffer53534",
+  "port_buffer53535",
+  "port_buffer53536",
+  "port_buffer53537",
+  "port_buffer53538",
+  "port_buffer53539",
+  "port_buffer53540",
+  "port_buffer53541",
+  "port_buffer53542",
+  "port_buffer53543",
+  "port_buffer53544",
+  "port_buffer53545",
+  "port_buffer53546",
+  "port_buffer53547",
+  "port_buffer53548",
+  "port_buffer53549",
+  "port_buffer53550",
+  "port_buffer53551",
+  "port_buffer53552",
+  "port_buffer53553",
+  "port_buffer53554",
+  "port_buffer53555",
+  "port_buffer53556",
+  "port_buffer53557",
+  "port_buffer53558",
+  "port_buffer53559",
+  "port_buffer53560",
+  "port_buffer53561",
+  "port_buffer53562",
+  "port_buffer53563",
+  "port_buffer53564",
   "rebuffer43895",
   "rebuffer43896",
   "rebuffer43897",
   "rebuffer43898",
   "rebuffer43899",
   "rebuffer43900",
-  "rebuffer43901",
-  "rebuffer43902",
-  "rebuffer43903",
-  "rebuffer43904",
   "rebuffer43905",
   "rebuffer43906",
   "rebuffer43907",
   "rebuffer43908",
   "rebuffer43909",
-  "rebuffer43910",
-  "rebuffer43911",
   "rebuffer43912",
   "rebuffer43913",
   "rebuffer43914",
@@ -1633,8 +1574,6 @@ except = [
   "rebuffer43954",
   "rebuffer43955",
   "rebuffer43956",
-  "rebuffer43957",
-  "rebuffer43958",
   "rebuffer43959",
   "rebuffer43960",
   "rebuffer43961",
@@ -1645,40 +1584,88 @@ except = [
   "rebuffer43966",
   "rebuffer43967",
   "rebuffer43968",
-  "rebuffer45650",
-  "rebuffer45651",
-  "rebuffer45652",
-  "rebuffer45660",
-  "rebuffer46611",
-  "rebuffer46612",
-  "rebuffer46613",
-  "rebuffer46614",
-  "rebuffer46615",
-  "rebuffer46616",
-  "rebuffer46617",
-  "rebuffer46618",
-  "rebuffer46619",
-  "rebuffer46620",
-  "rebuffer46621",
-  "rebuffer46622",
-  "rebuffer46623",
-  "rebuffer46624",
-  "rebuffer46625",
-  "rebuffer46626",
-  "rebuffer46627",
-  "rebuffer46628",
-  "rebuffer46629",
-  "rebuffer46630",
-  "rebuffer46631",
-  "rebuffer46632",
-  "rebuffer46633",
-  "rebuffer46634",
-  "rebuffer46635",
-  "rebuffer46636",
-  "rebuffer46637",
-  "rebuffer46638",
-  "rebuffer46639",
-  "rebuffer46640",
+  "rebuffer43969",
+  "rebuffer43970",
+  "rebuffer45689",
+  "rebuffer45699",
+  "rebuffer46650",
+  "rebuffer46651",
+  "rebuffer46652",
+  "rebuffer46653",
+  "rebuffer46654",
+  "rebuffer46655",
+  "rebuffer46656",
+  "rebuffer46657",
+  "rebuffer46658",
+  "rebuffer46659",
+  "rebuffer46660",
+  "rebuffer46661",
+  "rebuffer46662",
+  "rebuffer46663",
+  "rebuffer46664",
+  "rebuffer46665",
+  "rebuffer46666",
+  "rebuffer46667",
+  "rebuffer46668",
+  "rebuffer46669",
+  "rebuffer46670",
+  "rebuffer46671",
+  "rebuffer46672",
+  "rebuffer46673",
+  "rebuffer46674",
+  "rebuffer46675",
+  "rebuffer46676",
+  "rebuffer46677",
+  "rebuffer46678",
+  "rebuffer46679",
+  "rebuffer47126",
+  "rebuffer47127",
+  "rebuffer47128",
+  "rebuffer47129",
+  "rebuffer47606",
+  "rebuffer50230",
+  "rebuffer50231",
+  "rebuffer50232",
+  "rebuffer50233",
+  "rebuffer50234",
+  "rebuffer50235",
+  "rebuffer50236",
+  "rebuffer50237",
+  "rebuffer50238",
+  "rebuffer50239",
+  "rebuffer50240",
+  "rebuffer50241",
+  "rebuffer50242",
+  "rebuffer50243",
+  "rebuffer50244",
+  "rebuffer50245",
+  "rebuffer50246",
+  "rebuffer50247",
+  "rebuffer50248",
+  "rebuffer50249",
+  "rebuffer50250",
+  "rebuffer50251",
+  "rebuffer50252",
+  "rebuffer50253",
+  "rebuffer50254",
+  "rebuffer50255",
+  "rebuffer50256",
+  "rebuffer50257",
+  "rebuffer50258",
+  "rebuffer50259",
+  "rebuffer50260",
+  "rebuffer50261",
+  "rebuffer50262",
+  "rebuffer50263",
+  "rebuffer50264",
+  "rebuffer50265",
+  "rebuffer50266",
+  "rebuffer50267",
+  "rebuffer50268",
+  "rebuffer50269",
+  "rebuffer50270",
+  "rebuffer50271",
+  "rebuffer50272",
   "u_mig.u_in_held.q\\[0\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[100\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[101\\]$_DFF_P_",

@@ -95,7 +95,10 @@ export PRE_CTS_TCL = $(ASB_TOP_FLOW)/cts_prepare.tcl
 # The hold margin of 10 ps is kept for timing flat across both levels.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ASB_ROOT)/flow/common/cts_repair.tcl
-export TREE_SDC_FILE = $(SDC_FILE)
+# From the tree on, the force and export ports are repaired to Rev B's
+# budgets, which its ECO takes on this layout with few new cells. Only their
+# setup bounds are tighter than Rev A's.
+export TREE_SDC_FILE = $(ASB_ROOT)/constraints/asb_top_revb.sdc
 export HOLD_SLACK_MARGIN = 10
 # Input hold is repaired against the mean arrival over the slices' registers
 # too, which the views hide.
