@@ -46,8 +46,10 @@ export ECO_LEAF_MAX_SINKS = BUFx4 35 BUFx8 66
 # Leaf 83 stands at the staging macro's west face, where its wires ran on M2
 # and M3 (43 um, 9.1 fF against 3 to 6.5 fF on the leaves beside it), and
 # with 35 registers its slew read 67 ps at the typical corner in sign-off.
-# Leaf 100, east of the output staging macro, read 60.3 ps with 35.
-export ECO_LEAF_SINK_LIMITS = clknet_leaf_83_core_clk 24 clknet_leaf_100_core_clk 30
+# East of the output staging macro, leaf 100 read 60.3 ps with 35, and with
+# it capped leaf 103 read 60.3 ps and leaf 106 58.2 ps with 35 each.
+export ECO_LEAF_SINK_LIMITS = clknet_leaf_83_core_clk 24 clknet_leaf_100_core_clk 30 \
+  clknet_leaf_103_core_clk 30 clknet_leaf_106_core_clk 32
 export ECO_INPUT_LEAF_AREA = 115 228 140 278
 
 # Delay cell on each input and write pin of the input register, for hold
