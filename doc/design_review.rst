@@ -77,7 +77,8 @@ First review
      - Valid and ready outputs go low as soon as their reset is asserted. The
        core reset is synchronized into the fabric domain, and an access
        during it gets ERROR.
-     - ``reset_core``, ``reset_fab``
+     - ``reset_core``, ``reset_fab``, ``reset_core_read``,
+       ``reset_fab_after_core``
    * - R6
      - A bank behind a clock gate whose enable is low sees no clock edge
        during a synchronous reset, and the credit counter keeps a stale

@@ -382,8 +382,11 @@ The slave sees the core reset's release up to four fabric edges after the core
 side has left its reset, and a fabric reset in those edges clears the toggle
 while the core side is running. The core side therefore takes no access while
 the slave's copy of the core reset is low, and it absorbs such a clear into
-its acknowledge. It follows that copy through two flops when it falls, ahead
-of any clear, and four when it rises, after the last one. The first access
+its acknowledge. It follows that copy through two flops when it falls, which
+shuts it before a clear arrives, because a clear leaves the slave at least a
+fabric cycle after its copy falls and a fabric cycle is longer than a core
+cycle. It follows the rise through four flops, which opens it only after the
+last clear has arrived. The first access
 after a core reset is sent four fabric edges (10 ns) after the copy rises at
 the earliest, and the core side opens within six core edges (5.6 ns).
 

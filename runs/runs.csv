@@ -72,3 +72,12 @@ asb_slice_1125-05,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,49e4336,same layou
 asb_top-15,asb_top,signoff,35.7,0,10.0,,0,6184.3,49e4336,mended RTL laid out again with the tree capped at 8 registers a leaf; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 16 of 20 mutants (93 104 108 109 survive) (record asb_top-15)
 asb_top_revb-12,asb_top_revb,signoff,11.6,0,10.0,,0,6488.7,49e4336,ECO on asb_top-15 with leaf 83 capped at 24 registers; --record: SIGNOFF PASS with 30 checks; lock frozen and levels passed; clock slew 57.9 ps; disturbance 3303 (2.63%) (record asb_top-15)
 asb_top_1125-06,asb_top_1125,signoff,14.4,0,12.5,,0,6549.9,49e4336,grade's top laid out again from the mended RTL; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 16 of 20 mutants (record asb_top-15)
+asb_top-16,asb_top,signoff,56.9,0,9.0,,0,6273.8,4b036e1,crossing mended (0f5b347) and laid out again with the tree capped at 8 registers a leaf; router read +42.0; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 17 of 20 mutants (93 104 108 survive); replaced by asb_top-17 for Rev B's sake (record asb_top-16)
+asb_top_revb-13,asb_top_revb,signoff,2.2,0,9.9,,,,0f5b347,ECO on asb_top-16's layout; --only slack passed: frc0_valid to port 0's entry gate has +2.2 ps (router read -0.48) (record asb_top-16)
+asb_slice-17,asb_slice,signoff,22.2,0,9.4,,0,3955.3,4b036e1,same layout as asb_slice-16; bench with the crossing tests; --record: SIGNOFF PASS with 28 checks; lock passed; 29 of 30 and 19 of 20 mutants (record asb_top-16)
+asb_slice_1125-06,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,4b036e1,same layout as asb_slice_1125-05; --record: SIGNOFF PASS with 28 checks; lock passed; 29 of 30 and 19 of 20 mutants (record asb_top-16)
+asb_top_revb-14,asb_top_revb,signoff,2.2,0,9.9,,,,4b036e1,whole run of the asb_top_revb-13 layout; failed clocks: 60.3 ps of slew at TT on the 35 registers of clknet_leaf_100 (limit 60); stopped after mutants had passed, before drc and levels; with that leaf capped at 30 the ECO read -3.42 ps in the router (record asb_top-16)
+asb_top_1125-07,asb_top_1125,signoff,21.1,0,10.5,,0,6487.7,4b036e1,grade's top laid out again from the mended RTL; router read +22.0; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 17 of 20 mutants (record asb_top-16)
+asb_top-17,asb_top,signoff,20.5,0,8.2,,0,6286.3,fe8b456,Rev A repaired to Rev B's force and export budgets from the tree on; router read +4.26 at Rev B's budgets; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 17 of 20 mutants (93 104 108 survive) (record asb_top-16)
+asb_top_revb-15,asb_top_revb,signoff,18.2,0,9.3,,0,6591.2,fe8b456,ECO on asb_top-17 with leaf 100 capped at 30; router read +10.16; --record: SIGNOFF FAIL, 29 passed and clocks failed: 60.3 ps of slew at TT on the 35 registers of clknet_leaf_103 (4 pins over; leaf 106 read 58.2 ps in our own timing of its parasitics) (record asb_top-16)
+asb_top_revb-16,asb_top_revb,signoff,12.6,0,9.3,,0,6595.0,b9d006e,ECO on asb_top-17 with leaves 100 and 103 capped at 30 and 106 at 32; router read +8.12; --record: SIGNOFF PASS with 30 checks; lock frozen and levels passed; clock slew 58.6 ps; 30 of 30 and 17 of 20 mutants (record asb_top-16)
