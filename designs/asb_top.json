@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_fab,reset_fab_write,reset_core_read,reset_fab_after_core",
+      "+test=reset_fab,reset_fab_write,reset_core_read,reset_fab_after_core,reset_core_short",
       "+test=next_step",
       "+test=migration,markers",
       "+test=overflow",

@@ -72,7 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_fab,reset_fab_write,reset_core_read,reset_fab_after_core",
+      "+test=reset_fab,reset_fab_write,reset_core_read,reset_fab_after_core,reset_core_short",
       "+test=migration,markers",
       "+test=overflow",
       "+test=credits +mig_out_extra=2",

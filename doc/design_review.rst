@@ -76,9 +76,12 @@ First review
      - high
      - Valid and ready outputs go low as soon as their reset is asserted. The
        core reset is synchronized into the fabric domain, and an access
-       during it gets ERROR.
+       during it gets ERROR. The core side takes no access after its own
+       reset until it has seen the slave's copy of that reset low, so an
+       access that ends with ERROR is never performed, also after a reset
+       shorter than a fabric cycle.
      - ``reset_core``, ``reset_fab``, ``reset_core_read``,
-       ``reset_fab_after_core``
+       ``reset_fab_after_core``, ``reset_core_short``
    * - R6
      - A bank behind a clock gate whose enable is low sees no clock edge
        during a synchronous reset, and the credit counter keeps a stale

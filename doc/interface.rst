@@ -418,7 +418,7 @@ that edge, and is dropped if it falls before. The register then holds its new
 or its old value.
 
 While the core domain is in reset, a transfer gets ERROR and is not
-performed. The slave takes the fall of ``core_rst_n`` through a synchronizer,
+performed, whatever the length of the reset. The slave takes the fall of ``core_rst_n`` through a synchronizer,
 so a transfer taken at the first or second rising edge of ``fab_clk`` after
 it can wait up to three cycles before its ERROR response. An access already
 waiting for the core ends with ERROR in the same way. One that the core

@@ -390,6 +390,20 @@ last clear has arrived. The first access
 after a core reset is sent four fabric edges (10 ns) after the copy rises at
 the earliest, and the core side opens within six core edges (5.6 ns).
 
+The slave also sees the core reset's fall two fabric edges late, so it can
+still send an access at the first or second fabric edge after the fall. After
+a long core reset the core side has seen the copy fall before it leaves its
+own reset. A reset shorter than about a fabric cycle can end first, and the
+core side would then perform an access that the slave, by the time the
+acknowledge arrives, ends with ERROR. The core side's own reset therefore
+shuts it too (``accesses_shut``), and it stays shut until the copy has been
+seen low, which a core reset of any length brings about because the fabric
+side's synchronizer of the core reset holds it for two fabric edges after the
+rise. Every access that arrives in between is absorbed into the acknowledge.
+A long reset is not changed by this, and after a short one the core side
+opens when the copy rises again, as above, so the first access that is
+served still starts at the fifth fabric edge after the release.
+
 The acknowledge's third flop makes sure that an acknowledge that comes during
 a core reset is never seen before the slave's copy of the core reset has
 fallen, so the waiting access ends with ERROR. An access that the core
@@ -422,7 +436,8 @@ edge after it, and it then ends OKAY, a read with the value read.
      - fabric
      - core
      - ``asb_sync2``, and two more flops for its rise, opens the core side
-       to accesses
+       to accesses once it has been seen low after the core side's own
+       reset
    * - each reset
      - its pin
      - its own domain

@@ -131,8 +131,17 @@ module asb_regs
   // which comes a fabric cycle later at least. Opening waits two more core
   // edges, since a last clear can leave the slave at the very edge at which
   // its copy rises, and then reaches here two or three edges later.
+  // The slave sees the fall of the core reset two fabric edges late and may
+  // still send an access at the first two fabric edges after it; it then
+  // ends that access with ERROR, since the acknowledge takes one flop more
+  // than its copy of the reset. After a short core reset this side can be
+  // out of its reset before the slave's copy has fallen here, so its own
+  // reset also shuts accesses, and they stay shut until that copy has been
+  // seen low. Every access that arrives between the fall and then is
+  // absorbed, so none that ends with ERROR is performed.
   logic       core_up_synced;
   logic [1:0] core_up_held;
+  logic       accesses_shut;
   logic       accesses_open;
 
   asb_sync2 u_core_up_sync (
@@ -146,7 +155,15 @@ module asb_regs
     core_up_held <= {core_up_held[0], core_up_synced};
   end
 
-  assign accesses_open = core_up_synced && &core_up_held;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      accesses_shut <= 1'b1;
+    end else if (!core_up_synced) begin
+      accesses_shut <= 1'b0;
+    end
+  end
+
+  assign accesses_open = !accesses_shut && core_up_synced && &core_up_held;
   assign access = accesses_open && request_synced != acknowledge;
   assign write = access && request_write;
   assign read = access && !request_write;

@@ -56,7 +56,7 @@ reason = "the core's acknowledge crosses as a toggle through three flops, one mo
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_slave.u_core_release.stage2"]
-reason = "the slave's copy of the core reset crosses back through a two-flop synchronizer and opens the core side to accesses only while it is high"
+reason = "the slave's copy of the core reset crosses back through a two-flop synchronizer and opens the core side to accesses only while it is high, and only once it has been seen low after the core side's own reset"
 
 [[crossing]]
 scheme = "qualified"
