@@ -1296,23 +1296,30 @@ transfer's driver and its other loads move to a net of their own
 The gate's place, its clock pins and the tree's nets are not touched. On the workload the gate then draws only the internal power of its
 clock pin and the leaves only leakage (record asb_top_revb-06).
 
-The new flops join the ungated leaves of the north spine beside the
-staging's west face, which the output stage shares. A leaf's frozen buffer
+The new flops join the ungated leaves of the north spine west of the
+staging macros and east of them, which the input register and the output
+stage share. A leaf's frozen buffer
 keeps the clock slew under 60 ps at the typical corner only up to a number of
 registers. Trial 9 measured 45 to 52 ps on BUFx4 leaves with 31 to 34
 registers close by and 35 ps on a BUFx8 leaf with 35, so the ECO gives a
-BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. One leaf at the staging macro's
-west face (``clknet_leaf_83_core_clk``) routed its wires on M2 and M3 and
-read 67 ps with 35 registers, so it takes at most 24 (45 ps in sign-off). Rev A's tree takes at
-most 8 registers a leaf, which leaves room for 831 new flops on the 24 leaves
-near the mean (run asb_top_revb-12), where the output stage and the input
-register need 771. Uncapped, the tree gathered up to 18 registers a leaf
-there and left room for 456. The register's bits take the leaves with
-room nearest their write pins, and the output stage then fills the leaves
-from west to east in the order of its pins.
+BUFx4 leaf at most 35 registers and a BUFx8 leaf 66. A BUFx4 leaf at the
+staging macro's west face routed its wires on M2 and M3 and read 67 ps with
+35 registers, so BUFx4 leaves there take at most 24 (45 ps in sign-off), and
+a BUFx8 leaf there no more than 35. BUFx4 leaves east of the output staging
+macro read 58 to 60 ps with 35 and take at most 30. The caps go by place,
+because each new Rev A tree numbers its leaves afresh. Rev A's tree takes at
+most 6 registers a leaf, which leaves room for 802 new flops on the 29 leaves
+near the mean (run asb_top_revb-20), where the output stage and the input
+register need 771. At 8 registers a leaf the tree left 26 leaves there with
+room for 714 (run asb_top-18), and uncapped it gathered up to 18 registers a
+leaf and left room for 456. The register's bits take the leaves west of the
+macro's face with room nearest their write pins, each bit with the delay
+cell of its write pin beside its flop, and the output stage then fills the
+leaves from west to east in the order of its pins.
 
-Those leaves clock the register 20 to 40 ps after the mean arrival, so its
-inputs need hold delay, and the staging macro wants 50 ps of hold on its
+In the present tree those leaves clock the register from 3 ps before to
+16 ps after the top's mean arrival at the slow corner (run
+asb_top_revb-20), so its inputs need hold delay, and the staging macro wants 50 ps of hold on its
 write pins. The ECO puts one ``HB4xp67`` on each record input and one on each
 write pin, where the hold repair strung two or three of its smallest cells.
 

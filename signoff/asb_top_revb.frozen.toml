@@ -9,16 +9,9 @@ reason = "the flops of the output stage and of the new input register are new si
 except = [
   "u_mig_out_stage.*",
   "u_mig.u_in_held.held_n*",
-  "_25683_",
-  "_25697_",
-  "_25701_",
-  "_26321_",
-  "_26322_",
-  "_26323_",
-  "_26324_",
-  "_26325_",
-  "_26326_",
-  "_26327_",
+  "_25688_",
+  "_25702_",
+  "_25706_",
   "_26328_",
   "_26329_",
   "_26330_",
@@ -268,656 +261,810 @@ except = [
   "_26574_",
   "_26575_",
   "_26576_",
-  "hold48034",
-  "hold48036",
-  "hold48126",
-  "hold48127",
-  "hold48128",
-  "hold48129",
-  "hold48130",
-  "hold48131",
-  "hold48134",
-  "hold48135",
-  "hold48136",
-  "hold48137",
-  "hold48235",
-  "hold48254",
-  "hold48256",
-  "hold48264",
-  "hold48265",
-  "hold48267",
-  "hold48274",
-  "hold48275",
-  "hold48334",
-  "hold48335",
-  "hold48343",
-  "hold48344",
-  "hold48345",
-  "hold48346",
-  "hold48347",
-  "hold48348",
-  "hold48349",
-  "hold48350",
-  "hold48351",
-  "hold48352",
-  "hold48353",
-  "hold48354",
-  "hold48355",
-  "hold48356",
-  "hold48357",
-  "hold48358",
-  "hold48359",
-  "hold48360",
-  "hold48361",
-  "hold48362",
-  "hold48363",
-  "hold48364",
-  "hold48365",
-  "hold48366",
-  "hold48367",
-  "hold48368",
-  "hold48369",
-  "hold48370",
-  "hold48371",
-  "hold48372",
-  "hold48373",
-  "hold48374",
-  "hold48375",
-  "hold48376",
-  "hold48377",
-  "hold48378",
-  "hold48379",
-  "hold48380",
-  "hold48381",
-  "hold48382",
-  "hold48383",
-  "hold48384",
-  "hold48385",
-  "hold48386",
-  "hold48387",
-  "hold48388",
-  "hold48389",
-  "hold48390",
-  "hold48391",
-  "hold48392",
-  "hold48393",
-  "hold48394",
-  "hold48396",
-  "hold48397",
-  "hold48398",
-  "hold48399",
-  "hold48400",
-  "hold48401",
-  "hold48402",
-  "hold48403",
-  "hold48404",
-  "hold48405",
-  "hold48406",
-  "hold48407",
-  "hold48408",
-  "hold48409",
-  "hold48410",
-  "hold48411",
-  "hold48412",
-  "hold48413",
-  "hold48414",
-  "hold48415",
-  "hold48416",
-  "hold48417",
-  "hold48418",
-  "hold48419",
-  "hold48420",
-  "hold48421",
-  "hold48422",
-  "hold48423",
-  "hold48424",
-  "hold48425",
-  "hold48426",
-  "hold48427",
-  "hold48428",
-  "hold48429",
-  "hold48430",
-  "hold48431",
-  "hold48432",
-  "hold48433",
-  "hold48434",
-  "hold48435",
-  "hold48436",
-  "hold48437",
-  "hold48438",
-  "hold48439",
-  "hold48441",
-  "hold48442",
-  "hold48443",
-  "hold48444",
-  "hold48445",
-  "hold48446",
-  "hold48447",
-  "hold48448",
-  "hold48449",
-  "hold48451",
-  "hold48452",
-  "hold48453",
-  "hold48454",
-  "hold48456",
-  "hold48457",
-  "hold48459",
-  "hold48460",
-  "hold48461",
-  "hold48462",
-  "hold48463",
-  "hold48464",
-  "hold48465",
-  "hold48466",
-  "hold48467",
-  "hold48468",
-  "hold48469",
-  "hold48470",
-  "hold48473",
-  "hold48475",
-  "hold48476",
-  "hold48477",
-  "hold48478",
-  "hold48479",
-  "hold48483",
-  "hold48484",
-  "hold48487",
-  "hold48488",
-  "hold48489",
-  "hold48491",
-  "hold48493",
-  "hold48496",
-  "hold48497",
-  "hold48499",
-  "hold48500",
-  "hold48503",
-  "hold48504",
-  "hold48507",
-  "hold48510",
-  "hold48511",
-  "hold48513",
-  "hold48516",
-  "hold48517",
-  "hold48519",
-  "hold48521",
-  "hold48524",
-  "hold48533",
-  "hold48534",
-  "hold48537",
-  "hold48543",
-  "hold48544",
-  "hold48545",
-  "hold48550",
-  "hold48551",
-  "hold48552",
-  "hold48556",
-  "hold48565",
-  "hold48570",
-  "hold48572",
-  "hold48575",
-  "hold48576",
-  "hold48578",
-  "hold48580",
-  "hold48581",
-  "hold48583",
-  "hold48585",
-  "hold48590",
-  "hold48593",
-  "hold48596",
-  "hold48597",
-  "hold48603",
-  "hold48606",
-  "hold48608",
-  "hold48617",
-  "hold48641",
-  "hold48644",
-  "hold48647",
-  "hold48648",
-  "hold48651",
-  "hold48665",
-  "hold48861",
-  "hold51982",
-  "hold51996",
-  "hold51997",
-  "hold52004",
-  "hold52005",
-  "hold52012",
-  "hold52013",
-  "hold52014",
-  "hold52015",
-  "hold52016",
-  "hold52017",
-  "hold52020",
-  "hold52021",
-  "hold52022",
-  "hold52023",
-  "hold52024",
-  "hold52025",
-  "hold52030",
-  "hold52031",
-  "hold52032",
-  "hold52033",
-  "hold52036",
-  "hold52037",
-  "hold52040",
-  "hold52041",
-  "hold52042",
-  "hold52043",
-  "hold52048",
-  "hold52049",
-  "hold52050",
-  "hold52051",
-  "hold52054",
-  "hold52055",
-  "hold52056",
-  "hold52057",
-  "hold52058",
-  "hold52059",
-  "hold52062",
-  "hold52063",
-  "hold52066",
-  "hold52067",
-  "hold52070",
-  "hold52071",
-  "hold52072",
-  "hold52073",
-  "hold52076",
-  "hold52077",
-  "hold52078",
-  "hold52079",
-  "hold52080",
-  "hold52081",
-  "hold52088",
-  "hold52089",
-  "hold52092",
-  "hold52093",
-  "hold52096",
-  "hold52097",
-  "hold52098",
-  "hold52099",
-  "hold52102",
-  "hold52103",
-  "hold52104",
-  "hold52105",
-  "hold52106",
-  "hold52107",
-  "hold52110",
-  "hold52111",
-  "hold52112",
-  "hold52113",
-  "hold52114",
-  "hold52115",
-  "hold52116",
-  "hold52117",
-  "hold52122",
-  "hold52123",
-  "hold52128",
-  "hold52129",
-  "hold52130",
-  "hold52131",
-  "hold52132",
-  "hold52133",
-  "hold52134",
-  "hold52135",
-  "hold52136",
-  "hold52137",
-  "hold52138",
-  "hold52139",
-  "hold52140",
-  "hold52141",
-  "hold52147",
-  "hold52148",
-  "hold52149",
-  "hold52150",
-  "hold52151",
-  "hold52152",
-  "hold52153",
-  "hold52154",
-  "hold52157",
-  "hold52158",
-  "hold52161",
-  "hold52162",
-  "hold52163",
-  "hold52164",
-  "hold52165",
-  "hold52166",
-  "hold52167",
-  "hold52168",
-  "hold52169",
-  "hold52170",
-  "hold52171",
-  "hold52172",
-  "hold52173",
-  "hold52174",
-  "hold52175",
-  "hold52176",
-  "hold52177",
-  "hold52178",
-  "hold52179",
-  "hold52180",
-  "hold52181",
-  "hold52182",
-  "hold52183",
-  "hold52184",
-  "hold52185",
-  "hold52186",
-  "hold52187",
-  "hold52188",
-  "hold52189",
-  "hold52191",
-  "hold52192",
-  "hold52194",
-  "hold52195",
-  "hold52196",
-  "hold52197",
-  "hold52198",
-  "hold52199",
-  "hold52200",
-  "hold52201",
-  "hold52202",
-  "hold52203",
-  "hold52204",
-  "hold52205",
-  "hold52209",
-  "hold52210",
-  "hold52216",
-  "hold52217",
-  "hold52218",
-  "hold52219",
-  "hold52220",
-  "hold52221",
-  "hold52222",
-  "hold52223",
-  "hold52225",
-  "hold52226",
-  "hold52228",
-  "hold52229",
-  "hold52230",
-  "hold52231",
-  "hold52232",
-  "hold52233",
-  "hold52234",
-  "hold52235",
-  "hold52237",
-  "hold52238",
-  "hold52240",
-  "hold52243",
-  "hold52245",
-  "hold52246",
-  "hold52247",
-  "hold52248",
-  "hold52249",
-  "hold52250",
-  "hold52251",
-  "hold52252",
-  "hold52255",
-  "hold52256",
-  "hold52258",
-  "hold52260",
-  "hold52261",
-  "hold52263",
-  "hold52265",
-  "hold52268",
-  "hold52269",
-  "hold52270",
-  "hold52271",
-  "hold52272",
-  "hold52274",
-  "hold52275",
-  "hold52277",
-  "hold52278",
-  "hold52279",
-  "hold52280",
-  "hold52281",
-  "hold52282",
-  "hold52283",
-  "hold52287",
-  "hold52290",
-  "hold52293",
-  "hold52294",
-  "hold52295",
-  "hold52296",
-  "hold52297",
-  "hold52298",
-  "hold52299",
-  "hold52300",
-  "hold52302",
-  "hold52306",
-  "hold52310",
-  "hold52313",
-  "hold52314",
-  "hold52315",
-  "hold52317",
-  "hold52318",
-  "hold52321",
-  "hold52322",
-  "hold52326",
-  "hold52327",
-  "hold52328",
-  "hold52329",
-  "hold52330",
-  "hold52331",
-  "hold52332",
-  "hold52335",
-  "hold52339",
-  "hold52341",
-  "hold52343",
-  "hold52345",
-  "hold52349",
-  "hold52350",
-  "hold52351",
-  "hold52352",
-  "hold52353",
-  "hold52354",
-  "hold52357",
-  "hold52358",
-  "hold52359",
-  "hold52361",
-  "hold52367",
-  "hold52368",
-  "hold52370",
-  "hold52371",
-  "hold52372",
-  "hold52377",
-  "hold52381",
-  "hold52382",
-  "hold52396",
-  "hold52401",
-  "hold52403",
-  "hold52406",
-  "hold52411",
-  "hold52412",
-  "hold52413",
-  "hold52876",
-  "hold52877",
-  "hold52878",
-  "hold52879",
-  "hold52880",
-  "hold52881",
-  "hold52883",
-  "hold52884",
-  "hold52885",
-  "hold52886",
-  "hold52887",
-  "hold52890",
-  "hold52892",
-  "hold52893",
-  "hold52894",
-  "hold52895",
-  "hold52899",
-  "hold52901",
-  "hold52902",
-  "hold52903",
-  "hold52904",
-  "hold52905",
-  "hold52908",
-  "hold52909",
-  "hold52911",
-  "hold52912",
-  "hold52913",
-  "hold52914",
-  "hold52915",
-  "hold52918",
-  "hold52921",
-  "hold52922",
-  "hold52923",
-  "hold52924",
-  "hold52925",
-  "hold52926",
-  "hold52927",
-  "hold52928",
-  "hold52931",
-  "hold52934",
-  "hold52935",
-  "hold52938",
-  "hold52941",
-  "hold52942",
-  "hold52943",
-  "hold52944",
-  "hold52946",
-  "hold52947",
-  "hold52948",
-  "hold52950",
-  "hold52953",
-  "hold52954",
-  "hold52955",
-  "hold52958",
-  "hold52959",
-  "hold52962",
-  "hold52964",
-  "hold52966",
-  "hold52969",
-  "hold52970",
-  "hold52973",
-  "hold52974",
-  "hold52976",
-  "hold52977",
-  "hold52979",
-  "hold52981",
-  "hold52986",
-  "hold52987",
-  "hold52988",
-  "hold52991",
-  "hold52992",
-  "hold52993",
-  "hold52996",
-  "hold52997",
-  "hold52998",
-  "hold52999",
-  "hold53001",
-  "hold53002",
-  "hold53004",
-  "hold53005",
-  "hold53006",
-  "hold53007",
-  "hold53008",
-  "hold53009",
-  "hold53010",
-  "hold53011",
-  "hold53012",
-  "hold53013",
-  "hold53014",
-  "hold53019",
-  "hold53021",
-  "hold53023",
-  "hold53025",
-  "hold53028",
-  "hold53029",
-  "hold53030",
-  "hold53033",
-  "hold53036",
-  "hold53043",
-  "hold53044",
-  "hold53045",
-  "hold53046",
-  "hold53047",
-  "hold53048",
-  "hold53294",
-  "hold53305",
-  "hold53312",
-  "hold53313",
-  "hold53314",
-  "hold53316",
-  "hold53319",
-  "hold53321",
-  "hold53322",
-  "hold53325",
-  "hold53326",
-  "hold53327",
-  "hold53329",
-  "hold53332",
-  "hold53334",
-  "hold53335",
-  "hold53337",
-  "hold53339",
-  "hold53340",
-  "hold53342",
-  "hold53344",
-  "hold53345",
-  "hold53346",
-  "hold53348",
-  "hold53349",
-  "hold53353",
-  "hold53354",
-  "hold53359",
-  "hold53361",
-  "hold53362",
-  "hold53363",
-  "hold53366",
-  "hold53368",
-  "hold53369",
-  "hold53370",
-  "hold53371",
-  "hold53372",
-  "hold53374",
-  "hold53375",
-  "hold53378",
-  "hold53379",
-  "hold53380",
-  "hold53382",
-  "hold53384",
-  "hold53385",
-  "hold53390",
-  "hold53391",
-  "hold53393",
-  "hold53397",
-  "hold53400",
-  "hold53401",
-  "hold53403",
-  "hold53405",
-  "hold53406",
-  "hold53407",
-  "hold53408",
-  "hold53409",
-  "hold53410",
-  "hold53416",
-  "hold53418",
-  "hold53420",
-  "hold53421",
-  "hold53423",
-  "hold53429",
-  "hold53433",
-  "hold53440",
-  "hold53441",
-  "hold53442",
-  "hold53443",
-  "hold53444",
-  "hold53445",
-  "hold53446",
-  "hold53447",
-  "hold53569",
-  "hold53570",
-  "hold53571",
-  "hold53572",
-  "hold53573",
-  "hold53574",
-  "hold53575",
-  "hold53576",
-  "hold53577",
-  "hold53579",
-  "hold53580",
-  "hold53581",
-  "hold53582",
+  "_26577_",
+  "_26578_",
+  "_26579_",
+  "_26580_",
+  "_26581_",
+  "_26582_",
+  "_26583_",
+  "hold49565",
+  "hold49568",
+  "hold49596",
+  "hold49618",
+  "hold49625",
+  "hold49651",
+  "hold49665",
+  "hold49666",
+  "hold49667",
+  "hold49668",
+  "hold49669",
+  "hold49670",
+  "hold49671",
+  "hold49919",
+  "hold49920",
+  "hold49922",
+  "hold49923",
+  "hold49924",
+  "hold49927",
+  "hold49928",
+  "hold49929",
+  "hold49930",
+  "hold49932",
+  "hold49933",
+  "hold49934",
+  "hold49936",
+  "hold49937",
+  "hold49938",
+  "hold49939",
+  "hold49940",
+  "hold49941",
+  "hold49942",
+  "hold49943",
+  "hold49944",
+  "hold49945",
+  "hold49946",
+  "hold49947",
+  "hold49948",
+  "hold49949",
+  "hold49950",
+  "hold49951",
+  "hold49952",
+  "hold49953",
+  "hold49954",
+  "hold49955",
+  "hold49956",
+  "hold49957",
+  "hold49958",
+  "hold49959",
+  "hold49960",
+  "hold49961",
+  "hold49962",
+  "hold49963",
+  "hold49964",
+  "hold49965",
+  "hold49966",
+  "hold49967",
+  "hold49968",
+  "hold49969",
+  "hold49970",
+  "hold49971",
+  "hold49972",
+  "hold49973",
+  "hold49974",
+  "hold49975",
+  "hold49976",
+  "hold49977",
+  "hold49978",
+  "hold49979",
+  "hold49980",
+  "hold49981",
+  "hold49982",
+  "hold49983",
+  "hold49984",
+  "hold49985",
+  "hold49986",
+  "hold49987",
+  "hold49988",
+  "hold49989",
+  "hold49990",
+  "hold49991",
+  "hold49992",
+  "hold49993",
+  "hold49994",
+  "hold49995",
+  "hold49996",
+  "hold49997",
+  "hold49998",
+  "hold49999",
+  "hold50000",
+  "hold50001",
+  "hold50002",
+  "hold50003",
+  "hold50004",
+  "hold50005",
+  "hold50006",
+  "hold50007",
+  "hold50008",
+  "hold50009",
+  "hold50010",
+  "hold50011",
+  "hold50012",
+  "hold50013",
+  "hold50014",
+  "hold50015",
+  "hold50016",
+  "hold50017",
+  "hold50018",
+  "hold50019",
+  "hold50020",
+  "hold50021",
+  "hold50022",
+  "hold50023",
+  "hold50024",
+  "hold50025",
+  "hold50026",
+  "hold50027",
+  "hold50028",
+  "hold50029",
+  "hold50030",
+  "hold50031",
+  "hold50032",
+  "hold50033",
+  "hold50034",
+  "hold50035",
+  "hold50036",
+  "hold50037",
+  "hold50038",
+  "hold50039",
+  "hold50040",
+  "hold50041",
+  "hold50042",
+  "hold50043",
+  "hold50044",
+  "hold50045",
+  "hold50046",
+  "hold50047",
+  "hold50048",
+  "hold50049",
+  "hold50050",
+  "hold50051",
+  "hold50052",
+  "hold50053",
+  "hold50054",
+  "hold50055",
+  "hold50056",
+  "hold50057",
+  "hold50058",
+  "hold50059",
+  "hold50060",
+  "hold50061",
+  "hold50062",
+  "hold50063",
+  "hold50064",
+  "hold50065",
+  "hold50066",
+  "hold50067",
+  "hold50068",
+  "hold50069",
+  "hold50070",
+  "hold50071",
+  "hold50072",
+  "hold50074",
+  "hold50075",
+  "hold50076",
+  "hold50077",
+  "hold50078",
+  "hold50079",
+  "hold50080",
+  "hold50081",
+  "hold50082",
+  "hold50083",
+  "hold50084",
+  "hold50085",
+  "hold50086",
+  "hold50087",
+  "hold50088",
+  "hold50089",
+  "hold50090",
+  "hold50091",
+  "hold50092",
+  "hold50093",
+  "hold50094",
+  "hold50095",
+  "hold50096",
+  "hold50097",
+  "hold50098",
+  "hold50099",
+  "hold50100",
+  "hold50101",
+  "hold50102",
+  "hold50103",
+  "hold50104",
+  "hold50105",
+  "hold50106",
+  "hold50107",
+  "hold50108",
+  "hold50109",
+  "hold50110",
+  "hold50111",
+  "hold50112",
+  "hold50114",
+  "hold50115",
+  "hold50143",
+  "hold50179",
+  "hold50180",
+  "hold50181",
+  "hold50182",
+  "hold50184",
+  "hold50185",
+  "hold50186",
+  "hold50187",
+  "hold50188",
+  "hold50189",
+  "hold50190",
+  "hold50191",
+  "hold50192",
+  "hold50193",
+  "hold50194",
+  "hold50195",
+  "hold50196",
+  "hold50197",
+  "hold50198",
+  "hold50200",
+  "hold50201",
+  "hold50202",
+  "hold50203",
+  "hold50204",
+  "hold50205",
+  "hold50206",
+  "hold50207",
+  "hold50208",
+  "hold50209",
+  "hold50210",
+  "hold50213",
+  "hold50215",
+  "hold50217",
+  "hold50218",
+  "hold50219",
+  "hold50220",
+  "hold50222",
+  "hold50224",
+  "hold50225",
+  "hold50226",
+  "hold50227",
+  "hold50228",
+  "hold50232",
+  "hold50233",
+  "hold50234",
+  "hold50236",
+  "hold50240",
+  "hold50241",
+  "hold50242",
+  "hold50243",
+  "hold50246",
+  "hold50247",
+  "hold50248",
+  "hold50250",
+  "hold50251",
+  "hold50252",
+  "hold50254",
+  "hold50255",
+  "hold50256",
+  "hold50259",
+  "hold50263",
+  "hold50266",
+  "hold50267",
+  "hold50268",
+  "hold50269",
+  "hold50270",
+  "hold50273",
+  "hold50276",
+  "hold50278",
+  "hold50280",
+  "hold50283",
+  "hold50284",
+  "hold50287",
+  "hold50288",
+  "hold50289",
+  "hold50290",
+  "hold50291",
+  "hold50294",
+  "hold50296",
+  "hold50297",
+  "hold50298",
+  "hold50300",
+  "hold50301",
+  "hold50304",
+  "hold50307",
+  "hold50308",
+  "hold50309",
+  "hold50310",
+  "hold50312",
+  "hold50315",
+  "hold50318",
+  "hold50319",
+  "hold50321",
+  "hold50322",
+  "hold50323",
+  "hold50324",
+  "hold50325",
+  "hold50326",
+  "hold50330",
+  "hold50331",
+  "hold50335",
+  "hold50337",
+  "hold50339",
+  "hold50340",
+  "hold50342",
+  "hold50346",
+  "hold50347",
+  "hold50349",
+  "hold50351",
+  "hold50352",
+  "hold50356",
+  "hold50360",
+  "hold50361",
+  "hold50362",
+  "hold50363",
+  "hold50365",
+  "hold50366",
+  "hold50367",
+  "hold50368",
+  "hold50369",
+  "hold50371",
+  "hold50372",
+  "hold50373",
+  "hold50375",
+  "hold50376",
+  "hold50377",
+  "hold50378",
+  "hold50379",
+  "hold50380",
+  "hold50384",
+  "hold50385",
+  "hold50386",
+  "hold50388",
+  "hold50389",
+  "hold50393",
+  "hold50395",
+  "hold50396",
+  "hold50397",
+  "hold50399",
+  "hold50403",
+  "hold50410",
+  "hold50415",
+  "hold50418",
+  "hold50456",
+  "hold50457",
+  "hold50458",
+  "hold50468",
+  "hold50489",
+  "hold50496",
+  "hold50501",
+  "hold50502",
+  "hold50508",
+  "hold50509",
+  "hold50520",
+  "hold50537",
+  "hold50539",
+  "hold50544",
+  "hold50545",
+  "hold50557",
+  "hold50558",
+  "hold50560",
+  "hold50566",
+  "hold50567",
+  "hold50569",
+  "hold50577",
+  "hold50583",
+  "hold50585",
+  "hold50593",
+  "hold50595",
+  "hold50597",
+  "hold50598",
+  "hold50612",
+  "hold50618",
+  "hold50620",
+  "hold50623",
+  "hold50624",
+  "hold50632",
+  "hold50644",
+  "hold50658",
+  "hold50677",
+  "hold50678",
+  "hold50680",
+  "hold50714",
+  "hold50716",
+  "hold50725",
+  "hold50738",
+  "hold50748",
+  "hold50757",
+  "hold50841",
+  "hold54083",
+  "hold54084",
+  "hold54085",
+  "hold54086",
+  "hold54117",
+  "hold54118",
+  "hold54119",
+  "hold54120",
+  "hold54139",
+  "hold54140",
+  "hold54141",
+  "hold54163",
+  "hold54164",
+  "hold54165",
+  "hold54169",
+  "hold54170",
+  "hold54171",
+  "hold54190",
+  "hold54191",
+  "hold54192",
+  "hold54199",
+  "hold54200",
+  "hold54201",
+  "hold54208",
+  "hold54209",
+  "hold54210",
+  "hold54211",
+  "hold54212",
+  "hold54213",
+  "hold54214",
+  "hold54215",
+  "hold54216",
+  "hold54223",
+  "hold54224",
+  "hold54225",
+  "hold54232",
+  "hold54233",
+  "hold54234",
+  "hold54235",
+  "hold54236",
+  "hold54237",
+  "hold54238",
+  "hold54239",
+  "hold54240",
+  "hold54241",
+  "hold54242",
+  "hold54243",
+  "hold54244",
+  "hold54245",
+  "hold54246",
+  "hold54247",
+  "hold54248",
+  "hold54249",
+  "hold54250",
+  "hold54251",
+  "hold54252",
+  "hold54253",
+  "hold54254",
+  "hold54255",
+  "hold54256",
+  "hold54257",
+  "hold54258",
+  "hold54263",
+  "hold54264",
+  "hold54265",
+  "hold54266",
+  "hold54267",
+  "hold54268",
+  "hold54269",
+  "hold54270",
+  "hold54271",
+  "hold54272",
+  "hold54273",
+  "hold54274",
+  "hold54277",
+  "hold54278",
+  "hold54279",
+  "hold54284",
+  "hold54285",
+  "hold54286",
+  "hold54287",
+  "hold54288",
+  "hold54289",
+  "hold54296",
+  "hold54297",
+  "hold54298",
+  "hold54299",
+  "hold54300",
+  "hold54301",
+  "hold54302",
+  "hold54303",
+  "hold54304",
+  "hold54307",
+  "hold54308",
+  "hold54309",
+  "hold54310",
+  "hold54311",
+  "hold54312",
+  "hold54313",
+  "hold54314",
+  "hold54317",
+  "hold54318",
+  "hold54319",
+  "hold54320",
+  "hold54321",
+  "hold54322",
+  "hold54323",
+  "hold54324",
+  "hold54327",
+  "hold54328",
+  "hold54331",
+  "hold54332",
+  "hold54335",
+  "hold54336",
+  "hold54337",
+  "hold54338",
+  "hold54341",
+  "hold54342",
+  "hold54343",
+  "hold54344",
+  "hold54347",
+  "hold54348",
+  "hold54355",
+  "hold54356",
+  "hold54357",
+  "hold54358",
+  "hold54361",
+  "hold54362",
+  "hold54363",
+  "hold54364",
+  "hold54365",
+  "hold54366",
+  "hold54367",
+  "hold54368",
+  "hold54369",
+  "hold54370",
+  "hold54371",
+  "hold54372",
+  "hold54373",
+  "hold54374",
+  "hold54375",
+  "hold54376",
+  "hold54377",
+  "hold54378",
+  "hold54379",
+  "hold54380",
+  "hold54381",
+  "hold54382",
+  "hold54383",
+  "hold54384",
+  "hold54385",
+  "hold54386",
+  "hold54387",
+  "hold54388",
+  "hold54389",
+  "hold54390",
+  "hold54391",
+  "hold54392",
+  "hold54393",
+  "hold54394",
+  "hold54395",
+  "hold54396",
+  "hold54397",
+  "hold54402",
+  "hold54403",
+  "hold54404",
+  "hold54405",
+  "hold54406",
+  "hold54407",
+  "hold54408",
+  "hold54969",
+  "hold54970",
+  "hold54971",
+  "hold54972",
+  "hold54973",
+  "hold54974",
+  "hold54975",
+  "hold54976",
+  "hold54977",
+  "hold54978",
+  "hold54979",
+  "hold54980",
+  "hold54981",
+  "hold54982",
+  "hold54984",
+  "hold54985",
+  "hold54986",
+  "hold54987",
+  "hold54988",
+  "hold54989",
+  "hold54990",
+  "hold54991",
+  "hold54992",
+  "hold54993",
+  "hold54994",
+  "hold54995",
+  "hold54996",
+  "hold54997",
+  "hold54998",
+  "hold54999",
+  "hold55000",
+  "hold55002",
+  "hold55003",
+  "hold55004",
+  "hold55005",
+  "hold55006",
+  "hold55007",
+  "hold55008",
+  "hold55009",
+  "hold55010",
+  "hold55011",
+  "hold55012",
+  "hold55013",
+  "hold55014",
+  "hold55015",
+  "hold55016",
+  "hold55017",
+  "hold55018",
+  "hold55019",
+  "hold55020",
+  "hold55022",
+  "hold55023",
+  "hold55024",
+  "hold55025",
+  "hold55026",
+  "hold55027",
+  "hold55028",
+  "hold55029",
+  "hold55031",
+  "hold55033",
+  "hold55034",
+  "hold55039",
+  "hold55042",
+  "hold55043",
+  "hold55044",
+  "hold55045",
+  "hold55048",
+  "hold55049",
+  "hold55050",
+  "hold55058",
+  "hold55337",
+  "hold55338",
+  "hold55339",
+  "hold55340",
+  "hold55341",
+  "hold55342",
+  "hold55344",
+  "hold55345",
+  "hold55349",
+  "hold55350",
+  "hold55351",
+  "hold55352",
+  "hold55353",
+  "hold55355",
+  "hold55356",
+  "hold55357",
+  "hold55362",
+  "hold55366",
+  "hold55369",
+  "hold55373",
+  "hold55374",
+  "hold55377",
+  "hold55379",
+  "hold55380",
+  "hold55381",
+  "hold55383",
+  "hold55386",
+  "hold55387",
+  "hold55388",
+  "hold55390",
+  "hold55394",
+  "hold55395",
+  "hold55398",
+  "hold55404",
+  "hold55406",
+  "hold55407",
+  "hold55410",
+  "hold55411",
+  "hold55413",
+  "hold55414",
+  "hold55415",
+  "hold55416",
+  "hold55418",
+  "hold55420",
+  "hold55421",
+  "hold55422",
+  "hold55423",
+  "hold55425",
+  "hold55426",
+  "hold55427",
+  "hold55428",
+  "hold55429",
+  "hold55430",
+  "hold55433",
+  "hold55434",
+  "hold55435",
+  "hold55436",
+  "hold55437",
+  "hold55440",
+  "hold55441",
+  "hold55443",
+  "hold55445",
+  "hold55449",
+  "hold55450",
+  "hold55451",
+  "hold55452",
+  "hold55454",
+  "hold55455",
+  "hold55456",
+  "hold55457",
+  "hold55459",
+  "hold55460",
+  "hold55461",
+  "hold55465",
+  "hold55791",
+  "hold55792",
+  "hold55793",
+  "hold55794",
+  "hold55795",
+  "hold55796",
+  "hold55797",
+  "hold55800",
+  "hold55802",
+  "hold55803",
+  "hold55804",
+  "hold55805",
+  "hold55806",
+  "hold55807",
+  "hold55809",
+  "hold55810",
+  "hold55811",
+  "hold55813",
+  "hold55814",
+  "hold55815",
+  "hold55816",
+  "hold55817",
+  "hold55818",
+  "hold55819",
+  "hold55820",
+  "hold55821",
+  "hold55822",
+  "hold55823",
+  "hold55824",
+  "hold55825",
+  "hold55826",
+  "hold55827",
+  "hold55828",
+  "hold55829",
+  "hold55831",
+  "hold55835",
+  "hold55837",
+  "hold55839",
+  "hold55840",
+  "hold55841",
+  "hold55940",
+  "hold55941",
+  "hold55943",
+  "hold55944",
+  "hold55945",
+  "hold55946",
+  "hold55948",
+  "hold55950",
+  "hold55951",
+  "hold55952",
+  "hold55953",
+  "hold55954",
+  "hold55955",
+  "hold55956",
+  "hold55957",
+  "hold55958",
+  "hold55959",
+  "hold55961",
+  "hold55962",
+  "hold55963",
+  "hold55964",
+  "hold55965",
+  "hold55966",
+  "hold55967",
+  "hold55968",
+  "hold55969",
+  "hold56241",
+  "hold56242",
+  "hold56243",
+  "hold56244",
+  "hold56245",
+  "hold56246",
+  "hold56248",
+  "hold56249",
+  "hold56250",
+  "hold56252",
+  "hold56253",
+  "hold56254",
+  "hold56256",
+  "hold56258",
+  "hold56259",
+  "hold56260",
+  "hold56262",
+  "hold56264",
+  "hold56265",
+  "hold56266",
+  "hold56267",
+  "hold56268",
+  "hold56269",
+  "hold56271",
   "input562",
   "input563",
   "input564",
@@ -926,11 +1073,11 @@ except = [
   "input567",
   "input568",
   "input569",
+  "input570",
   "input571",
   "input572",
   "input573",
   "input574",
-  "input575",
   "input576",
   "input577",
   "input578",
@@ -938,6 +1085,7 @@ except = [
   "input580",
   "input581",
   "input582",
+  "input583",
   "input584",
   "input585",
   "input586",
@@ -952,6 +1100,7 @@ except = [
   "input595",
   "input596",
   "input597",
+  "input598",
   "input599",
   "input600",
   "input601",
@@ -977,6 +1126,7 @@ except = [
   "input621",
   "input622",
   "input623",
+  "input624",
   "input625",
   "input626",
   "input627",
@@ -1004,11 +1154,11 @@ except = [
   "input649",
   "input650",
   "input651",
+  "input652",
   "input653",
   "input654",
   "input655",
   "input656",
-  "input657",
   "input658",
   "input659",
   "input660",
@@ -1062,7 +1212,6 @@ except = [
   "input708",
   "input709",
   "input710",
-  "input711",
   "input712",
   "input713",
   "input714",
@@ -1107,6 +1256,7 @@ except = [
   "input753",
   "input754",
   "input755",
+  "input756",
   "input757",
   "input758",
   "input759",
@@ -1120,6 +1270,8 @@ except = [
   "input767",
   "input768",
   "input769",
+  "input770",
+  "input771",
   "input772",
   "input773",
   "input774",
@@ -1166,65 +1318,162 @@ except = [
   "input815",
   "input816",
   "input817",
-  "load_slew40438",
-  "load_slew40439",
-  "load_slew40440",
-  "load_slew40441",
-  "load_slew40442",
-  "load_slew40443",
-  "load_slew40444",
-  "load_slew40445",
-  "load_slew40446",
-  "load_slew40447",
-  "load_slew40448",
-  "load_slew40449",
-  "load_slew40450",
-  "load_slew40451",
-  "load_slew40452",
-  "load_slew40453",
-  "load_slew40454",
-  "load_slew40455",
-  "load_slew40456",
-  "load_slew40457",
-  "load_slew40458",
-  "load_slew41586",
-  "load_slew41587",
-  "load_slew41588",
-  "load_slew41589",
-  "load_slew41590",
-  "load_slew41591",
-  "load_slew41592",
-  "load_slew41593",
-  "load_slew41594",
-  "load_slew41595",
-  "load_slew41596",
-  "load_slew41597",
-  "load_slew41598",
-  "load_slew41599",
-  "load_slew43014",
-  "load_slew43015",
-  "load_slew43016",
-  "load_slew43017",
-  "load_slew43018",
-  "load_slew43019",
-  "load_slew43020",
-  "load_slew43021",
-  "load_slew43022",
-  "load_slew43023",
-  "load_slew43024",
-  "load_slew43025",
-  "load_slew43026",
-  "load_slew43027",
-  "load_slew43028",
-  "load_slew43029",
-  "load_slew43030",
-  "load_slew43031",
-  "load_slew43032",
-  "load_slew43033",
-  "load_slew43034",
-  "load_slew43035",
-  "load_slew43036",
-  "load_slew43267",
+  "load_slew41466",
+  "load_slew41467",
+  "load_slew41468",
+  "load_slew41469",
+  "load_slew41470",
+  "load_slew41471",
+  "load_slew41472",
+  "load_slew41473",
+  "load_slew41474",
+  "load_slew41475",
+  "load_slew41476",
+  "load_slew41477",
+  "load_slew42613",
+  "load_slew42614",
+  "load_slew42615",
+  "load_slew42616",
+  "load_slew42617",
+  "load_slew42618",
+  "load_slew42619",
+  "load_slew42620",
+  "load_slew44066",
+  "load_slew44067",
+  "load_slew44068",
+  "load_slew44069",
+  "load_slew44070",
+  "load_slew44071",
+  "load_slew44072",
+  "load_slew44073",
+  "load_slew44074",
+  "load_slew44075",
+  "load_slew44076",
+  "load_slew44077",
+  "load_slew44078",
+  "load_slew44079",
+  "load_slew44080",
+  "load_slew44081",
+  "load_slew44082",
+  "load_slew44083",
+  "load_slew44084",
+  "load_slew44085",
+  "load_slew52044",
+  "load_slew52045",
+  "load_slew52046",
+  "load_slew52047",
+  "load_slew52048",
+  "load_slew52049",
+  "load_slew52050",
+  "load_slew52051",
+  "load_slew52052",
+  "load_slew52053",
+  "load_slew52054",
+  "load_slew52055",
+  "load_slew52056",
+  "load_slew52057",
+  "load_slew52058",
+  "load_slew52059",
+  "load_slew52060",
+  "load_slew52061",
+  "load_slew52062",
+  "load_slew52063",
+  "load_slew52064",
+  "load_slew52065",
+  "load_slew52066",
+  "load_slew52067",
+  "load_slew52068",
+  "load_slew52069",
+  "load_slew52070",
+  "load_slew52071",
+  "load_slew52072",
+  "load_slew52073",
+  "load_slew52074",
+  "load_slew52075",
+  "load_slew52076",
+  "load_slew52077",
+  "load_slew52078",
+  "load_slew52079",
+  "load_slew52080",
+  "load_slew52081",
+  "load_slew52082",
+  "load_slew52083",
+  "load_slew52084",
+  "load_slew52085",
+  "load_slew52086",
+  "load_slew52087",
+  "load_slew52088",
+  "load_slew52089",
+  "load_slew52090",
+  "load_slew52091",
+  "load_slew52092",
+  "load_slew52093",
+  "load_slew52094",
+  "load_slew52095",
+  "load_slew52096",
+  "load_slew52097",
+  "load_slew52098",
+  "load_slew52099",
+  "load_slew52100",
+  "load_slew52101",
+  "load_slew52102",
+  "load_slew52103",
+  "load_slew52104",
+  "load_slew52105",
+  "load_slew52106",
+  "load_slew52107",
+  "load_slew52108",
+  "load_slew52109",
+  "load_slew52110",
+  "load_slew52111",
+  "load_slew52112",
+  "load_slew52113",
+  "load_slew52114",
+  "load_slew52115",
+  "load_slew52116",
+  "load_slew52117",
+  "load_slew52118",
+  "load_slew52119",
+  "load_slew52120",
+  "load_slew52121",
+  "load_slew52122",
+  "load_slew52123",
+  "load_slew52124",
+  "load_slew52125",
+  "load_slew52126",
+  "load_slew52127",
+  "load_slew52128",
+  "load_slew52129",
+  "load_slew52130",
+  "load_slew52131",
+  "load_slew52132",
+  "load_slew52133",
+  "load_slew52134",
+  "load_slew52135",
+  "load_slew52136",
+  "load_slew52137",
+  "load_slew52138",
+  "load_slew52139",
+  "load_slew52140",
+  "load_slew52141",
+  "load_slew52142",
+  "load_slew52143",
+  "load_slew52144",
+  "load_slew52145",
+  "load_slew52146",
+  "load_slew52147",
+  "load_slew52148",
+  "load_slew52149",
+  "load_slew52150",
+  "load_slew52151",
+  "load_slew52182",
+  "load_slew52183",
+  "load_slew52184",
+  "load_slew52185",
+  "load_slew52201",
+  "load_slew52202",
+  "load_slew52203",
+  "load_slew52204",
   "output1000",
   "output1001",
   "output1002",
@@ -1484,188 +1733,172 @@ except = [
   "output997",
   "output998",
   "output999",
-  "port_buffer53531",
-  "port_buffer53532",
-  "port_buffer53533",
-  "port_buffer53534",
-  "port_buffer53535",
-  "port_buffer53536",
-  "port_buffer53537",
-  "port_buffer53538",
-  "port_buffer53539",
-  "port_buffer53540",
-  "port_buffer53541",
-  "port_buffer53542",
-  "port_buffer53543",
-  "port_buffer53544",
-  "port_buffer53545",
-  "port_buffer53546",
-  "port_buffer53547",
-  "port_buffer53548",
-  "port_buffer53549",
-  "port_buffer53550",
-  "port_buffer53551",
-  "port_buffer53552",
-  "port_buffer53553",
-  "port_buffer53554",
-  "port_buffer53555",
-  "port_buffer53556",
-  "port_buffer53557",
-  "port_buffer53558",
-  "port_buffer53559",
-  "port_buffer53560",
-  "port_buffer53561",
-  "port_buffer53562",
-  "port_buffer53563",
-  "port_buffer53564",
-  "rebuffer43895",
-  "rebuffer43896",
-  "rebuffer43897",
-  "rebuffer43898",
-  "rebuffer43899",
-  "rebuffer43900",
-  "rebuffer43905",
-  "rebuffer43906",
-  "rebuffer43907",
-  "rebuffer43908",
-  "rebuffer43909",
-  "rebuffer43912",
-  "rebuffer43913",
-  "rebuffer43914",
-  "rebuffer43915",
-  "rebuffer43916",
-  "rebuffer43917",
-  "rebuffer43918",
-  "rebuffer43919",
-  "rebuffer43920",
-  "rebuffer43921",
-  "rebuffer43922",
-  "rebuffer43923",
-  "rebuffer43924",
-  "rebuffer43925",
-  "rebuffer43926",
-  "rebuffer43927",
-  "rebuffer43928",
-  "rebuffer43929",
-  "rebuffer43930",
-  "rebuffer43931",
-  "rebuffer43932",
-  "rebuffer43933",
-  "rebuffer43934",
-  "rebuffer43935",
-  "rebuffer43936",
-  "rebuffer43937",
-  "rebuffer43938",
-  "rebuffer43939",
-  "rebuffer43940",
-  "rebuffer43941",
-  "rebuffer43942",
-  "rebuffer43943",
-  "rebuffer43944",
-  "rebuffer43945",
-  "rebuffer43946",
-  "rebuffer43947",
-  "rebuffer43948",
-  "rebuffer43949",
-  "rebuffer43950",
-  "rebuffer43951",
-  "rebuffer43952",
-  "rebuffer43953",
-  "rebuffer43954",
-  "rebuffer43955",
-  "rebuffer43956",
-  "rebuffer43959",
-  "rebuffer43960",
-  "rebuffer43961",
-  "rebuffer43962",
-  "rebuffer43963",
-  "rebuffer43964",
-  "rebuffer43965",
-  "rebuffer43966",
-  "rebuffer43967",
-  "rebuffer43968",
-  "rebuffer43969",
-  "rebuffer43970",
-  "rebuffer45689",
-  "rebuffer45699",
-  "rebuffer46650",
-  "rebuffer46651",
-  "rebuffer46652",
-  "rebuffer46653",
-  "rebuffer46654",
-  "rebuffer46655",
-  "rebuffer46656",
-  "rebuffer46657",
-  "rebuffer46658",
-  "rebuffer46659",
-  "rebuffer46660",
-  "rebuffer46661",
-  "rebuffer46662",
-  "rebuffer46663",
-  "rebuffer46664",
-  "rebuffer46665",
-  "rebuffer46666",
-  "rebuffer46667",
-  "rebuffer46668",
-  "rebuffer46669",
-  "rebuffer46670",
-  "rebuffer46671",
-  "rebuffer46672",
-  "rebuffer46673",
-  "rebuffer46674",
-  "rebuffer46675",
-  "rebuffer46676",
-  "rebuffer46677",
-  "rebuffer46678",
-  "rebuffer46679",
-  "rebuffer47126",
-  "rebuffer47127",
-  "rebuffer47128",
-  "rebuffer47129",
-  "rebuffer47606",
-  "rebuffer50230",
-  "rebuffer50231",
-  "rebuffer50232",
-  "rebuffer50233",
-  "rebuffer50234",
-  "rebuffer50235",
-  "rebuffer50236",
-  "rebuffer50237",
-  "rebuffer50238",
-  "rebuffer50239",
-  "rebuffer50240",
-  "rebuffer50241",
-  "rebuffer50242",
-  "rebuffer50243",
-  "rebuffer50244",
-  "rebuffer50245",
-  "rebuffer50246",
-  "rebuffer50247",
-  "rebuffer50248",
-  "rebuffer50249",
-  "rebuffer50250",
-  "rebuffer50251",
-  "rebuffer50252",
-  "rebuffer50253",
-  "rebuffer50254",
-  "rebuffer50255",
-  "rebuffer50256",
-  "rebuffer50257",
-  "rebuffer50258",
-  "rebuffer50259",
-  "rebuffer50260",
-  "rebuffer50261",
-  "rebuffer50262",
-  "rebuffer50263",
-  "rebuffer50264",
-  "rebuffer50265",
-  "rebuffer50266",
-  "rebuffer50267",
-  "rebuffer50268",
-  "rebuffer50269",
-  "rebuffer50270",
-  "rebuffer50271",
-  "rebuffer50272",
+  "port_buffer55753",
+  "port_buffer55754",
+  "port_buffer55755",
+  "port_buffer55756",
+  "port_buffer55757",
+  "port_buffer55758",
+  "port_buffer55759",
+  "port_buffer55760",
+  "port_buffer55761",
+  "port_buffer55762",
+  "port_buffer55763",
+  "port_buffer55764",
+  "port_buffer55765",
+  "port_buffer55766",
+  "port_buffer55767",
+  "port_buffer55768",
+  "port_buffer55769",
+  "port_buffer55770",
+  "port_buffer55771",
+  "port_buffer55772",
+  "port_buffer55773",
+  "port_buffer55774",
+  "port_buffer55775",
+  "port_buffer55776",
+  "port_buffer55777",
+  "port_buffer55778",
+  "port_buffer55779",
+  "port_buffer55780",
+  "port_buffer55781",
+  "port_buffer55782",
+  "port_buffer55783",
+  "port_buffer55784",
+  "port_buffer55785",
+  "port_buffer55786",
+  "port_buffer55787",
+  "port_buffer55788",
+  "rebuffer45010",
+  "rebuffer45011",
+  "rebuffer45012",
+  "rebuffer45013",
+  "rebuffer45014",
+  "rebuffer45015",
+  "rebuffer45016",
+  "rebuffer45017",
+  "rebuffer45018",
+  "rebuffer45019",
+  "rebuffer45020",
+  "rebuffer45021",
+  "rebuffer45024",
+  "rebuffer45025",
+  "rebuffer45026",
+  "rebuffer45027",
+  "rebuffer45028",
+  "rebuffer45029",
+  "rebuffer45030",
+  "rebuffer45031",
+  "rebuffer45032",
+  "rebuffer45033",
+  "rebuffer45034",
+  "rebuffer45035",
+  "rebuffer45036",
+  "rebuffer45037",
+  "rebuffer45038",
+  "rebuffer45039",
+  "rebuffer45040",
+  "rebuffer45043",
+  "rebuffer45044",
+  "rebuffer45045",
+  "rebuffer45046",
+  "rebuffer45047",
+  "rebuffer45048",
+  "rebuffer45049",
+  "rebuffer45050",
+  "rebuffer45051",
+  "rebuffer45052",
+  "rebuffer45053",
+  "rebuffer45054",
+  "rebuffer45055",
+  "rebuffer45056",
+  "rebuffer45057",
+  "rebuffer45058",
+  "rebuffer45059",
+  "rebuffer45060",
+  "rebuffer45061",
+  "rebuffer45062",
+  "rebuffer45063",
+  "rebuffer45064",
+  "rebuffer45065",
+  "rebuffer45066",
+  "rebuffer45067",
+  "rebuffer45068",
+  "rebuffer45069",
+  "rebuffer45070",
+  "rebuffer45071",
+  "rebuffer45072",
+  "rebuffer45073",
+  "rebuffer45074",
+  "rebuffer45075",
+  "rebuffer46336",
+  "rebuffer46337",
+  "rebuffer46344",
+  "rebuffer47173",
+  "rebuffer47174",
+  "rebuffer47175",
+  "rebuffer47176",
+  "rebuffer47177",
+  "rebuffer47178",
+  "rebuffer47179",
+  "rebuffer47180",
+  "rebuffer47181",
+  "rebuffer47182",
+  "rebuffer47183",
+  "rebuffer47184",
+  "rebuffer47185",
+  "rebuffer47186",
+  "rebuffer47187",
+  "rebuffer47188",
+  "rebuffer47189",
+  "rebuffer47190",
+  "rebuffer47191",
+  "rebuffer48511",
+  "rebuffer48512",
+  "rebuffer49220",
+  "rebuffer49456",
+  "rebuffer52480",
+  "rebuffer52481",
+  "rebuffer52482",
+  "rebuffer52483",
+  "rebuffer52484",
+  "rebuffer52485",
+  "rebuffer52486",
+  "rebuffer52487",
+  "rebuffer52488",
+  "rebuffer52489",
+  "rebuffer52490",
+  "rebuffer52491",
+  "rebuffer52492",
+  "rebuffer52493",
+  "rebuffer52494",
+  "rebuffer52495",
+  "rebuffer52496",
+  "rebuffer52497",
+  "rebuffer52498",
+  "rebuffer52499",
+  "rebuffer52500",
+  "rebuffer52501",
+  "rebuffer52502",
+  "rebuffer52503",
+  "rebuffer52504",
+  "rebuffer52505",
+  "rebuffer52506",
+  "rebuffer52507",
+  "rebuffer52508",
+  "rebuffer52509",
+  "rebuffer52510",
+  "rebuffer52511",
+  "rebuffer52512",
+  "rebuffer52513",
+  "rebuffer52514",
+  "rebuffer52515",
+  "rebuffer52516",
+  "rebuffer52517",
+  "rebuffer52518",
+  "rebuffer52519",
+  "rebuffer52520",
+  "rebuffer52521",
   "u_mig.u_in_held.q\\[0\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[100\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[101\\]$_DFF_P_",
@@ -1922,38 +2155,53 @@ except = [
   "u_mig.u_in_held.q\\[98\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[99\\]$_DFF_P_",
   "u_mig.u_in_held.q\\[9\\]$_DFF_P_",
-  "clkbuf_0__12194_",
-  "clkbuf_leaf_0__12194_",
-  "clkbuf_leaf_10__12194_",
-  "clkbuf_leaf_11__12194_",
-  "clkbuf_leaf_12__12194_",
-  "clkbuf_leaf_13__12194_",
-  "clkbuf_leaf_14__12194_",
-  "clkbuf_leaf_15__12194_",
-  "clkbuf_leaf_16__12194_",
-  "clkbuf_leaf_17__12194_",
-  "clkbuf_leaf_18__12194_",
-  "clkbuf_leaf_19__12194_",
-  "clkbuf_leaf_1__12194_",
-  "clkbuf_leaf_20__12194_",
-  "clkbuf_leaf_21__12194_",
-  "clkbuf_leaf_22__12194_",
-  "clkbuf_leaf_23__12194_",
-  "clkbuf_leaf_24__12194_",
-  "clkbuf_leaf_25__12194_",
-  "clkbuf_leaf_26__12194_",
-  "clkbuf_leaf_27__12194_",
-  "clkbuf_leaf_28__12194_",
-  "clkbuf_leaf_29__12194_",
-  "clkbuf_leaf_2__12194_",
-  "clkbuf_leaf_30__12194_",
-  "clkbuf_leaf_31__12194_",
-  "clkbuf_leaf_3__12194_",
-  "clkbuf_leaf_4__12194_",
-  "clkbuf_leaf_5__12194_",
-  "clkbuf_leaf_6__12194_",
-  "clkbuf_leaf_7__12194_",
-  "clkbuf_leaf_8__12194_",
-  "clkbuf_leaf_9__12194_",
+  "clkbuf_0__12195_",
+  "clkbuf_2_0__f__12195_",
+  "clkbuf_2_1__f__12195_",
+  "clkbuf_2_2__f__12195_",
+  "clkbuf_2_3__f__12195_",
+  "clkbuf_leaf_0__12195_",
+  "clkbuf_leaf_10__12195_",
+  "clkbuf_leaf_11__12195_",
+  "clkbuf_leaf_12__12195_",
+  "clkbuf_leaf_13__12195_",
+  "clkbuf_leaf_14__12195_",
+  "clkbuf_leaf_15__12195_",
+  "clkbuf_leaf_16__12195_",
+  "clkbuf_leaf_17__12195_",
+  "clkbuf_leaf_18__12195_",
+  "clkbuf_leaf_19__12195_",
+  "clkbuf_leaf_1__12195_",
+  "clkbuf_leaf_20__12195_",
+  "clkbuf_leaf_21__12195_",
+  "clkbuf_leaf_22__12195_",
+  "clkbuf_leaf_23__12195_",
+  "clkbuf_leaf_24__12195_",
+  "clkbuf_leaf_25__12195_",
+  "clkbuf_leaf_26__12195_",
+  "clkbuf_leaf_27__12195_",
+  "clkbuf_leaf_28__12195_",
+  "clkbuf_leaf_29__12195_",
+  "clkbuf_leaf_2__12195_",
+  "clkbuf_leaf_30__12195_",
+  "clkbuf_leaf_31__12195_",
+  "clkbuf_leaf_32__12195_",
+  "clkbuf_leaf_33__12195_",
+  "clkbuf_leaf_34__12195_",
+  "clkbuf_leaf_35__12195_",
+  "clkbuf_leaf_36__12195_",
+  "clkbuf_leaf_37__12195_",
+  "clkbuf_leaf_38__12195_",
+  "clkbuf_leaf_39__12195_",
+  "clkbuf_leaf_3__12195_",
+  "clkbuf_leaf_40__12195_",
+  "clkbuf_leaf_41__12195_",
+  "clkbuf_leaf_42__12195_",
+  "clkbuf_leaf_4__12195_",
+  "clkbuf_leaf_5__12195_",
+  "clkbuf_leaf_6__12195_",
+  "clkbuf_leaf_7__12195_",
+  "clkbuf_leaf_8__12195_",
+  "clkbuf_leaf_9__12195_",
   "u_mig.u_in_held.u_gate.u_icg",
 ]

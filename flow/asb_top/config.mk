@@ -84,10 +84,11 @@ export LAYER_PARASITICS_FILE = $(ASB_ROOT)/flow/asb_slice/wire_rc.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 # Rev B's ECO hangs 771 new flops on the ungated leaves of the north spine,
-# each leaf up to the count that keeps its slew under the limit. Leaves of at
-# most 8 registers leave that room there; uncapped, the tree gathered up to
-# 18 registers a leaf and left room for only 456.
-export CTS_CLUSTER_SIZE = 8
+# each leaf up to the count that keeps its slew under the limit. Uncapped, the
+# tree gathered up to 18 registers a leaf and left room for only 456. At 8
+# registers a leaf the tree of the mended register crossing left 26 leaves
+# there with room for 714, and at 6 it leaves 29 with room for 802.
+export CTS_CLUSTER_SIZE = 6
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(ASB_TOP_FLOW)/cts_prepare.tcl
 

@@ -39,18 +39,23 @@ export ECO_STAGE_ROW_USE = 0.6
 # of the staging macros and east of them, whose arrival at the typical corner
 # lies within 40 ps of the mean. At the typical corner a BUFx4 leaf gave 45 to
 # 52 ps of slew with 31 to 34 registers close by (limit 60 ps) and a BUFx8
-# leaf 35 ps with 35, so a leaf takes registers up to these counts. The input
-# register takes the leaves beside the staging macro's west face.
-export ECO_LEAF_AREAS = 85 228 140 278 205 228 265 278
+# leaf 35 ps with 35, so a leaf takes registers up to these counts.
+export ECO_LEAF_AREAS = 85 228 140 278 205 228 280 278
 export ECO_LEAF_MAX_SINKS = BUFx4 35 BUFx8 66
-# Leaf 83 stands at the staging macro's west face, where its wires ran on M2
-# and M3 (43 um, 9.1 fF against 3 to 6.5 fF on the leaves beside it), and
-# with 35 registers its slew read 67 ps at the typical corner in sign-off.
-# East of the output staging macro, leaf 100 read 60.3 ps with 35, and with
-# it capped leaf 103 read 60.3 ps and leaf 106 58.2 ps with 35 each.
-export ECO_LEAF_SINK_LIMITS = clknet_leaf_83_core_clk 24 clknet_leaf_100_core_clk 30 \
-  clknet_leaf_103_core_clk 30 clknet_leaf_106_core_clk 32
-export ECO_INPUT_LEAF_AREA = 115 228 140 278
+# A BUFx4 leaf at the input staging macro's west face (x 140.8) ran its wires
+# on M2 and M3 (43 um, 9.1 fF against 3 to 6.5 fF on the leaves beside it),
+# and with 35 registers its slew read 67 ps at the typical corner in
+# sign-off. East of the output staging macro (x 207.3) three BUFx4 leaves
+# read 58.2 to 60.3 ps with 35 each. A BUFx8 leaf at the face takes no more
+# than a BUFx4 there, since with 66 its bits would stand in 31 rows up to the
+# migration pins. Leaves are capped by place, because each new Rev A tree
+# numbers them afresh.
+export ECO_LEAF_SINK_LIMITS = BUFx4 136 228 141 278 24 BUFx8 136 228 141 278 35 \
+  BUFx4 205 228 280 278 30
+# The input register takes the leaves west of the staging macro's face,
+# where five leaves of this tree stand (x 136 to 137) among the cells that
+# Rev A placed there.
+export ECO_INPUT_LEAF_AREA = 100 228 135 278
 
 # Delay cell on each input and write pin of the input register, for hold
 export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R

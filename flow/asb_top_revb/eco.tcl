@@ -739,6 +739,7 @@ proc add_delay {net pins name} {
   return $inst
 }
 set hold_in {}
+set hold_write {}
 for {set bit 0} {$bit < 256} {incr bit} {
   set port_net [[$block findBTerm "mig_in_data\[$bit\]"] getNet]
   set loads [lmap pin [$port_net getITerms] {
@@ -748,6 +749,7 @@ for {set bit 0} {$bit < 256} {incr bit} {
   set inst [add_delay $port_net $loads eco_hold_in_$bit]
   dict set hold_in $bit $inst
   set write [add_delay [stage_port $stage "held\[$bit\]"] [list [dict get $write_pins $bit]] eco_hold_write_$bit]
+  dict set hold_write $bit $write
   foreach inst [list $inst $write] {
     lappend new_cells $inst
     dict set stage_of [$inst getName] $stage
@@ -916,7 +918,9 @@ dict for {name part} $placing {
 # arrival lies near the mean of the top's registers. A leaf's frozen buffer
 # keeps the clock's slew under the limit with at most ECO_LEAF_MAX_SINKS
 # registers (by its master), which sets how many new flops each leaf takes.
-# ECO_LEAF_SINK_LIMITS gives a lower count for a leaf whose wires run long.
+# ECO_LEAF_SINK_LIMITS gives a lower count to the leaves of one buffer within
+# an area (buffer, west south east north in um, count), where their wires run
+# long.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -952,15 +956,19 @@ foreach leaf [clock_leaves [[$block findBTerm core_clk] getNet]] {
         && [dict exists $max_sinks $drive]} {
       set lx [expr {$lx + [$master getWidth] / 2}]
       set limit [dict get $max_sinks $drive]
-      if {[dict exists $leaf_limits [$net getName]]} {
-        set limit [dict get $leaf_limits [$net getName]]
+      foreach {limit_drive limit_west limit_south limit_east limit_north count} $leaf_limits {
+        if {$drive eq $limit_drive
+            && $lx >= round($limit_west * $dbu) && $lx <= round($limit_east * $dbu)
+            && $ly >= round($limit_south * $dbu) && $ly <= round($limit_north * $dbu)} {
+          set limit [expr {min($limit, $count)}]
+        }
       }
       dict set leaf_room [$net getName] [expr {$limit - $sinks}]
       dict set leaf_point [$net getName] [list $lx $ly]
       dict set leaf_arrival [$net getName] [get_property [get_pins "[[[$net getFirstOutput] getInst] getName]/Y"] arrival_max_rise]
-      puts $report [format "clock leaf %s: %s at (%.1f, %.1f) um, %d sinks, room for %d" [$net getName] \
-        [$master getName] [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $sinks \
-        [dict get $leaf_room [$net getName]]]
+      puts $report [format "clock leaf %s: %s at (%.1f, %.1f) um, %d sinks, room for %d, arrival %s" \
+        [$net getName] [$master getName] [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $sinks \
+        [dict get $leaf_room [$net getName]] [dict get $leaf_arrival [$net getName]]]
     }
   }
 }
@@ -1052,6 +1060,9 @@ foreach flop [concat $new_flops $moved_flops] {
 # The input register's bits
 # Each bit takes the leaf with room nearest to its write pin, from the
 # leaves within ECO_INPUT_LEAF_AREA, beside the staging macro's west face.
+# The write pin's delay cell stands with its flop. Placed between the flop
+# and the macro, all 256 were drawn to the macro's face, and the legalizer
+# spread them up to 16 um over the cells already there.
 set input_leaves [leaves_within $::env(ECO_INPUT_LEAF_AREA)]
 set leaf_bits {}
 set by_pin {}
@@ -1080,7 +1091,7 @@ foreach entry [lsort -integer -index 0 $by_pin] {
   }
   dict incr leaf_room $best -1
   set flop [find_flop "u_mig.u_in_held.held_n\\\[$bit\\\]\$_DFF_P_"]
-  dict lappend leaf_bits $best [concat [list [dict get $hold_in $bit]] [flop_cells $flop]]
+  dict lappend leaf_bits $best [concat [list [dict get $hold_in $bit]] [flop_cells $flop] [list [dict get $hold_write $bit]]]
 }
 dict for {leaf bits} $leaf_bits {
   place_bits $leaf $bits
