@@ -8,6 +8,9 @@ export ASB_TOP_FLOW
 export DESIGN_NICKNAME = asb_top_1125
 # No ECO hangs flops on the grade's leaves, so its tree takes no cap.
 export CTS_CLUSTER_SIZE =
+# Ports held at 0 by the flow's constraints whose nets are still repaired
+# for slew after the tree
+export STATIC_PORTS = test_mode
 
 # Sources and constraints
 # Rev B's patched copy of the RTL; the slice stays a black box.

@@ -27,6 +27,23 @@ report_clock_latency -digits 1
 # of these serves.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+
+# Static ports
+# A port that the flow's constraints hold at a constant carries no slew in
+# the timer, so nothing sizes its net. Sign-off checks slew in every mode,
+# and at the grade's top the test_mode net, which timing repair had split
+# behind an INVx1, read 370 ps at the slow corner (limit 320). Such nets are
+# repaired for slew and capacitance with the constant lifted.
+if {[info exists ::env(STATIC_PORTS)]} {
+  foreach port $::env(STATIC_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach port $::env(STATIC_PORTS) {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
