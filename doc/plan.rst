@@ -1520,7 +1520,12 @@ What stays as released
   slice, 2.5% at the top).
 * The layout flow of each level: the grade's settings include the released
   ones and hold only what differs (constraints, sources, the slice's views,
-  the migration pins and the migration unit's placement halves).
+  the migration pins and the migration unit's placement halves). At the top
+  the grade's tree takes no cap on registers a leaf, since no ECO hangs
+  flops on it, and the ``test_mode`` net is repaired for slew after the
+  tree. The flow holds ``test_mode`` at 0, so the timer gives that net no
+  slew, and in the grade's top it read 370 ps at the slow corner (limit
+  320) before that step (run asb_top_1125-08).
 * The constraints: the grade's files set the period and its uncertainty and
   read the released ones, and the top's file sets the grade's port budgets
   after Rev B's.

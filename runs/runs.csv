@@ -81,3 +81,13 @@ asb_top_1125-07,asb_top_1125,signoff,21.1,0,10.5,,0,6487.7,4b036e1,grade's top l
 asb_top-17,asb_top,signoff,20.5,0,8.2,,0,6286.3,fe8b456,Rev A repaired to Rev B's force and export budgets from the tree on; router read +4.26 at Rev B's budgets; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 17 of 20 mutants (93 104 108 survive) (record asb_top-16)
 asb_top_revb-15,asb_top_revb,signoff,18.2,0,9.3,,0,6591.2,fe8b456,ECO on asb_top-17 with leaf 100 capped at 30; router read +10.16; --record: SIGNOFF FAIL, 29 passed and clocks failed: 60.3 ps of slew at TT on the 35 registers of clknet_leaf_103 (4 pins over; leaf 106 read 58.2 ps in our own timing of its parasitics) (record asb_top-16)
 asb_top_revb-16,asb_top_revb,signoff,12.6,0,9.3,,0,6595.0,b9d006e,ECO on asb_top-17 with leaves 100 and 103 capped at 30 and 106 at 32; router read +8.12; --record: SIGNOFF PASS with 30 checks; lock frozen and levels passed; clock slew 58.6 ps; 30 of 30 and 17 of 20 mutants (record asb_top-16)
+asb_slice-18,asb_slice,signoff,22.2,0,9.4,,0,3955.3,132be41,slice laid out again on a new machine with the same figures as asb_slice-17; bench with reset_core_short; --record: SIGNOFF PASS with 28 checks; lock passed; 29 of 30 and 19 of 20 mutants (record asb_top-18)
+asb_slice_1125-07,asb_slice_1125,signoff,13.8,0,5.4,,0,4041.1,132be41,grade's slice laid out again with the same figures as asb_slice_1125-06; --record: SIGNOFF PASS with 28 checks; lock passed; 29 of 30 and 19 of 20 mutants (record asb_top-18)
+asb_top-18,asb_top,route,,,,,,,132be41,Rev A from the mended register crossing with the tree at 8 registers a leaf; router figures not kept; Rev B's ECO stopped: 26 north-spine leaves with room for 714 of 771 flops (record asb_top-18)
+asb_top-19,asb_top,signoff,58.8,0,13.4,,0,6404.8,60e6370,Rev A with the tree at 6 registers a leaf; router read +26.67; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 17 of 20 mutants (93 104 108 survive) (record asb_top-18)
+asb_top_revb-17,asb_top_revb,route,7.77,,-1.14,,1616,,60e6370,ECO on asb_top-19 with leaves capped by place; router left 1616 violations west of the staging macro's north corner (record asb_top-18)
+asb_top_revb-18,asb_top_revb,route,0.17,,-0.13,,1740,,60e6370,as asb_top_revb-17 with the face's BUFx8 leaf capped at 35; 1740 violations left (record asb_top-18)
+asb_top_revb-19,asb_top_revb,route,8.18,,-1.19,,1185,,60e6370,as asb_top_revb-18 with the input register on leaves west of the face; at least 1185 violations left; 175 write-pin delay cells piled at the face (record asb_top-18)
+asb_top_revb-20,asb_top_revb,signoff,18.4,0,13.4,,0,6702.7,60e6370,ECO with each write pin's delay cell beside its flop; router read +10.23 and hold +13.56 with 0 violations; 3494 added and 7 moved (2.71%); --record: SIGNOFF PASS with 30 checks; lock frozen and levels passed; clock slew 59.1 ps; 30 of 30 and 17 of 20 mutants (record asb_top-18)
+asb_top_1125-08,asb_top_1125,signoff,,,,,,,132be41,grade's top from the mended RTL; router figures not kept; stopped after electrical failed: 370 ps of slew at SS on 10 pins of the test_mode net (limit 320) (record asb_top-18)
+asb_top_1125-09,asb_top_1125,signoff,17.6,0,6.3,,0,6638.6,c05a342,grade's top with the test_mode net repaired for slew after the tree; router read +0.46; --record: SIGNOFF PASS with 29 checks; lock and levels passed; 30 of 30 and 17 of 20 mutants (record asb_top-18)

@@ -32,51 +32,51 @@ asb_slice_1125,wire_length_um,196232
 asb_top,bench_flits_per_kcycle,3000
 asb_top,bench_single_class_flits_per_kcycle,2526
 asb_top,bench_update_cycles,545
-asb_top,cell_area_um2,6286.31
+asb_top,cell_area_um2,6404.78
 asb_top,core_area_um2,95700.8
 asb_top,die_area_um2,97050.3
-asb_top,excepted_endpoints,9683
+asb_top,excepted_endpoints,9685
 asb_top,exceptions,38
-asb_top,hold_slack_ns,0.008211
+asb_top,hold_slack_ns,0.013363
 asb_top,max_delays_ns,13.441
 asb_top,multicycles,9
 asb_top,period_ns,0.941
-asb_top,power_mw,293.789
-asb_top,setup_slack_ns,0.020493
-asb_top,synth_cells,23641
-asb_top,timed_endpoints,48490
-asb_top,wire_length_um,816997
+asb_top,power_mw,293.866
+asb_top,setup_slack_ns,0.058822
+asb_top,synth_cells,23647
+asb_top,timed_endpoints,48494
+asb_top,wire_length_um,815208
 asb_top_1125,bench_flits_per_kcycle,3000
 asb_top_1125,bench_single_class_flits_per_kcycle,2505
 asb_top_1125,bench_update_cycles,545
-asb_top_1125,cell_area_um2,6487.69
+asb_top_1125,cell_area_um2,6638.59
 asb_top_1125,core_area_um2,95700.8
 asb_top_1125,die_area_um2,97050.3
-asb_top_1125,excepted_endpoints,14059
+asb_top_1125,excepted_endpoints,14061
 asb_top_1125,exceptions,62
-asb_top_1125,hold_slack_ns,0.010479
+asb_top_1125,hold_slack_ns,0.006334
 asb_top_1125,max_delays_ns,13.388
 asb_top_1125,multicycles,9
 asb_top_1125,period_ns,0.888
-asb_top_1125,power_mw,311.924
-asb_top_1125,setup_slack_ns,0.021147
-asb_top_1125,synth_cells,25653
-asb_top_1125,timed_endpoints,50548
-asb_top_1125,wire_length_um,787434
+asb_top_1125,power_mw,312.059
+asb_top_1125,setup_slack_ns,0.017585
+asb_top_1125,synth_cells,25709
+asb_top_1125,timed_endpoints,50552
+asb_top_1125,wire_length_um,797775
 asb_top_revb,bench_flits_per_kcycle,3000
 asb_top_revb,bench_single_class_flits_per_kcycle,2526
 asb_top_revb,bench_update_cycles,545
-asb_top_revb,cell_area_um2,6594.99
+asb_top_revb,cell_area_um2,6702.72
 asb_top_revb,core_area_um2,95700.8
 asb_top_revb,die_area_um2,97050.3
-asb_top_revb,excepted_endpoints,11323
+asb_top_revb,excepted_endpoints,11325
 asb_top_revb,exceptions,46
-asb_top_revb,hold_slack_ns,0.009331
+asb_top_revb,hold_slack_ns,0.013363
 asb_top_revb,max_delays_ns,13.441
 asb_top_revb,multicycles,9
 asb_top_revb,period_ns,0.941
-asb_top_revb,power_mw,295.064
-asb_top_revb,setup_slack_ns,0.012609
-asb_top_revb,synth_cells,25465
-asb_top_revb,timed_endpoints,50548
-asb_top_revb,wire_length_um,835201
+asb_top_revb,power_mw,295.156
+asb_top_revb,setup_slack_ns,0.018365
+asb_top_revb,synth_cells,25481
+asb_top_revb,timed_endpoints,50552
+asb_top_revb,wire_length_um,848682

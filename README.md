@@ -28,14 +28,15 @@ Rev A is the base design, and Rev B an ECO on Rev A's routed top that takes
 the tighter force and export budgets and moves the migration bus to the north
 edge (plan, section Rev B). The 1.125 GHz grade is Rev B's function, pins and
 outside delays at 888 ps, a new layout of both levels (plan, section Speed
-grade 1.125 GHz). The sign-off figures below come from runs asb_slice-17,
-asb_slice_1125-06, asb_top-17, asb_top_revb-16 and asb_top_1125-07 (record
-asb_top-16), made in the checkout on the design files of commit b9d006e
-(the slices, Rev A and the grade on those of earlier commits with the same
-RTL, bench and constraints, as the record lists) and recorded in
-`runs/signoff.csv`; the project's own checks ran on the same layouts. Rev B's and the grade's coverage and mutant figures count the
-design's own bench and the extra bench together, as the sign-off command
-reports them, and their own bench alone where noted.
+grade 1.125 GHz). The sign-off figures below come from runs asb_slice-18,
+asb_slice_1125-07, asb_top-19, asb_top_revb-20 and asb_top_1125-09 (record
+asb_top-18), made in the checkout on the design files of commit c05a342
+(the slices, Rev A and Rev B on those of earlier commits with the same RTL,
+bench and constraints, as the record lists) and recorded in
+`runs/signoff.csv`; the project's own checks ran on the same layouts. Rev
+B's and the grade's coverage and mutant figures count the design's own bench
+and the extra bench together, as the sign-off command reports them, and
+their own bench alone where noted.
 
 | target | limit | Rev A | Rev B | 1.125 GHz grade | source |
 |---|---|---|---|---|---|
@@ -44,30 +45,30 @@ reports them, and their own bench alone where noted.
 | force rate, one class per port | at least 3,000 flits per 1,000 cycles | 3,000 | 3,000 | 3,000 | bench run `workload` |
 | force rate, one class on all ports | none | 2,526 | 2,526 | 2,505 | bench run `workload` |
 | port budgets | 40% (Rev A); 52% and 50% (Rev B) of the period for force return and export; Rev B's outside delays in ps (grade: 55.2, 53.0, 47.7, 37.1%) | met | met | met | top sign-off slack and sdc; Rev B's shares by own port budget script |
-| slice setup slack, func, SS / TT / FF | at least 0 | +22.2 / +154.7 / +208.6 ps | the same slice | +13.8 / +126.5 / +186.0 ps | asb_slice-17, asb_slice_1125-06 |
-| slice hold slack, func, SS / TT / FF | at least 0 | +28.9 / +16.5 / +9.4 ps | the same slice | +38.4 / +22.3 / +5.4 ps | asb_slice-17, asb_slice_1125-06 |
-| slice IR drop | at most 0.5% | 0.472% | the same slice | 0.475% (macros at 2.12 and 1.59 mW) | asb_slice-17, asb_slice_1125-06 |
-| slice DRC, router violations, LVS | none | 0, 0, clean | the same slice | 0, 0, clean | asb_slice-17, asb_slice_1125-06 |
-| slice die area | at most 13,783 um2 | 13,783 um2 (74.304 x 185.49 um) | the same slice | the same outline | asb_slice-17, asb_slice_1125-06 |
-| slice utilization | 52% (plus or minus 2); grade at most 55% | 51.8% | the same slice | 52.4% | asb_slice-17, asb_slice_1125-06; floorplan check |
-| slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,480 placed | the same slice | 18,281 synthesized, 23,841 placed | asb_slice-17, asb_slice_1125-06 |
-| slice power (workload) | none | 68.0 mW (estimate) | the same slice | 71.9 mW at 888 ps (estimate) | asb_slice-17, asb_slice_1125-06 |
-| top setup slack, func, SS / TT / FF | at least 0 | +20.5 / +188.7 / +247.8 ps | +12.6 / +128.2 / +155.6 ps | +21.1 / +105.9 / +143.9 ps | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| top hold slack, func, SS / TT / FF | at least 0 | +23.5 / +16.6 / +8.2 ps | +25.4 / +16.6 / +9.3 ps | +10.6 / +15.9 / +10.5 ps | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| port skew at the worst corner, clock slew at TT | at most 5% of the period (47 ps; grade 44.4 ps), 60 ps | 20.0 ps, 29.1 ps | 30.0 ps, 58.6 ps | 21.8 ps, 30.1 ps | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.26 mV) | 1.04% (7.26 mV) | 1.10% (7.68 mV) | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| top DRC, router violations, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | the same outline | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| top cells of its own | about 15,000, ceiling 30,000 | 23,641 synthesized, 36,818 placed | 25,465 synthesized, 38,269 placed | 25,653 synthesized, 37,049 placed | asb_top-17, asb_top_revb-16, asb_top_1125-07 |
-| power of the block (workload) | none | 293.8 mW in sign-off's figure, 214.1 mW without its memory allowances (estimate) | 295.1 mW in sign-off's figure (estimate) | 311.9 mW in sign-off's figure at 888 ps, 227.5 mW without its memory allowances (estimate) | asb_top-17, asb_top_revb-16, asb_top_1125-07; own power breakdown |
+| slice setup slack, func, SS / TT / FF | at least 0 | +22.2 / +154.7 / +208.6 ps | the same slice | +13.8 / +126.5 / +186.0 ps | asb_slice-18, asb_slice_1125-07 |
+| slice hold slack, func, SS / TT / FF | at least 0 | +28.9 / +16.5 / +9.4 ps | the same slice | +38.4 / +22.3 / +5.4 ps | asb_slice-18, asb_slice_1125-07 |
+| slice IR drop | at most 0.5% | 0.472% | the same slice | 0.475% (macros at 2.12 and 1.59 mW) | asb_slice-18, asb_slice_1125-07 |
+| slice DRC, router violations, LVS | none | 0, 0, clean | the same slice | 0, 0, clean | asb_slice-18, asb_slice_1125-07 |
+| slice die area | at most 13,783 um2 | 13,783 um2 (74.304 x 185.49 um) | the same slice | the same outline | asb_slice-18, asb_slice_1125-07 |
+| slice utilization | 52% (plus or minus 2); grade at most 55% | 51.8% | the same slice | 52.4% | asb_slice-18, asb_slice_1125-07; floorplan check |
+| slice cells | about 24,000, ceiling 48,000 | 18,076 synthesized, 22,480 placed | the same slice | 18,281 synthesized, 23,841 placed | asb_slice-18, asb_slice_1125-07 |
+| slice power (workload) | none | 68.0 mW (estimate) | the same slice | 71.9 mW at 888 ps (estimate) | asb_slice-18, asb_slice_1125-07 |
+| top setup slack, func, SS / TT / FF | at least 0 | +58.8 / +212.7 / +259.2 ps | +18.4 / +101.7 / +152.7 ps | +17.6 / +103.5 / +149.7 ps | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| top hold slack, func, SS / TT / FF | at least 0 | +32.2 / +20.9 / +13.4 ps | +32.2 / +20.9 / +13.4 ps | +10.6 / +10.8 / +6.3 ps | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| port skew at the worst corner, clock slew at TT | at most 5% of the period (47 ps; grade 44.4 ps), 60 ps | 23.3 ps, 28.8 ps | 21.8 ps, 59.1 ps | 33.9 ps, 46.7 ps | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| top IR drop, fed from the assumed bumps | at most 2.5% | 1.04% (7.26 mV) | 1.04% (7.26 mV) | 1.10% (7.68 mV) | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| top DRC, router violations, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| top die area | at most 97,051 um2 | 97,050 um2 (348.300 x 278.640 um) | the same outline | the same outline | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| top cells of its own | about 15,000, ceiling 30,000 | 23,647 synthesized, 39,088 placed | 25,481 synthesized, 40,443 placed | 25,709 synthesized, 39,474 placed | asb_top-19, asb_top_revb-20, asb_top_1125-09 |
+| power of the block (workload) | none | 293.9 mW in sign-off's figure, 214.2 mW without its memory allowances (estimate) | 295.2 mW in sign-off's figure (estimate) | 312.1 mW in sign-off's figure at 888 ps, 227.6 mW without its memory allowances (estimate) | asb_top-19, asb_top_revb-20, asb_top_1125-09; own power breakdown |
 | coverage, lines and branches | at least 90% | slice 100% and 100%, top 100% and 99.76% | 100% and 99.76% (own bench 99.6% and 99.0%) | slice 100% and 100%, top 100% and 99.76% | sign-off coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | slice 29 and 19, top 30 and 17 | 30 and 17 | slice 29 and 19, top 30 and 17 | sign-off mutants |
-| cells added and moved by the ECO | at most 3% of the block (3,761) | | 3,358 and 6 (2.65%) | a new layout | own disturbance script |
-| clock network against Rev A | cell for cell | | 1,823 cells and 1,825 nets as in Rev A, 771 new flops on its leaves, 256 removed | a new tree | own clock network script |
+| cells added and moved by the ECO | at most 3% of the block (3,870) | | 3,494 and 7 (2.71%) | a new layout | own disturbance script |
+| clock network against Rev A | cell for cell | | 2,388 cells and 2,390 nets as in Rev A, 771 new flops on its leaves, 256 removed | a new tree | own clock network script |
 | migration pins | west half of the north edge, in the written order (Rev B, grade) | east edge | 518 pins on M5 in the written order | 518 pins on M5 in the written order, from the first floorplan | own pin order script |
-| core-domain skew over both levels | at most 100 ps | 53.1 ps (SS), 39.9 ps (FF) | 63.1 ps (SS), 47.3 ps (FF) | 49.3 ps (SS), 48.1 ps (FF) | own flat skew script |
-| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +8.2 ps (func, FF) | worst setup +22.2 ps (func, SS), worst hold +9.3 ps (func, FF) | worst setup +20.0 ps (func, SS), worst hold +5.4 ps (func, FF) | own flat timing script |
-| SLVT share | at most 28% per level | slice 4.8%, top 7.6%, every flop and clock cell LVT | top 8.0%, every flop and clock cell LVT | slice 5.0%, top 8.1%, every flop and clock cell LVT | own Vt script |
+| core-domain skew over both levels | at most 100 ps | 61.2 ps (SS), 32.2 ps (FF) | 62.1 ps (SS), 33.1 ps (FF) | 70.3 ps (SS), 50.2 ps (FF) | own flat skew script |
+| flat timing over both levels | setup and hold met, both modes and corners | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | worst setup +22.2 ps (func, SS), worst hold +9.4 ps (func, FF) | worst setup +13.5 ps (func, SS), worst hold +5.4 ps (func, FF) | own flat timing script |
+| SLVT share | at most 28% per level | slice 4.8%, top 6.8%, every flop and clock cell LVT | top 7.2%, every flop and clock cell LVT | slice 5.0%, top 11.2%, every flop and clock cell LVT | own Vt script |
 | scan chains | every chain shifts | 2 in each slice, 11 at the top | the same chains, with the new flops | 2 in each slice, 11 at the top | own scan shift script |
 | control outputs after reset | none unknown | none, RTL and final netlists | none, final netlist | none, final netlists | own four-state check |
 | channels between slices | at most 12 um | 9.94 to 10.37 um | the same floorplan | 9.94 to 10.37 um | floorplan check |
@@ -76,36 +77,36 @@ reports them, and their own bench alone where noted.
 
 ## Status
 
-Closed in the checkout, on the design files named above: the two defects
-of the register crossing under both resets (a read caught by the core reset
-answered with 0, and a fabric reset just after the core reset's release
-performing the last access again) are mended in the RTL of commit 0f5b347,
-each with a bench test that failed on the RTL before the mend and passes
-now (record asb_top-16). Rev A's top was laid out again and is now repaired
-to Rev B's force and export budgets from the clock tree on; Rev B was taken
-from it by the ECO, and the grade's top laid out again, all from the mended
-RTL. The slices' layouts are unchanged. All five configurations gave
-SIGNOFF PASS with `lock` passed (runs asb_slice-17, asb_slice_1125-06,
-asb_top-17, asb_top_revb-16 and asb_top_1125-07), and every project check
-of `make checks` and `make checks-1125` passed, and all of `make
-revb-checks` but its timing comparison (below). The figures above come from
-those runs.
+Closed in the checkout, on the design files named above: a register write
+that ended with ERROR after a core reset shorter than about one fabric cycle
+was still performed. The core side's own reset now shuts it to accesses
+until it has seen the slave's copy of the core reset low (commit 132be41),
+and the bench test `reset_core_short` failed on the RTL before the mend and
+passes now (record asb_top-18). The two earlier defects of the crossing
+under both resets stay mended (record asb_top-16). Rev A's top was laid out
+again from the mended RTL with its tree capped at 6 registers a leaf, Rev B
+taken from it by the ECO, whose leaf caps now go by place and whose write
+pins' delay cells stand with their flops, and the grade's top laid out
+again with its test_mode net repaired for slew after the tree. The slices
+were laid out again and gave the same figures. All five configurations gave
+SIGNOFF PASS with `lock` passed (runs asb_slice-18, asb_slice_1125-07,
+asb_top-19, asb_top_revb-20 and asb_top_1125-09), and every project check of
+`make checks`, `make revb-checks` and `make checks-1125` passed on them,
+the ECO's timing comparison within 0.72 ps. The figures above come from
+those runs, and `make ci` on a clean clone of commit c05a342 with an empty
+HOME passed its three parts.
 
 Release 1.0.1 (commit 7a07253, record make-signoff-05) was signed off from
 a clean clone with the RTL before these repairs. Its layouts are replaced by
 the ones above; its ECO script, as it stood then, runs at that commit on
-that commit's Rev A.
+that commit's Rev A. Rev B's ECO as it stood at commit c37dc79, with four
+clock leaves capped by name, runs at that commit on that commit's Rev A.
 
 Open:
 
 * Release 1.1: one clean `make signoff` of all five configurations from a
   clone beside the locked limits, with `--release`, has not been run on
   this commit. The figures above are the checkout's runs.
-* `make revb-checks` fails its comparison of the ECO's last timing report
-  with a fresh session on the saved database: the worst setup slack of
-  `frc2_data[17]` reads 171.54 ps in the ECO and 169.44 ps fresh, 2.10 ps
-  apart against a bar of 2 ps. Every other figure agrees within 1.01 ps,
-  and sign-off timed the saved layout. The cause was not looked into.
 * Mutant survivors: at the top 93, 104 and 108 of the control draw, and
   in the slice 8 and 105. They are argued equivalent at the ports in
   records mutants-01 and asb_top-15, and no tool proves them (record
@@ -121,12 +122,14 @@ Open:
 * The memories' figures (power, IR drop, the paths through them) rest on
   their typical views and are estimates. The top's DRC runs on the sign-off
   command's sample of windows.
-* Rev B's worst setup path has +12.6 ps at the slow corner, and the
-  grade's top +21.1 ps, with flat timing +20.0 ps setup and +5.4 ps hold.
-  Rev B's ECO caps four clock leaves by name below the count that its
-  masters allow, after sign-off read over 60 ps of clock slew on three of
-  them (record asb_top-16); a new Rev A tree may number its leaves
-  otherwise.
+* Rev B's worst setup path has +18.4 ps at the slow corner, and the
+  grade's top +17.6 ps, with flat timing +13.5 ps setup and +5.4 ps hold.
+  Rev B's clock slew reads 59.1 ps at the typical corner (limit 60), on
+  `u_mig_out_stage.spare_valid`. Its ECO caps clock leaves by place below
+  the count that their masters allow; a new Rev A tree can still put
+  leaves where no cap reaches them.
+* The grade's top alone repairs the test_mode net for slew after the tree;
+  Rev A's and Rev B's tops met the limit without that step.
 * The sign-off command holds Rev B's port budgets to Rev A's shares, because
   the locked entries bind first. A check of ours holds Rev B's constraints to
   its own shares (plan, section Rev B). The grade's locked limits carry its
