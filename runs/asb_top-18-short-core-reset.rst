@@ -207,8 +207,8 @@ grade). Rev B's ECO kept 2,388 clock cells and 2,390 nets as in Rev A and
 put its 518 pins in the written order, and its last timing report agreed
 with a fresh session on the saved database within 0.72 ps, so the
 comparison that failed by 0.10 ps in record asb_top-16 passes on this
-layout. ``make ci`` on a clean clone of commit c05a342 with an empty HOME
-passed its three parts.
+layout. ``make ci`` on clean clones of commits c05a342 and 03bacac with an empty
+HOME passed its three parts.
 
 The mend shuts the core side with the register file's reset and opens it
 only after the slave's copy has been seen low. That copy stays low for at
@@ -217,6 +217,11 @@ the step relies on two fabric cycles being longer than one core cycle, which
 holds with margin at both grades. No check of the project or of the sign-off
 command judges that ratio; the bench runs both clocks at their stated
 periods.
+
+On a clean clone of commit 03bacac, ``make layout``, ``make layout-revb``
+and ``make layout-1125`` rebuilt the final DEFs of Rev A's top, Rev B and
+the grade's top byte for byte as signed off here (8, 8 and 6 flow threads),
+and wrote Rev B's frozen table unchanged. No sign-off ran on that clone.
 
 Not run: a clean clone's ``make signoff`` with ``--release``, so these
 layouts are not released.

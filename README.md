@@ -93,8 +93,9 @@ SIGNOFF PASS with `lock` passed (runs asb_slice-18, asb_slice_1125-07,
 asb_top-19, asb_top_revb-20 and asb_top_1125-09), and every project check of
 `make checks`, `make revb-checks` and `make checks-1125` passed on them,
 the ECO's timing comparison within 0.72 ps. The figures above come from
-those runs, and `make ci` on a clean clone of commit c05a342 with an empty
-HOME passed its three parts.
+those runs. `make ci` on a clean clone of commit 03bacac with an empty HOME
+passed its three parts, and on that clone `make layout`, `make layout-revb`
+and `make layout-1125` rebuilt the three tops' final DEFs byte for byte.
 
 Release 1.0.1 (commit 7a07253, record make-signoff-05) was signed off from
 a clean clone with the RTL before these repairs. Its layouts are replaced by
